@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the cluster's own logic is 12,000 cells; this ceiling is twice that estimate
-cells = 24000
+# Planned size of the cluster's own logic, corrected at the RTL freeze from the first estimate of 12,000
+# to 25,000 cells; this ceiling is twice the planned size
+cells = 50000
 
 [limits]
 # The 3% static drop per rail is shared: 0.5% inside the engine, 2.5% at the cluster
@@ -73,4 +74,19 @@ load_ff = 4.0
 # Sustained throughput of the workload run: a 16-byte beat every cycle
 [[goal]]
 figure = "bench_input_bytes_per_cycle"
+min = 15.9
+
+# Sustained throughput of a long stream of pages that pack to about the largest compressed size
+[[goal]]
+figure = "bench_near_full_bytes_per_cycle"
+min = 15.9
+
+# Sustained throughput of a long stream of stored pages
+[[goal]]
+figure = "bench_stored_bytes_per_cycle"
+min = 15.9
+
+# Sustained throughput of a long stream of pages whose copies clash in one decompressor window bank
+[[goal]]
+figure = "bench_clash_bytes_per_cycle"
 min = 15.9

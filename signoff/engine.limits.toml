@@ -29,3 +29,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Engine outline at the RTL freeze: 56% starting utilization, 1.6:1, core 99.3 um by 158.8 um (die 16,319 um2),
+# with room for about 3% more cell area from changes after the freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16650
