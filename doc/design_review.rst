@@ -9,7 +9,11 @@ Findings R1 to R9 come from that review, and the plan was fixed before the
 RTL was written. The specification was then reviewed once more in the same
 way, and the cases S1 to S5 are the faults of the plan that this second
 review showed. The Keelback-CMP design plan and interface specification hold
-every fix.
+every fix. After the first full pass through layout the plan was changed
+(compressed limit, decompressor pace, token bound, engine clock balance and
+corrected sizes), and the change was reviewed in the same way, with the
+measured figures of the built design. Findings C1 to C4 come from that
+review.
 
 A finding is high when it corrupts a page, hangs the cluster or misses a
 target, and medium when it costs margin, ratio or test coverage. The last
@@ -165,3 +169,46 @@ column names the testbench run or layout run that shows the fault is gone.
      - Injection is tied to one page, whose first pass and, with a count of
        two, second pass carry the mask.
      - inject run with a count of two in continuous traffic, expecting form 2
+   * - C1
+     - The decompressor was sized on the densest token sequence, not on the
+       densest copy sequence. Back-to-back 4-byte matches whose sources all
+       lie in one window bank give one copy per cycle. A decompressor that
+       serves 0.8 copies a cycle there fills its 200-byte queue after about
+       500 cycles and then stalls the compressor, which the built design did
+       for 124 cycles.
+     - high
+     - The plan states both worst cases, 1.6 tokens per cycle and one copy
+       per cycle with every source in one bank, and the decompressor serves
+       one copy every cycle with no idle cycle between copies.
+     - clash stream (``clash_bytes_per_cycle``) and the assertion, in every
+       run, that the compressor never stalls on a full token queue
+   * - C2
+     - A page that packs to 3,700 bytes and passes its check leaves
+       compressed under the requirements' rule, but a fixed limit of 3,584
+       bytes would store it. The limit is still needed, since a long stream
+       of pages that pack to 225 to 255 words settles near 15.3 bytes per
+       cycle without it.
+     - high
+     - The limit is a register field, 3,584 bytes after reset and up to
+       4,095, which gives the requirements' rule. It is stated as a
+       deviation, and pages stored for too little saving are counted apart
+       from expansions.
+     - pages of exactly 3,584 and 3,585 bytes, the near-full stream
+       (``near_full_bytes_per_cycle``) at the reset value, and a stream with
+       the limit at 4,095 compared exactly with the reference model
+   * - C3
+     - Every page packs to 224 words. Page ``k-1``'s emission ends 68 cycles
+       after page ``k``'s pass end, so page ``k`` starts 48 cycles after its
+       own verdict, and a bound counted from the verdict does not hold.
+     - medium
+     - The bound is stated as emission within 100 cycles of the page's pass
+       end in steady operation, which is what the ring needs.
+     - near-full stream, which checks the bound on every page
+   * - C4
+     - The power densities and the planned ``CANDIDATES`` value were left
+       from the first estimate: 204 mW of macros over the 0.123 mm2 die is
+       1.7 W/mm2, not 2.0, and 36 mW over an engine's 16,319 um2 is 2.2
+       W/mm2, not 2.8.
+     - low
+     - Figures updated in the plan.
+     - none needed, since the straps are sized from IR runs

@@ -415,9 +415,16 @@ The ring keeps a write pointer and a free pointer. The cluster returns a
 credit to the engine only when the free pointer moves, and the free pointer
 moves strictly in ring order: over a page's words as the emitter reads them,
 and over the words of a discarded page (expanded, or stored after a second
-mismatch) only once every older page's words have been freed. A discarded
-page in the middle of the ring therefore never lets a later page overwrite
-an older page that is still waiting to be emitted.
+mismatch, or over the compressed limit) only once every older page's words
+have been freed. A discarded page in the middle of the ring therefore never
+lets a later page overwrite an older page that is still waiting to be
+emitted.
+
+The ring takes a pass's words only up to the compressed limit (see
+Compressed limit). A page within the limit needs at most ``ceil(L / 16)``
+words for a limit of ``L`` bytes, so once a pass has sent more, the page will
+be stored. Its later words are not written, and their credit goes back to the
+engine at once, as for the words of an abandoned pass.
 
 Verdicts
 --------
@@ -427,11 +434,13 @@ Verdicts
 
    * - Verdict
      - Result
-   * - match
-     - emitted from the staging ring as form 0, or form 1 after a mismatch
    * - expand
      - the ring words are discarded and the page is emitted from its page
        buffer as form 2
+   * - over the limit (packed length above the compressed limit, not expanded)
+     - as expand, counted as a page stored for too little saving
+   * - match
+     - emitted from the staging ring as form 0, or form 1 after a mismatch
    * - first mismatch
      - the cluster flushes the engine, waits for ``vd_flushed``, moves the
        write pointer back over the words of every abandoned pass (they are
@@ -440,9 +449,56 @@ Verdicts
    * - second mismatch
      - the ring words are discarded and the page is emitted raw as form 2
 
-Words that arrive with the tag of an abandoned pass are not written, and
-their credit is returned at once. A page buffer is released after the verdict
-for a page emitted from the ring, and after emission for a stored one.
+The rows are taken in the order of the table. An expansion or a packed
+length over the limit decides the page whatever its check gives, so such a
+page is never run again and its mismatch is not counted. Words that arrive
+with the tag of an abandoned pass are not written, and their credit is
+returned at once. A page buffer is released after the verdict for a page
+emitted from the ring, and after emission for a stored one.
+
+Compressed limit
+----------------
+
+A page is kept compressed only if its packed length is at most the
+compressed limit, a field of the ``COMPRESSED_LIMIT`` register. It resets to
+3,584 bytes (224 words) and can be set up to 4,095 bytes. A page takes the
+limit that is set when its first beat is accepted. Expansion is the case of
+a packed length of 4,096 bytes or more, so the limit includes it.
+
+The reset value comes from the ring. A page's words are freed only as the
+emitter reads them, so while the previous page waits for its verdict and its
+turn at the output, the next pass of the same engine must find room behind
+it. The verdict comes within 100 cycles of the pass end, and in steady
+operation the emission of a page starts within 100 cycles of its pass end
+too, since every page leaves in at most 256 cycles and the pass ends of
+consecutive pages are 256 cycles apart. The packer's worst output rate over
+any stretch is 4.25 bytes per cycle (a 16-byte literal token is 17 bytes), so
+in those 100 cycles the next pass packs at most 425 bytes, which is 27 words.
+A page may therefore use at most 256 - 27 = 229 words without ever holding
+up the pass behind it. The limit is set to 224 words, a saving of one eighth,
+which leaves 32 words and five words in hand for the write queue and the
+credit return.
+
+This is a deviation from the requirements, which store a page only after a
+second mismatch or an expansion. Under that rule a page that packs to 3,700
+bytes would leave compressed in 232 beats, and a long stream of pages that
+pack to 225 to 255 words settles near 15.3 bytes per cycle, because each
+pass behind such a page waits for its credit. The line rate, the
+requirements' storage rule and one 256x128 staging macro per engine cannot
+all hold. Holding the next pass's words in flip-flops instead would take 27
+words of 128 bits, about 3,500 flops, for each engine, and the emitter would
+read a page from two stores. The limit is therefore a register field. You can
+set it to 4,095 bytes to store exactly the pages that the requirements store,
+at the cost of the line rate on streams of nearly incompressible pages. The
+design is correct at any setting, because the ring's credits bound every
+write. Pages stored for too little saving and true expansions are counted
+apart, in ``LOW_SAVINGS`` and ``EXPANSIONS``.
+
+The emission bound of 100 cycles after the pass end holds in steady
+operation. After a mismatch and rerun on one engine the spacing of pass ends
+is lost for a while, and a pass may then wait for ring credit until it
+returns. The testbench checks the bound on every page of the near-full
+stream.
 
 Store-all mode
 --------------
@@ -509,6 +565,24 @@ which leaves 8 ps for skew and is about 60 ps at SS. Read paths out of the
 macros gain the advance, and address and data paths into them lose it, as the
 timing budget below counts.
 
+Engine clock balance
+--------------------
+
+Every engine port is registered on both sides of the boundary, and a
+boundary path is flop, wire and flop with little delay, so its hold at FF
+needs the engine's port registers and the cluster's clocked within 24 ps of
+each other (see Timing budget). The engine's own tree adds its insertion
+delay behind the engine's ``clk_core`` pin. The cluster's tree therefore
+reaches each engine's clock pin earlier than the cluster's own registers by
+that insertion delay, which the cluster's layout script reads from the
+engine's timing views (the clock tree path of ``clk_core``) at both corners.
+The script checks after the tree that each engine's port registers and the
+cluster's registers at that engine are clocked within 24 ps of each other at
+FF and at SS, and stops when they are not. Paths from the cluster into an
+engine then lose the skew that the late engine clock gave them for setup,
+and paths out of an engine lose it for hold, so hold is read in both
+directions at FF.
+
 Resets
 ------
 
@@ -542,11 +616,16 @@ netlist with every flop at its scan twin's size. For ``N`` cells of mean area
 
 ``A = (N a + 12 A_m) / 0.56``, ``W = sqrt(A / 1.6)``, ``H = 1.6 W``
 
-The estimate of 24,000 cells of about 0.16 um2, with macros of 8.36 um
-by 33.6 um (280.9 um2), gives ``A`` of about 12,880 um2 and a core of about
-89.7 um by 143.5 um. The real figure comes from synthesis, and the floorplan
-script recomputes it, taps included. A margin of 1.08 um on each side makes
-the engine's outline about 91.9 um by 145.7 um.
+The requirements estimated 24,000 cells, which gives a core of about 89.7 um
+by 143.5 um. Trial synthesis gave 34,088 cells with ``CANDIDATES`` at 1,
+42,001 at 2 and 55,264 at 4, so the engine is built with 1, the value
+nearest the estimate, and the netlist at the RTL freeze had 33,583 cells. The
+planned size is therefore about 34,000 cells. With the twelve macros of 8.36 um by
+33.6 um (280.9 um2) the core is 99.3 um by 158.8 um, and a margin of 1.08 um
+on each side makes the outline 101.5 um by 161.0 um (16,319 um2). The engine
+is held to that outline from the freeze on. Later changes may add about 3%
+of cell area, which raises the starting utilization, and the die may not
+pass 16,650 um2.
 
 The macros stand in three columns of four, hash banks, compressor window and
 decompressor window from west to east, each R0 with its pin edge facing west
@@ -567,8 +646,7 @@ Cluster
 The engines stand in the four corners, the east pair R0 and the west pair MY,
 so that every engine's pin edge faces the spine. The two engines on a side
 face each other with their short edges, which carry no pins, so the channel
-between them needs only about 4 um (at most 10 um). The die is then about
-2 x 145.7 + 4 = 295 um high.
+between them needs only about 4 um (at most 10 um).
 
 The spine holds, from each engine's pins towards the centre:
 
@@ -583,8 +661,10 @@ The centre column carries the input bus (about 135 wires) up from the south
 edge and, if the six macros of each half share one 128-bit read bus, two
 read buses down to the emitter. About 390 wires on M5 and M7 then fill about
 45% of their tracks in a column of 24 um. The spine is then about
-2 x 5 + 2 x 60 + 24 = 154 um wide, and the die about 2 x 91.9 + 154 = 338 um,
-so about 340 um by 295 um.
+2 x 5 + 2 x 60 + 24 = 154 um wide. The first estimate, with engines of
+24,000 cells, gave a die of about 340 um by 295 um. With the engines of the
+RTL freeze and the spine's bands sized from the top's own cells, the die is
+377.4 um by 326.2 um (0.123 mm2).
 
 The emitter and the stream slices sit in the spine at the south edge, below
 the southern groups, and the register port at the north edge. The south edge
@@ -628,13 +708,13 @@ twice that in hand.
      -
      - 204 mW
 
-The macros alone draw 291 mA at 0.7 V, about 2.0 W/mm2 over the cluster's
-0.100 mm2 and 2.8 W/mm2 (36 mW) over an engine's 0.0129 mm2. The die has
+The macros alone draw 291 mA at 0.7 V, about 1.7 W/mm2 over the cluster's
+0.123 mm2 and 2.2 W/mm2 (36 mW) over an engine's 16,319 um2. The die has
 about 36 to 42 pads of each rail, about 8 mA each for the macros.
 
 Measurements on this kit at 1.6 W/mm2 with pads 50 um apart gave about 1.3% of
 drop with feed points along the straps under a 16 um pad, and 2.7% with a
-single point for each pad. Scaled to 2.0 W/mm2 that is about 1.6% and 3.4%, so
+single point for each pad. Scaled to 1.7 W/mm2 that is about 1.4% and 2.9%, so
 the cluster needs the feed points along the straps, and about 0.9% of its
 share is left for the logic's power, which the workload run gives. The M8 and
 M9 strap widths are sized from an IR run on the first cluster floorplan.
