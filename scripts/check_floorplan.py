@@ -13,7 +13,8 @@ from pathlib import Path
 TARGETS = {
     "engine": {
         "utilization": 0.56,
-        "utilization_tolerance": 0.01,
+        "frozen_core_um": (99.252, 158.760),
+        "die_area_um2": 16650.0,
         "aspect_ratio": 1.6,
         "aspect_tolerance": 0.02,
         "least_band_um": 12.0,
@@ -379,10 +380,15 @@ def check_engine(report, layout, settings):
     width, height = x1 - x0, y1 - y0
     report.check(abs(height / width - targets["aspect_ratio"]) <= targets["aspect_tolerance"],
                  "core %.1f x %.1f um, portrait %.3f:1 (target %.1f:1)" % (width, height, height / width, targets["aspect_ratio"]))
-    report.check(abs(float(settings["utilization"]) - targets["utilization"]) < 1e-9,
-                 "flow aims at %.0f%% utilization" % (100 * float(settings["utilization"])))
-    report.check(abs(float(settings["aspect_ratio"]) - targets["aspect_ratio"]) < 1e-9,
-                 "flow aims at a %.1f:1 outline" % float(settings["aspect_ratio"]))
+    frozen = targets["frozen_core_um"]
+    report.check(abs(width - frozen[0]) < 0.01 and abs(height - frozen[1]) < 0.01,
+                 "core %.3f x %.3f um, the outline of the RTL freeze %.3f x %.3f um" % (width, height, *frozen))
+    report.check(tcl_list(settings["frozen_core"]) == ["%.3f" % value for value in frozen],
+                 "flow holds the frozen core %s" % settings["frozen_core"])
+    die = layout.die
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    report.check(die_area <= targets["die_area_um2"],
+                 "die %.0f um2 (at most %.0f)" % (die_area, targets["die_area_um2"]))
     area = 0.0
     for name, component in layout.design["components"].items():
         master = layout.masters[component["master"]]
@@ -395,8 +401,9 @@ def check_engine(report, layout, settings):
 def check_engine_floorplan(report, layout, settings, utilization, stage):
     targets = TARGETS["engine"]
     if stage == "floorplan":
-        report.check(abs(utilization - targets["utilization"]) <= targets["utilization_tolerance"],
-                     "starting utilization %.1f%% with scan flops (target %.0f%%)" % (100 * utilization, 100 * targets["utilization"]))
+        report.check(utilization >= targets["utilization"] - 0.005,
+                     "starting utilization %.1f%% with scan flops (%.0f%% at the RTL freeze, rising with later cells)" % (
+                         100 * utilization, 100 * targets["utilization"]))
     else:
         report.note("placed utilization %.1f%%" % (100 * utilization))
 

@@ -173,22 +173,11 @@ proc build_floorplan {core_width core_height} {
     -halo_width_x $macro_side_halo -halo_width_y $macro_end_halo
 }
 
-# Size a portrait core of the set aspect ratio for an area, on the site grid
-proc core_size {area} {
-  global aspect_ratio site_width row_height
-  set width [expr {sqrt($area / $aspect_ratio)}]
-  set rows [expr {2 * round($width * $aspect_ratio / $row_height / 2)}]
-  return [list [expr {round($width / $site_width) * $site_width}] [expr {$rows * $row_height}]]
-}
-
-# Size the core from cells and macros, then once more with the taps that the first try needed
-set area [expr {($cell_area + $macro_area) / $utilization}]
-build_floorplan {*}[core_size $area]
-set tap_area [tap_area]
-set area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
-lassign [core_size $area] core_width core_height
+# Build the frozen outline and report the starting utilization, taps included
+lassign $frozen_core core_width core_height
 build_floorplan $core_width $core_height
-puts [format "Floorplan: core %.3f x %.3f um, taps %.1f um2, utilization %.1f%%" \
+set tap_area [tap_area]
+puts [format "Floorplan: core %.3f x %.3f um (frozen outline), taps %.1f um2, utilization %.1f%%" \
   $core_width $core_height $tap_area \
   [expr {100 * ($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]]
 

@@ -2,9 +2,9 @@
 
 set design cmp_engine
 
-# Floorplan
-set utilization 0.56
-set aspect_ratio 1.6
+# Floorplan: the core is held to the outline of the RTL freeze, which was sized for 56% utilization
+# at 1.6:1, so later cells raise the starting utilization instead of the area
+set frozen_core {99.252 158.760}
 set core_margin 1.08
 set tap_distance 25
 
