@@ -65,6 +65,138 @@ proc check_macro_advance {clock macro_pins least} {
   }
 }
 
+# Return the Liberty files that a corner reads
+proc corner_libraries {corner} {
+  if {$corner eq "FF"} {
+    return $::env(LIBS_FAST)
+  }
+  return $::env(LIBS)
+}
+
+# Return the clock tree delay that a block's Liberty view gives behind its clock pin at one corner,
+# from the max_clock_tree_path table at the pin's slew, or nothing if the view has no such table
+proc block_insertion_delay {pin corner} {
+  set port [get_property $pin liberty_port]
+  set file ""
+  foreach cell [get_lib_cells -quiet */[get_property [$pin instance] ref_name]] {
+    if {[get_property $cell filename] in [corner_libraries $corner]} {
+      set file [get_property $cell filename]
+    }
+  }
+  if {$file eq ""} {
+    error "Clock: no $corner view of [get_full_name [$pin instance]] among the libraries read"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+
+  # Take the rising table from the pin's own group
+  set start [string first "pin(\"[get_name $port]\")" $text]
+  if {$start < 0} {
+    error "Clock: $file has no pin [get_name $port]"
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set table [string first "max_clock_tree_path" $group]
+  if {$table < 0} {
+    return ""
+  }
+  if {![regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} [string range $group $table end] -> template values]} {
+    error "Clock: $file gives no rising max_clock_tree_path table for [get_name $port]"
+  }
+  set at [string first "lu_table_template($template)" $text]
+  if {$at < 0 || ![regexp {index_1\("([^"]*)"\)} [string range $text $at end] -> index]} {
+    error "Clock: $file has no table template $template"
+  }
+
+  # Interpolate at the pin's slew, holding the end values outside the table
+  set slews [split $index ,]
+  set delays [split $values ,]
+  set slew [get_property $pin slew_max_rise]
+  set last [expr {[llength $slews] - 1}]
+  if {$slew <= [lindex $slews 0]} {
+    return [lindex $delays 0]
+  }
+  for {set i 1} {$i <= $last} {incr i} {
+    if {$slew <= [lindex $slews $i]} {
+      set low [lindex $slews [expr {$i - 1}]]
+      set share [expr {($slew - $low) / ([lindex $slews $i] - $low)}]
+      return [expr {[lindex $delays [expr {$i - 1}]] + $share * ([lindex $delays $i] - [lindex $delays [expr {$i - 1}]])}]
+    }
+  }
+  return [lindex $delays $last]
+}
+
+# Return the clock pins of the blocks whose Liberty views give a clock tree delay behind them
+proc block_clock_pins {} {
+  set pins {}
+  foreach cell [get_cells -quiet * -filter "is_macro == 1"] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property [get_property $pin liberty_port] is_clock] && [block_insertion_delay $pin SS] ne ""} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Return the clock pins of the registers that a block's data pins reach, or are reached from, with
+# no other register between
+proc block_port_registers {block_clock_pin} {
+  set block [$block_clock_pin instance]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $block] {
+    if {[get_property [get_property $pin liberty_port] is_clock]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells] [get_fanout -from $outputs -endpoints_only -only_cells]]
+  set pins {}
+  foreach cell [lsort -unique $cells] {
+    if {[get_full_name $cell] ne "" && [get_property $cell is_sequential] && ![get_property $cell is_macro]} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    }
+  }
+  return $pins
+}
+
+# Return the clock arrival at a block's pin, the block's own insertion delay, the mean arrival of the
+# registers across its boundary and the skew from them to the block's registers, at one corner
+proc block_clock_skew {pin registers corner} {
+  set arrival [clock_arrival $pin $corner]
+  set insertion [block_insertion_delay $pin $corner]
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [clock_arrival $register $corner]}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+  return [list $arrival $insertion $mean [expr {$arrival + $insertion - $mean}]]
+}
+
+# Report the clocks on both sides of each block's boundary at both corners, and stop if they are
+# further apart than the limit at either
+proc check_block_clocks {block_pins limit} {
+  set worst 0.0
+  foreach pin $block_pins {
+    set registers [block_port_registers $pin]
+    foreach corner {SS FF} {
+      lassign [block_clock_skew $pin $registers $corner] arrival insertion mean skew
+      puts [format "Clock: %s %s pin %.1f ps, insertion %.1f ps, %d port registers at %.1f ps, skew %+.1f ps" \
+        [get_full_name $pin] $corner $arrival $insertion [llength $registers] $mean $skew]
+      set worst [expr {max($worst, abs($skew))}]
+    }
+  }
+  if {$worst > $limit} {
+    error [format "Clock: block and port registers %.1f ps apart, over the %.0f ps planned" $worst $limit]
+  }
+}
+
 # Read the constraints behind a built tree, so that the port budgets count from the registers'
 # mean arrival, and free scan enable, so that hold repair sees the shift paths too
 proc read_tree_constraints {path} {

@@ -27,3 +27,7 @@ report_figures
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $::env(RESULTS)/final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $::env(RESULTS)/final_paths.rpt
 check_macro_advance clk_core [macro_clock_pins $macro_clock_pins] $least_macro_advance
+set block_pins [block_clock_pins]
+if {[llength $block_pins] > 0} {
+  check_block_clocks $block_pins $block_skew_limit
+}

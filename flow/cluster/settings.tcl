@@ -68,12 +68,14 @@ set place_density 0.60
 set chain_ports {clk_core {16 17 18} clk_reg {19}}
 
 # Clock tree: LVT buffers and inverters, priced on M5, the page and staging buffers clocked ahead of
-# their flops as in the engine
+# their flops as in the engine, and the engines' registers within 24 ps of the cluster's port registers
+# at both corners
 set clock_cells {BUFx*_ASAP7_75t_L INVx*_ASAP7_75t_L}
 set clock_wire_layer M5
 set macro_clock_pins {fakeram_256x128 clk}
 set macro_advance 85
 set least_macro_advance 35
+set block_skew_limit 24
 
 # Timing repair
 set setup_margin 15
