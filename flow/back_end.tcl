@@ -167,16 +167,15 @@ proc block_port_registers {block_clock_pin} {
 }
 
 # Return the clock arrival at a block's pin, the block's own insertion delay, the mean arrival of the
-# registers across its boundary and the skew from them to the block's registers, at one corner
+# registers across its boundary, the skew from them to the block's registers, and the registers' earliest
+# and latest arrival, at one corner
 proc block_clock_skew {pin registers corner} {
   set arrival [clock_arrival $pin $corner]
   set insertion [block_insertion_delay $pin $corner]
-  set sum 0.0
-  foreach register $registers {
-    set sum [expr {$sum + [clock_arrival $register $corner]}]
-  }
-  set mean [expr {$sum / [llength $registers]}]
-  return [list $arrival $insertion $mean [expr {$arrival + $insertion - $mean}]]
+  set times [lmap register $registers {clock_arrival $register $corner}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $arrival $insertion $mean [expr {$arrival + $insertion - $mean}] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
 # Report the clocks on both sides of each block's boundary at both corners, and stop if they are
@@ -186,9 +185,9 @@ proc check_block_clocks {block_pins limit} {
   foreach pin $block_pins {
     set registers [block_port_registers $pin]
     foreach corner {SS FF} {
-      lassign [block_clock_skew $pin $registers $corner] arrival insertion mean skew
-      puts [format "Clock: %s %s pin %.1f ps, insertion %.1f ps, %d port registers at %.1f ps, skew %+.1f ps" \
-        [get_full_name $pin] $corner $arrival $insertion [llength $registers] $mean $skew]
+      lassign [block_clock_skew $pin $registers $corner] arrival insertion mean skew earliest latest
+      puts [format "Clock: %s %s pin %.1f ps, insertion %.1f ps, %d port registers at %.1f ps (%.1f to %.1f), skew %+.1f ps" \
+        [get_full_name $pin] $corner $arrival $insertion [llength $registers] $mean $earliest $latest $skew]
       set worst [expr {max($worst, abs($skew))}]
     }
   }
