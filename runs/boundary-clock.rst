@@ -213,5 +213,7 @@ figures are not known. The engines were not rebuilt, and the cluster's
 placement is that of the last full build. The finish check compares the mean
 of the cluster's port registers with the engine's latest register as its view
 gives it, so the spread of the port registers inside the engine is not in
-that figure. A lead computed from both corners might centre the FF skew
-(+8.1 to +16.9 ps) better than one from SS alone. This was not tried.
+that figure. A lead taken as the mean of the first tree's SS and FF skews was tried
+through the finish and dropped. It moved the extracted skews to +3.4 to
++6.7 ps at SS and +6.7 to +16.4 ps at FF, but left 59.8 ps of setup slack and
+39,255 cells.
