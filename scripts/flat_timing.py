@@ -41,10 +41,13 @@ def clock_pin(points):
 
 
 def boundary_skew(check, path, corner, limit):
-    """Skew between each engine's port registers and the cluster's, on paths across its pins."""
+    """Skew between each engine's port registers and the cluster's, on paths across its pins.
+
+    A clock pin's arrival is the mean of its early and late arrivals, so that the 5% clock
+    derates, which the hold slack already counts, do not count twice in the skew."""
     checks = read_boundary(check.need_file(path))
-    sides = {}
-    worst = {}
+    arrivals = {}
+    pairs = {}
     for entry in checks:
         source = clock_pin(entry.get("source_clock_path"))
         target = clock_pin(entry.get("target_clock_path"))
@@ -55,26 +58,48 @@ def boundary_skew(check, path, corner, limit):
         if len(engines) != 1:
             continue
         engine = engines.pop()
-        for pin, arrival in (source, target):
-            side = "engine" if pin.startswith(engine + "/") else "cluster"
-            sides.setdefault((engine, side), {})[pin] = arrival
-        skew = target[1] - source[1]
-        key = (engine, entry["path_type"])
-        if key not in worst or abs(skew) > abs(worst[key][0]):
-            worst[key] = (skew, source[0], target[0])
-    if not worst:
+
+        # A hold path launches on the early clock and captures on the late one, a setup path the reverse
+        early, late = (source, target) if entry["path_type"] == "min" else (target, source)
+        arrivals.setdefault(early[0], {})["early"] = early[1]
+        arrivals.setdefault(late[0], {})["late"] = late[1]
+        pairs[(source[0], target[0])] = engine
+    if not pairs:
         check.stop("no register-to-register path crosses an engine pin in %s" % path)
+    nominal = {pin: (values["early"] + values["late"]) / 2 for pin, values in arrivals.items()
+               if "early" in values and "late" in values}
+
+    # Each side's port registers at each engine
+    sides = {}
+    for (source, target), engine in pairs.items():
+        for pin in (source, target):
+            if pin in nominal:
+                side = "engine" if pin.startswith(engine + "/") else "cluster"
+                sides.setdefault((engine, side), {})[pin] = nominal[pin]
     for (engine, side), pins in sorted(sides.items()):
         values = sorted(pins.values())
-        check.say("%s %s: insertion delay at %d %s port registers %.1f to %.1f ps, mean %.1f ps" % (
+        check.say("%s %s: clock arrival at %d %s port registers %.1f to %.1f ps, mean %.1f ps" % (
             corner, engine, len(values), side, values[0], values[-1], sum(values) / len(values)))
-    for (engine, path_type), (skew, source, target) in sorted(worst.items()):
-        check.say("%s %s: largest skew on %s paths %.1f ps, from %s to %s" % (
-            corner, engine, "hold" if path_type == "min" else "setup", skew, source, target))
-        if corner == "FF" and path_type == "min" and abs(skew) > limit:
-            check.problem("%s %s: port registers %.1f ps apart at hold, over %.0f ps" % (
-                corner, engine, skew, limit))
-    return max(abs(skew) for (_, path_type), (skew, _, _) in worst.items() if path_type == "min")
+
+    # Largest skew on a path across each engine's pins
+    worst = {}
+    unpaired = 0
+    for (source, target), engine in pairs.items():
+        if source not in nominal or target not in nominal:
+            unpaired += 1
+            continue
+        skew = nominal[target] - nominal[source]
+        if engine not in worst or abs(skew) > abs(worst[engine][0]):
+            worst[engine] = (skew, source, target)
+    if unpaired:
+        check.say("%s: %d boundary paths without both an early and a late clock arrival at each end" % (corner, unpaired))
+    if not worst:
+        check.stop("no boundary path has both arrivals at both ends in %s" % path)
+    for engine, (skew, source, target) in sorted(worst.items()):
+        check.say("%s %s: largest skew across the boundary %.1f ps, from %s to %s" % (corner, engine, skew, source, target))
+        if abs(skew) > limit:
+            check.problem("%s %s: port registers %.1f ps apart, over %.0f ps" % (corner, engine, skew, limit))
+    return max(abs(skew) for skew, _, _ in worst.values())
 
 
 def session_figures(check, log, label):
@@ -109,7 +134,7 @@ def body(check):
                         help="propagated behind a built tree, ideal before it")
     parser.add_argument("--core-period", type=float, default=1250.0, help="clk_core period in func, in ps")
     parser.add_argument("--skew-limit", type=float, default=24.0,
-                        help="largest skew in ps between engine and cluster port registers at FF hold")
+                        help="largest skew in ps between engine and cluster port registers, at SS and FF")
     parser.add_argument("--constraints", default=str(ROOT / "constraints"),
                         help="folder of cluster_MODE.sdc and engine_MODE.sdc")
     parser.add_argument("--out", required=True, help="build folder of this check")
@@ -175,7 +200,8 @@ def body(check):
         if hold[0] < 0:
             check.problem("%s hold at FF: worst %.1f ps, TNS %.1f ps" % (mode, hold[0], hold[1]))
     if args.clocks == "propagated":
-        summary.append("engine port register skew %.1f ps at FF" % results[("func", "FF")]["skew"])
+        summary.append("engine port register skew %.1f ps at SS and %.1f ps at FF" % (
+            results[("func", "SS")]["skew"], results[("func", "FF")]["skew"]))
     else:
         check.problem("clocks are ideal, so the skew between engine and cluster port registers is not measured")
     check.finish("; ".join(summary))
