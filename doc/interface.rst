@@ -134,6 +134,12 @@ effect.
      - RW
      - 0
      - bits 1:0 engine, bits 3:2 passes (0 none, 1, 2; 3 acts as 2), bits 5:4 byte mask
+   * - 0x18
+     - ``COMPRESSED_LIMIT``
+     - core
+     - RW
+     - 0xE00
+     - bits 11:0: the largest packed length in bytes that is kept compressed
    * - 0x20
      - ``PAGES_COMPRESSED``
      - core
@@ -188,11 +194,38 @@ effect.
      - RO, write clears
      - 0
      - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low
+   * - 0x44
+     - ``LOW_SAVINGS``
+     - core
+     - RO, write clears
+     - 0
+     - verdicts stored for too little saving
 
 Counters are 32 bits wide and wrap. A page counts when its last beat leaves.
 The drop counters count every dropped lookup and candidate, also those of a
 pass that a flush later abandons, so they match the reference model's counts
 exactly only in traffic without a mismatch.
+
+A page is kept compressed only if its packed length is at most
+``COMPRESSED_LIMIT`` (3,584 bytes after reset, a saving of one eighth). Any
+value from 0 to 4,095 is legal. The limit that applies to a page is the value
+when its first beat is accepted, as for ``CONTROL`` bit 0. On a page's first
+pass the verdict is decided in this order:
+
+#. store-all mode set: form 2, and the page runs no pass
+#. expansion (packed length 4,096 or more): form 2, counted in ``EXPANSIONS``
+#. packed length over the limit: form 2, counted in ``LOW_SAVINGS``
+#. match: form 0
+#. mismatch: the page runs a second pass, counted in ``MISMATCHES``
+
+A second pass decides in the same order, except that a match gives form 1 and
+a mismatch gives form 2. A page over the limit therefore runs one pass only
+and never counts in ``MISMATCHES``. ``LOW_SAVINGS`` counts the verdicts over
+the limit but under 4,096 bytes, and an expansion counts in ``EXPANSIONS``
+alone. With the limit at 4,095 a page is stored
+exactly after an expansion or a second mismatch. The reset value keeps the
+line rate on streams of pages that pack to more than 3,584 bytes, while a
+higher limit can make such a stream wait for staging room.
 
 ``INJECT`` takes effect as the design plan's Injection section describes.
 Its passes field reads back as zero once a page has taken the setting. A
@@ -210,7 +243,8 @@ Core reset
 ----------
 
 While the core reset is in effect, the cluster is emptied. Pages in flight
-are lost, and every counter, ``CONTROL`` and ``INJECT`` return to zero.
+are lost, every counter, ``CONTROL`` and ``INJECT`` return to zero, and
+``COMPRESSED_LIMIT`` returns to 0xE00.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low, and a request to a core
 register is not acknowledged until the reset has ended. ``ID`` and ``STATUS``
 answer throughout. ``STATUS`` bit 0 follows the core's reset through two
@@ -328,9 +362,21 @@ follows, or the order is free where the table says so.
    * - injection on a page that expands
      - The expansion decides. The page leaves as form 2 and counts in
        ``EXPANSIONS``, not in ``MISMATCHES``, and its setting is used up.
+   * - injection on a page over the limit
+     - The limit decides, with a count of one or two. The page leaves as form
+       2 after its first pass and counts in ``LOW_SAVINGS``, not in
+       ``MISMATCHES``, and its setting is used up.
+   * - a mismatch on a page over the limit
+     - The limit decides. The page runs no second pass, leaves as form 2 and
+       counts in ``LOW_SAVINGS`` alone.
    * - ``CONTROL`` bit 0 changed mid-traffic
      - Each page is decided when its first beat is accepted, and the pages
        leave in arrival order whatever their treatment.
+   * - ``COMPRESSED_LIMIT`` changed mid-traffic, raised or lowered
+     - Each page keeps the limit in effect when its first beat was accepted,
+       also for its second pass. A write during a page's arrival or passes
+       applies from the next page whose first beat is accepted after the
+       write has taken effect, and the pages leave in arrival order.
    * - a mismatch while the next pass runs
      - The later pass is abandoned and run again after the rerun, and the
        pages leave in arrival order. The later page's form comes from its own

@@ -259,9 +259,11 @@ def decode(packed):
     return bytes(out)
 
 
-def verdict(packed, reference, inject_mask=0):
+def verdict(packed, reference, inject_mask=0, limit=PAGE_BYTES - 1):
     if len(packed) >= PAGE_BYTES:
         return "expand"
+    if len(packed) > limit:
+        return "limit"
     stream = bytearray(packed)
     if inject_mask & 1 and len(stream) > 0:
         stream[0] ^= 1
@@ -284,6 +286,8 @@ CHECK_NONE = 2
 
 CONTROL = 0x10
 INJECT = 0x14
+COMPRESSED_LIMIT = 0x18
+LIMIT_RESET = 3584
 COUNTERS = [
     (0x20, "PAGES_COMPRESSED"),
     (0x24, "PAGES_RECOMPRESSED"),
@@ -294,6 +298,7 @@ COUNTERS = [
     (0x38, "DROPPED_LOOKUPS"),
     (0x3C, "DROPPED_CANDIDATES"),
     (0x40, "INPUT_STALLS"),
+    (0x44, "LOW_SAVINGS"),
 ]
 COUNTER_INDEX = {name: index for index, (address, name) in enumerate(COUNTERS)}
 BEATS_PER_PAGE = PAGE_BYTES // 16
@@ -314,11 +319,12 @@ class Beat:
 
 
 class PageRecord:
-    def __init__(self, index, engine, store_all, injection):
+    def __init__(self, index, engine, store_all, injection, limit=LIMIT_RESET):
         self.index = index
         self.engine = engine
         self.store_all = store_all
         self.injection = injection
+        self.limit = limit
         self.data = b""
         self.framing_error = False
         self.verdicts = []
@@ -326,9 +332,10 @@ class PageRecord:
         self.packed_length = None
 
     def __repr__(self):
-        return ("PageRecord(%d, engine=%d, form=%s, flag=%d, store_all=%d, injection=%s, verdicts=%s, packed=%s)"
+        return ("PageRecord(%d, engine=%d, form=%s, flag=%d, store_all=%d, injection=%s, limit=%d, verdicts=%s, "
+                "packed=%s)"
                 % (self.index, self.engine, self.form, self.framing_error, self.store_all, self.injection,
-                   self.verdicts, self.packed_length))
+                   self.limit, self.verdicts, self.packed_length))
 
 
 class ClusterResult:
@@ -344,6 +351,7 @@ class Cluster:
         tag_bits(candidates)
         self.candidates = candidates
         self.control = 0
+        self.limit = LIMIT_RESET
         self.injection = None
         self.counters = [0] * len(COUNTERS)
         self.checks = [CHECK_EXACT] * len(COUNTERS)
@@ -366,6 +374,9 @@ class Cluster:
             # Treat a count of three as two, as the register map states
             passes = min(passes, 2)
             self.injection = None if passes == 0 else (data & 3, passes, (data >> 4) & 3)
+            return
+        if address == COMPRESSED_LIMIT:
+            self.limit = data & 0xFFF
             return
 
         # Clear the counter. Pages sent before the write may still be in flight,
@@ -399,7 +410,7 @@ class Cluster:
             if self.injection is not None and self.injection[0] == engine and not store_all:
                 injection = self.injection[1:]
                 self.injection = None
-            self.current = PageRecord(index, engine, store_all, injection)
+            self.current = PageRecord(index, engine, store_all, injection, self.limit)
             self.pages.append(self.current)
             self.collected = bytearray()
 
@@ -420,10 +431,12 @@ class Cluster:
     def run_pass(self, page, result, mask):
         self.count("DROPPED_LOOKUPS", result.lookup_drops)
         self.count("DROPPED_CANDIDATES", result.candidate_drops)
-        outcome = verdict(result.packed, page.data, mask)
+        outcome = verdict(result.packed, page.data, mask, page.limit)
         page.verdicts.append(outcome)
         if outcome == "expand":
             self.count("EXPANSIONS")
+        if outcome == "limit":
+            self.count("LOW_SAVINGS")
         if outcome == "mismatch":
             self.count("MISMATCHES")
         return outcome

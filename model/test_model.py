@@ -415,11 +415,92 @@ def cluster_scenario(pages, model):
         engine = keelback.compress_page(page)
         lookups += passes * engine.lookup_drops
         candidates += passes * engine.candidate_drops
-    counters = [6, 2, 3, 4, 1, 3, lookups, candidates, 0]
-    checks = [0, 0, 0, 0, 0, 0, 1, 1, 2]
+    counters = [6, 2, 3, 4, 1, 3, lookups, candidates, 0, 0]
+    checks = [0, 0, 0, 0, 0, 0, 1, 1, 2, 0]
     expect(result.counters == counters, "counters %s, not %s" % (result.counters, counters))
     expect(result.checks == checks, "counter checks %s" % result.checks)
     return problems, result
+
+
+class ClusterLimitAtVerdict(keelback.Cluster):
+    def run_pass(self, page, result, mask):
+        page.limit = self.limit
+        return super().run_pass(page, result, mask)
+
+
+def test_limit(pages):
+    print("compressed limit")
+    texts = [page for name, page in pages if name.startswith("text")]
+    sizes = [keelback.compress_page(page).packed_length for page in texts]
+    length = sizes[0]
+    others = [page for page, size in zip(texts, sizes) if size != length][:3]
+    check(len(others) == 3, "text pages all pack to %d bytes" % length)
+    limit = keelback.COMPRESSED_LIMIT
+    low = keelback.COUNTER_INDEX["LOW_SAVINGS"]
+    mismatches = keelback.COUNTER_INDEX["MISMATCHES"]
+    expansions = keelback.COUNTER_INDEX["EXPANSIONS"]
+
+    # a page at the limit stays compressed, one byte over is stored
+    beats = split_beats(texts[0]) * 2
+    result = keelback.Cluster(2).run(beats, [(0, limit, length), (1, limit, length - 1)])
+    check([page.form for page in result.pages] == [0, 2], "forms at and over the limit %s"
+          % [page.form for page in result.pages])
+    check(result.pages[1].verdicts == ["limit"], "verdicts over the limit %s" % result.pages[1].verdicts)
+    check(result.counters[low] == 1 and result.counters[expansions] == 0, "counters %s" % result.counters)
+
+    # an injection on a page over the limit is used up without a rerun
+    for passes in (1, 2):
+        beats = split_beats(texts[0]) * 5
+        events = [(0, limit, length - 1), (0, keelback.INJECT, 0x0 | passes << 2 | 1 << 4), (1, limit, 0xE00)]
+        result = keelback.Cluster(2).run(beats, events)
+        check([page.form for page in result.pages] == [2, 0, 0, 0, 0],
+              "forms with a %d-pass injection over the limit %s" % (passes, [page.form for page in result.pages]))
+        check(result.pages[0].verdicts == ["limit"] and result.counters[mismatches] == 0,
+              "verdicts %s, mismatches %d" % (result.pages[0].verdicts, result.counters[mismatches]))
+
+    # the limit is taken with the first beat, so a write mid-page waits
+    beats = split_beats(texts[0]) * 3
+    events = [(0, limit, 0), (1, limit, 4095), (2, limit, length - 1)]
+    result = keelback.Cluster(2).run(beats, events)
+    check([page.limit for page in result.pages] == [0, 4095, length - 1], "limits %s"
+          % [page.limit for page in result.pages])
+    check([page.form for page in result.pages] == [2, 0, 2], "forms as the limit changes %s"
+          % [page.form for page in result.pages])
+    check(result.counters[low] == 2, "LOW_SAVINGS %d" % result.counters[low])
+    variant = ClusterLimitAtVerdict(2)
+    beats = split_beats(texts[0]) + split_beats(texts[0])[:100]
+    variant.run(beats, [(0, limit, length - 1)])
+    variant.write(limit, 4095)
+    for data, last in split_beats(texts[0])[100:]:
+        variant.beat(data, last)
+    taken = variant.pages[1].form
+    check(taken == 0, "variant that takes the limit at the verdict gives form %s" % taken)
+    reference = keelback.Cluster(2)
+    reference.run(beats, [(0, limit, length - 1)])
+    reference.write(limit, 4095)
+    for data, last in split_beats(texts[0])[100:]:
+        reference.beat(data, last)
+    check(reference.pages[1].form == 2, "a limit written mid-page changed that page")
+    print("  %d-byte page: form 0 at the limit, form 2 one byte below; a mid-page write waits for the next page"
+          % length)
+
+    # at 4,095 only mismatches and expansions store a page
+    beats = []
+    for name, page in pages:
+        beats += split_beats(page)
+    plain = keelback.Cluster(2).run(beats, [(0, limit, 4095)])
+    check(plain.counters[low] == 0, "LOW_SAVINGS %d at 4,095" % plain.counters[low])
+    for page in plain.pages:
+        stored = page.packed_length >= 4096
+        check((page.form == 2) == stored, "page %d of %d bytes leaves as form %d" % (page.index, page.packed_length,
+                                                                                   page.form))
+    near = sum(1 for page in plain.pages if 3584 < page.packed_length < 4096)
+    check(near > 0, "no page between 3,584 and 4,095 bytes")
+    reset = keelback.Cluster(2).run(beats)
+    check(reset.counters[low] == near, "LOW_SAVINGS %d at the reset value, %d near-full pages"
+          % (reset.counters[low], near))
+    print("  %d pages at 4,095 stored only on expansion; %d near-full pages stored at the reset value"
+          % (len(plain.pages), near))
 
 
 class ClusterWithoutDrop(keelback.Cluster):
@@ -492,7 +573,7 @@ def check_vectors(case, outdir):
     events = read_hex(os.path.join(outdir, "events.hex"), 14)
     counters = read_hex(os.path.join(outdir, "counters.hex"), 9)
     sizes = read_hex(os.path.join(outdir, "sizes.hex"), 8)
-    if sizes != [len(stimulus), len(expected), len(events)] or len(counters) != 9:
+    if sizes != [len(stimulus), len(expected), len(events)] or len(counters) != len(keelback.COUNTERS):
         problems.append("sizes %s against %d/%d/%d lines" % (sizes, len(stimulus), len(expected), len(events)))
 
     # unpack the fields and run the cluster model again on them
@@ -602,6 +683,7 @@ def main():
     test_engine(pages)
     test_broken_variants(pages)
     test_cluster(pages)
+    test_limit(pages)
     test_make_case()
     if failures:
         print("FAILED %d checks" % len(failures))
