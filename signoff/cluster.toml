@@ -1662,11 +1662,11 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop reset synchronizer in its own clock domain"
 
-# The register map's writable fields are at most six bits wide
+# The register map's writable fields are at most twelve bits wide
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "CONTROL and INJECT hold bits 5 to 0 at most and the counters clear on any write, so no register reads write data bits 31 to 6"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "CONTROL, INJECT and COMPRESSED_LIMIT hold bits 11 to 0 at most and the counters clear on any write, so no register reads write data bits 31 to 12"
 
 # Register port handshake between clk_reg and clk_core
 [[crossing]]

@@ -11,6 +11,7 @@ module cl_axis_in (
   output logic         s_axis_tready,
 
   input  logic         store_all,
+  input  logic [11:0]  compressed_limit,
   input  logic [1:0]   inject_engine,
   input  logic [1:0]   inject_passes,
   input  logic [1:0]   inject_mask,
@@ -24,6 +25,7 @@ module cl_axis_in (
   output logic         beat_last,
   output logic         beat_frame,
   output logic         beat_store,
+  output logic [11:0]  beat_limit,
   output logic [1:0]   beat_inject_mask,
   output logic [1:0]   beat_inject_passes,
   input  logic         beat_ready
@@ -54,6 +56,7 @@ module cl_axis_in (
   logic         slot_pad   [2];
   logic         slot_frame [2];
   logic         slot_store [2];
+  logic [11:0]  slot_limit [2];
   logic [1:0]   slot_mask  [2];
   logic [1:0]   slot_passes [2];
 
@@ -102,6 +105,7 @@ module cl_axis_in (
     logic         pad;
     logic         frame;
     logic         store;
+    logic [11:0]  limit;
     logic [1:0]   mask;
     logic [1:0]   passes;
 
@@ -118,6 +122,7 @@ module cl_axis_in (
       pad    <= accept_pad;
       frame  <= accept_frame;
       store  <= store_all;
+      limit  <= compressed_limit;
       mask   <= inject_take ? inject_mask : 2'd0;
       passes <= take_passes;
     end
@@ -127,6 +132,7 @@ module cl_axis_in (
     assign slot_pad[s]    = pad;
     assign slot_frame[s]  = frame;
     assign slot_store[s]  = store;
+    assign slot_limit[s]  = limit;
     assign slot_mask[s]   = mask;
     assign slot_passes[s] = passes;
   end
@@ -167,6 +173,7 @@ module cl_axis_in (
   assign beat_last          = (row == 8'd255);
   assign beat_frame         = pad_active || slot_frame[read_slot];
   assign beat_store         = slot_store[read_slot];
+  assign beat_limit         = slot_limit[read_slot];
   assign beat_inject_mask   = slot_mask[read_slot];
   assign beat_inject_passes = slot_passes[read_slot];
 

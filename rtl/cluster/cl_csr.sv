@@ -15,6 +15,7 @@ module cl_csr (
 
   // Configuration
   output logic        store_all,
+  output logic [11:0] compressed_limit,
   output logic [1:0]  inject_engine,
   output logic [1:0]  inject_passes,
   output logic [1:0]  inject_mask,
@@ -26,6 +27,7 @@ module cl_csr (
   input  logic        page_done_frame,
   input  logic [3:0]  mismatch_events,
   input  logic [3:0]  expand_events,
+  input  logic [3:0]  low_saving_events,
   input  logic        input_stall,
   input  logic [7:0]  ev_lookup_drop,
   input  logic [19:0] ev_candidate_drop
@@ -33,7 +35,9 @@ module cl_csr (
 
   localparam logic [7:0] ADDR_CONTROL = 8'h10;
   localparam logic [7:0] ADDR_INJECT  = 8'h14;
-  localparam int COUNTERS = 9;
+  localparam logic [7:0] ADDR_LIMIT   = 8'h18;
+  localparam logic [11:0] LIMIT_RESET = 12'hE00;
+  localparam int COUNTERS = 10;
 
   localparam int PAGES_COMPRESSED   = 0;
   localparam int PAGES_RECOMPRESSED = 1;
@@ -44,6 +48,7 @@ module cl_csr (
   localparam int DROPPED_LOOKUPS    = 6;
   localparam int DROPPED_CANDIDATES = 7;
   localparam int INPUT_STALLS       = 8;
+  localparam int LOW_SAVINGS        = 9;
 
   logic         request_sync;
   logic         access;
@@ -61,6 +66,7 @@ module cl_csr (
   logic [6:0]   candidate_sum;
   logic [2:0]   mismatch_sum;
   logic [2:0]   expand_sum;
+  logic [2:0]   low_saving_sum;
 
   // Show the reset to the register port
   always_ff @(posedge clk) begin
@@ -101,6 +107,9 @@ module cl_csr (
     if (request_address == ADDR_INJECT) begin
       read_value = {26'd0, inject_mask, inject_passes, inject_engine};
     end
+    if (request_address == ADDR_LIMIT) begin
+      read_value = {20'd0, compressed_limit};
+    end
     for (int i = 0; i < COUNTERS; i++) begin
       if (request_address == 8'(8'h20 + 4 * i)) begin
         read_value = counter[i];
@@ -111,13 +120,17 @@ module cl_csr (
   // Configuration; a write replaces an injection that is still waiting
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_all     <= 1'b0;
-      inject_engine <= 2'd0;
+      store_all        <= 1'b0;
+      compressed_limit <= LIMIT_RESET;
+      inject_engine    <= 2'd0;
       inject_passes <= 2'd0;
       inject_mask   <= 2'd0;
     end else begin
       if (access && request_write && (request_address == ADDR_CONTROL)) begin
         store_all <= request_wdata[0];
+      end
+      if (access && request_write && (request_address == ADDR_LIMIT)) begin
+        compressed_limit <= request_wdata[11:0];
       end
       if (access && request_write && (request_address == ADDR_INJECT)) begin
         inject_engine <= request_wdata[1:0];
@@ -138,6 +151,7 @@ module cl_csr (
       candidate_sum <= 7'd0;
       mismatch_sum  <= 3'd0;
       expand_sum    <= 3'd0;
+      low_saving_sum <= 3'd0;
     end else begin
       lookup_q      <= ev_lookup_drop;
       candidate_q   <= ev_candidate_drop;
@@ -148,6 +162,8 @@ module cl_csr (
                        3'(mismatch_events[3]);
       expand_sum    <= 3'(expand_events[0]) + 3'(expand_events[1]) + 3'(expand_events[2]) +
                        3'(expand_events[3]);
+      low_saving_sum <= 3'(low_saving_events[0]) + 3'(low_saving_events[1]) + 3'(low_saving_events[2]) +
+                        3'(low_saving_events[3]);
     end
   end
 
@@ -160,6 +176,7 @@ module cl_csr (
   assign increment[DROPPED_LOOKUPS]    = 7'(lookup_sum);
   assign increment[DROPPED_CANDIDATES] = candidate_sum;
   assign increment[INPUT_STALLS]       = 7'(input_stall);
+  assign increment[LOW_SAVINGS]        = 7'(low_saving_sum);
 
   // Count, and restart from this cycle's events on any write. The upper half
   // takes the carry of the lower half one cycle later to keep the adders

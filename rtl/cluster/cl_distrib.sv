@@ -12,6 +12,7 @@ module cl_distrib (
   input  logic         beat_last,
   input  logic         beat_frame,
   input  logic         beat_store,
+  input  logic [11:0]  beat_limit,
   input  logic [1:0]   beat_inject_mask,
   input  logic [1:0]   beat_inject_passes,
   output logic         beat_ready,
@@ -26,6 +27,7 @@ module cl_distrib (
   output logic         fill_last,
   output logic         fill_frame,
   output logic         fill_store,
+  output logic [11:0]  fill_limit,
   output logic [1:0]   fill_inject_mask,
   output logic [1:0]   fill_inject_passes,
 
@@ -46,6 +48,7 @@ module cl_distrib (
   logic         bus_last;
   logic         bus_frame;
   logic         bus_store;
+  logic [11:0]  bus_limit;
   logic [1:0]   bus_mask;
   logic [1:0]   bus_passes;
   logic [127:0] bus_data;
@@ -86,6 +89,7 @@ module cl_distrib (
     bus_last   <= beat_last;
     bus_frame  <= beat_frame;
     bus_store  <= beat_store;
+    bus_limit  <= beat_limit;
     bus_mask   <= beat_inject_mask;
     bus_passes <= beat_inject_passes;
     bus_data   <= beat_data;
@@ -109,6 +113,7 @@ module cl_distrib (
   assign fill_last          = bus_last;
   assign fill_frame         = bus_frame;
   assign fill_store         = bus_store;
+  assign fill_limit         = bus_limit;
   assign fill_inject_mask   = bus_mask;
   assign fill_inject_passes = bus_passes;
 

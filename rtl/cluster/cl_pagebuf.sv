@@ -13,6 +13,7 @@ module cl_pagebuf (
   input  logic         fill_last,
   input  logic         fill_frame,
   input  logic         fill_store,
+  input  logic [11:0]  fill_limit,
   input  logic [1:0]   fill_inject_mask,
   input  logic [1:0]   fill_inject_passes,
   input  logic [127:0] fill_data,
@@ -23,6 +24,7 @@ module cl_pagebuf (
   output logic [1:0]   buffer_store,
   output logic [1:0]   buffer_frame,
   output logic [1:0]   buffer_retry,
+  output logic [23:0]  buffer_limit,
 
   // Engine streams
   output logic [31:0]  cmp_data,
@@ -40,6 +42,7 @@ module cl_pagebuf (
   // Passes under way, oldest at the head
   output logic         pass_start,
   output logic [1:0]   pass_tag,
+  output logic [8:0]   pass_capacity,
   output logic [3:0]   live_tags,
   output logic         head_valid,
   output logic         head_buffer,
@@ -71,6 +74,8 @@ module cl_pagebuf (
   logic         newest;
   logic [1:0]   inject_mask   [2];
   logic [1:0]   inject_passes [2];
+  logic [11:0]  limit         [2];
+  logic [8:0]   capacity      [2];
   logic [1:0]   ref_needs;
   logic [1:0]   arrive;
 
@@ -172,6 +177,7 @@ module cl_pagebuf (
   assign buffer_store = store;
   assign buffer_frame = frame;
   assign buffer_retry = retry;
+  assign buffer_limit = {limit[1], limit[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,10 +234,12 @@ module cl_pagebuf (
         visited[b]       <= 1'b0;
         inject_mask[b]   <= 2'd0;
         inject_passes[b] <= 2'd0;
+        limit[b]         <= 12'd0;
       end else begin
         if (fill_valid && fill_first && (fill_buffer == 1'(b))) begin
           busy[b]          <= 1'b1;
           store[b]         <= fill_store;
+          limit[b]         <= fill_limit;
           frame[b]         <= 1'b0;
           retry[b]         <= 1'b0;
           visited[b]       <= 1'b0;
@@ -448,6 +456,13 @@ module cl_pagebuf (
   // Open a pass with its first compress word
   assign pass_start = cmp_send_first;
   assign pass_tag   = tag_count + 2'd1;
+
+  // Give the ring the words that a page within its limit can need
+  for (genvar b = 0; b < 2; b++) begin : g_capacity
+    assign capacity[b] = 9'(limit[b][11:4]) + 9'(limit[b][3:0] != 4'd0);
+  end
+
+  assign pass_capacity = capacity[cmp_row_buffer[cmp_read_slot]];
   assign head_valid  = list_valid[list_read];
   assign head_buffer = list_buffer[list_read];
   assign head_tag    = list_tag[list_read];

@@ -54,8 +54,8 @@ module cl_regport (
   );
 
   // Decode the registers that live in the core domain
-  assign core_register = (reg_addr == 8'h10) || (reg_addr == 8'h14) ||
-                         ((reg_addr >= 8'h20) && (reg_addr <= 8'h40) && (reg_addr[1:0] == 2'b00));
+  assign core_register = (reg_addr == 8'h10) || (reg_addr == 8'h14) || (reg_addr == 8'h18) ||
+                         ((reg_addr >= 8'h20) && (reg_addr <= 8'h44) && (reg_addr[1:0] == 2'b00));
 
   always_comb begin
     local_value = 32'd0;

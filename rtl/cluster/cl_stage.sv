@@ -17,6 +17,7 @@ module cl_stage (
   input  logic [15:0]  live_tags,
   input  logic [3:0]   pass_start,
   input  logic [7:0]   pass_tag,
+  input  logic [35:0]  pass_capacity,
   input  logic [3:0]   commit,
   input  logic [7:0]   commit_tag,
   input  logic [3:0]   rollback,
@@ -47,6 +48,11 @@ module cl_stage (
   logic [8:0]   free_pointer  [4];
   logic [8:0]   owed          [4];
   logic [8:0]   count         [4][4];
+  logic [8:0]   capacity      [4][4];
+  logic         open          [4][4];
+  logic [3:0]   start_late;
+  logic [1:0]   start_tag     [4];
+  logic [8:0]   start_capacity [4];
   logic [3:0]   ring_hit;
 
   // Macro side
@@ -105,10 +111,26 @@ module cl_stage (
       end
     end
 
-    // Write words of live passes, drop the rest with an immediate credit
-    assign word_write[e] = word_valid[e] && live_tags[4 * e + word_tag[e]];
-    assign word_dead[e]  = word_valid[e] && !live_tags[4 * e + word_tag[e]];
+    // Write words of live passes up to the page's capacity, drop the rest
+    // with an immediate credit
+    assign word_write[e] = word_valid[e] && live_tags[4 * e + word_tag[e]] && open[e][word_tag[e]];
+    assign word_dead[e]  = word_valid[e] && !(live_tags[4 * e + word_tag[e]] && open[e][word_tag[e]]);
     assign ring_hit[e]   = ring_grant && (ring_engine == 2'(e));
+
+    // Take a pass's capacity a cycle after its start, long before its first
+    // word can arrive, to keep the flush off the capacity path
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start_late[e] <= 1'b0;
+      end else begin
+        start_late[e] <= pass_start[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      start_tag[e]      <= pass_tag[2 * e +: 2];
+      start_capacity[e] <= pass_capacity[9 * e +: 9];
+    end
 
     for (genvar t = 0; t < 4; t++) begin : g_tag
       always_ff @(posedge clk) begin
@@ -118,6 +140,19 @@ module cl_stage (
           count[e][t] <= 9'd0;
         end else if (word_write[e] && (word_tag[e] == 2'(t))) begin
           count[e][t] <= count[e][t] + 9'd1;
+        end
+      end
+
+      // Close a pass's ring space once it holds the words of the page's limit
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          capacity[e][t] <= 9'd0;
+          open[e][t]     <= 1'b0;
+        end else if (start_late[e] && (start_tag[e] == 2'(t))) begin
+          capacity[e][t] <= start_capacity[e];
+          open[e][t]     <= (start_capacity[e] != 9'd0);
+        end else if (word_write[e] && (word_tag[e] == 2'(t))) begin
+          open[e][t] <= ((count[e][t] + 9'd1) != capacity[e][t]);
         end
       end
 

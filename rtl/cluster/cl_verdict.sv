@@ -21,6 +21,7 @@ module cl_verdict (
   input  logic [1:0]   buffer_store,
   input  logic [1:0]   buffer_frame,
   input  logic [1:0]   buffer_retry,
+  input  logic [23:0]  buffer_limit,
   output logic         pass_pop,
   output logic         flush,
   output logic         flush_buffer,
@@ -46,7 +47,8 @@ module cl_verdict (
   input  logic         page_pop,
 
   output logic         mismatch_event,
-  output logic         expand_event
+  output logic         expand_event,
+  output logic         low_saving_event
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -61,6 +63,8 @@ module cl_verdict (
   logic [1:0]   verdict_pass;
   logic         flushed;
   logic         waiting;
+  logic [1:0]   over;
+  logic         over_limit;
 
   logic         accept;
   logic         mismatch;
@@ -109,9 +113,18 @@ module cl_verdict (
     verdict_pass   <= vd_pass;
   end
 
+  // Compare the length with both buffers' limits ahead of the head's verdict
+  for (genvar b = 0; b < 2; b++) begin : g_over
+    always_ff @(posedge clk) begin
+      over[b] <= (vd_length > {1'b0, buffer_limit[12 * b +: 12]});
+    end
+  end
+
+  assign over_limit = over[head_buffer] && !verdict_expand;
+
   // Take the verdict of the oldest pass; others belong to abandoned passes
   assign accept        = verdict_valid && head_valid && (verdict_pass == head_tag) && !waiting;
-  assign mismatch      = !verdict_expand && !verdict_match;
+  assign mismatch      = !verdict_expand && !over_limit && !verdict_match;
   assign second        = buffer_retry[head_buffer];
   assign first_fail    = accept && mismatch && !second;
   assign final_verdict = accept && !first_fail;
@@ -122,6 +135,7 @@ module cl_verdict (
   assign commit_tag     = head_tag;
   assign mismatch_event = accept && mismatch;
   assign expand_event   = accept && verdict_expand;
+  assign low_saving_event = accept && over_limit;
 
   // Flush one cycle after a first mismatch and rerun every page without a final verdict
   always_ff @(posedge clk) begin
@@ -172,7 +186,7 @@ module cl_verdict (
       if (final_verdict && (head_buffer == 1'(b))) begin
         final_words[b] <= pass_words;
         final_tail[b]  <= verdict_length[3:0] - 4'd1;
-        if (verdict_match && !verdict_expand) begin
+        if (verdict_match && !verdict_expand && !over_limit) begin
           final_form[b] <= second ? FORM_RECOMPRESSED : FORM_COMPRESSED;
         end else begin
           final_form[b] <= FORM_STORED;
@@ -259,7 +273,7 @@ module cl_verdict (
     if (rst_n && reset_signature == RESET_SIGNATURE) begin
       pop_valid: assert (!(page_pop && !page_valid));
       ring_in_order: assert (!(free_ring && queue_free != queue_emit));
-      words_agree: assert (!(final_verdict && verdict_match && !verdict_expand &&
+      words_agree: assert (!(final_verdict && verdict_match && !verdict_expand && !over_limit &&
                              (pass_words != 9'((verdict_length + 13'd15) >> 4))));
     end
   end

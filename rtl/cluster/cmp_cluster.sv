@@ -37,6 +37,7 @@ module cmp_cluster (
 
   // Input and distribution
   logic          store_all;
+  logic [11:0]   compressed_limit;
   logic [1:0]    inject_engine;
   logic [1:0]    inject_passes;
   logic [1:0]    inject_mask;
@@ -49,6 +50,7 @@ module cmp_cluster (
   logic          beat_last;
   logic          beat_frame;
   logic          beat_store;
+  logic [11:0]   beat_limit;
   logic [1:0]    beat_inject_mask;
   logic [1:0]    beat_inject_passes;
   logic          beat_ready;
@@ -60,6 +62,7 @@ module cmp_cluster (
   logic          fill_last;
   logic          fill_frame;
   logic          fill_store;
+  logic [11:0]   fill_limit;
   logic [1:0]    fill_inject_mask;
   logic [1:0]    fill_inject_passes;
   logic [127:0]  fill_data_north;
@@ -95,6 +98,7 @@ module cmp_cluster (
   // Passes, verdicts and rings
   logic [3:0]    pass_start;
   logic [7:0]    pass_tag;
+  logic [35:0]   pass_capacity;
   logic [15:0]   live_tags;
   logic [3:0]    head_valid;
   logic [3:0]    head_buffer;
@@ -111,6 +115,7 @@ module cmp_cluster (
   logic [7:0]    buffer_store;
   logic [7:0]    buffer_frame;
   logic [7:0]    buffer_retry;
+  logic [95:0]   buffer_limit;
   logic [143:0]  tag_words;
   logic [3:0]    commit;
   logic [7:0]    commit_tag;
@@ -119,6 +124,7 @@ module cmp_cluster (
   logic [35:0]   skip_count;
   logic [3:0]    mismatch_events;
   logic [3:0]    expand_events;
+  logic [3:0]    low_saving_events;
 
   // Emitter
   logic [3:0]    page_valid;
@@ -177,6 +183,7 @@ module cmp_cluster (
     .s_axis_tlast       (s_axis_tlast),
     .s_axis_tready      (s_axis_tready),
     .store_all          (store_all),
+    .compressed_limit   (compressed_limit),
     .inject_engine      (inject_engine),
     .inject_passes      (inject_passes),
     .inject_mask        (inject_mask),
@@ -189,6 +196,7 @@ module cmp_cluster (
     .beat_last          (beat_last),
     .beat_frame         (beat_frame),
     .beat_store         (beat_store),
+    .beat_limit         (beat_limit),
     .beat_inject_mask   (beat_inject_mask),
     .beat_inject_passes (beat_inject_passes),
     .beat_ready         (beat_ready)
@@ -205,6 +213,7 @@ module cmp_cluster (
     .beat_last          (beat_last),
     .beat_frame         (beat_frame),
     .beat_store         (beat_store),
+    .beat_limit         (beat_limit),
     .beat_inject_mask   (beat_inject_mask),
     .beat_inject_passes (beat_inject_passes),
     .beat_ready         (beat_ready),
@@ -216,6 +225,7 @@ module cmp_cluster (
     .fill_last          (fill_last),
     .fill_frame         (fill_frame),
     .fill_store         (fill_store),
+    .fill_limit         (fill_limit),
     .fill_inject_mask   (fill_inject_mask),
     .fill_inject_passes (fill_inject_passes),
     .fill_data_north    (fill_data_north),
@@ -235,6 +245,7 @@ module cmp_cluster (
       .fill_last          (fill_last),
       .fill_frame         (fill_frame),
       .fill_store         (fill_store),
+      .fill_limit         (fill_limit),
       .fill_inject_mask   (fill_inject_mask),
       .fill_inject_passes (fill_inject_passes),
       .fill_data          ((e < 2) ? fill_data_north : fill_data_south),
@@ -244,6 +255,7 @@ module cmp_cluster (
       .buffer_store       (buffer_store[2 * e +: 2]),
       .buffer_frame       (buffer_frame[2 * e +: 2]),
       .buffer_retry       (buffer_retry[2 * e +: 2]),
+      .buffer_limit       (buffer_limit[24 * e +: 24]),
       .cmp_data           (cmp_data[32 * e +: 32]),
       .cmp_valid          (cmp_valid[e]),
       .cmp_last           (cmp_last[e]),
@@ -257,6 +269,7 @@ module cmp_cluster (
       .ctl_flush          (ctl_flush[e]),
       .pass_start         (pass_start[e]),
       .pass_tag           (pass_tag[2 * e +: 2]),
+      .pass_capacity      (pass_capacity[9 * e +: 9]),
       .live_tags          (live_tags[4 * e +: 4]),
       .head_valid         (head_valid[e]),
       .head_buffer        (head_buffer[e]),
@@ -293,6 +306,7 @@ module cmp_cluster (
       .buffer_store   (buffer_store[2 * e +: 2]),
       .buffer_frame   (buffer_frame[2 * e +: 2]),
       .buffer_retry   (buffer_retry[2 * e +: 2]),
+      .buffer_limit   (buffer_limit[24 * e +: 24]),
       .pass_pop       (pass_pop[e]),
       .flush          (flush[e]),
       .flush_buffer   (flush_buffer[e]),
@@ -313,7 +327,8 @@ module cmp_cluster (
       .page_buffer    (page_buffer[e]),
       .page_pop       (page_pop[e]),
       .mismatch_event (mismatch_events[e]),
-      .expand_event   (expand_events[e])
+      .expand_event   (expand_events[e]),
+      .low_saving_event (low_saving_events[e])
     );
   end
 
@@ -330,6 +345,7 @@ module cmp_cluster (
     .live_tags    (live_tags),
     .pass_start   (pass_start),
     .pass_tag     (pass_tag),
+    .pass_capacity (pass_capacity),
     .commit       (commit),
     .commit_tag   (commit_tag),
     .rollback     (rollback),
@@ -387,6 +403,7 @@ module cmp_cluster (
     .response_rdata    (core_rdata),
     .core_in_reset     (core_in_reset),
     .store_all         (store_all),
+    .compressed_limit  (compressed_limit),
     .inject_engine     (inject_engine),
     .inject_passes     (inject_passes),
     .inject_mask       (inject_mask),
@@ -396,6 +413,7 @@ module cmp_cluster (
     .page_done_frame   (page_done_frame),
     .mismatch_events   (mismatch_events),
     .expand_events     (expand_events),
+    .low_saving_events (low_saving_events),
     .input_stall       (input_stall),
     .ev_lookup_drop    (ev_lookup_drop),
     .ev_candidate_drop (ev_candidate_drop)
