@@ -41,6 +41,9 @@ module cmp_cluster_tb;
   localparam logic [7:0] ADDR_INJECT = 8'h14;
   localparam logic [7:0] ADDR_COUNTERS = 8'h20;
   localparam logic [7:0] ADDR_INPUT_STALLS = 8'h40;
+  localparam logic [7:0] ADDR_LIMIT = 8'h18;
+  localparam logic [7:0] ADDR_LOW_SAVINGS = 8'h44;
+  localparam int COUNTERS = 10;
   localparam logic [31:0] ID_VALUE = 32'h4B43_0001;
 
   // Output ready modes
@@ -112,7 +115,7 @@ module cmp_cluster_tb;
   logic [131:0] stim_mem [STIM_DEPTH];
   logic [151:0] expect_mem [EXPECT_DEPTH];
   logic [55:0] event_mem [EVENT_DEPTH];
-  logic [35:0] counter_mem [9];
+  logic [35:0] counter_mem [COUNTERS];
   logic [31:0] size_mem [3];
   string case_name;
   int stim_count;
@@ -254,7 +257,7 @@ module cmp_cluster_tb;
     folder = {case_root, "/", name};
     case_name = name;
     for (int i = 0; i < 3; i++) size_mem[i] = '1;
-    for (int i = 0; i < 9; i++) counter_mem[i] = '1;
+    for (int i = 0; i < COUNTERS; i++) counter_mem[i] = '1;
     for (int i = 0; i < STIM_DEPTH; i++) stim_mem[i] = '1;
     for (int i = 0; i < EXPECT_DEPTH; i++) expect_mem[i] = '1;
     for (int i = 0; i < EVENT_DEPTH; i++) event_mem[i] = '1;
@@ -281,7 +284,7 @@ module cmp_cluster_tb;
     for (int i = 0; i < expect_count; i++)
       if ($isunknown(expect_mem[i]) || expect_mem[i][151:149] != 3'd0 || expect_mem[i][147] != 1'b0)
         stop_run($sformatf("case %s expected line %0d is missing", name, i + 1));
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < COUNTERS; i++)
       if ($isunknown(counter_mem[i]) || counter_mem[i][35:32] > 4'd2)
         stop_run($sformatf("case %s counters line %0d is missing", name, i + 1));
     for (int i = 0; i < event_count; i++)
@@ -551,7 +554,7 @@ module cmp_cluster_tb;
       if (reg_ack === 1'b1 && reg_ack_prev === 1'b0) begin
         last_progress = core_cycle;
         if (reg_req !== 1'b1) fail("reg_ack rose without a request");
-        if (reg_addr >= ADDR_CONTROL && reg_addr <= ADDR_INPUT_STALLS && core_low_since_reg > 4)
+        if (reg_addr >= ADDR_CONTROL && reg_addr <= ADDR_LOW_SAVINGS && core_low_since_reg > 4)
           fail($sformatf("register 0x%02h acknowledged while the core is in reset", reg_addr));
       end
       if (reg_ack === 1'b0 && reg_ack_prev === 1'b1 && reg_req === 1'b1
@@ -791,9 +794,10 @@ module cmp_cluster_tb;
     logic [31:0] value;
     logic [31:0] expected;
     logic [7:0] address;
-    string names [9] = '{"PAGES_COMPRESSED", "PAGES_RECOMPRESSED", "PAGES_STORED", "MISMATCHES", "EXPANSIONS",
-                         "FRAMING_ERRORS", "DROPPED_LOOKUPS", "DROPPED_CANDIDATES", "INPUT_STALLS"};
-    for (int i = 0; i < 9; i++) begin
+    string names [COUNTERS] = '{"PAGES_COMPRESSED", "PAGES_RECOMPRESSED", "PAGES_STORED", "MISMATCHES",
+                                "EXPANSIONS", "FRAMING_ERRORS", "DROPPED_LOOKUPS", "DROPPED_CANDIDATES",
+                                "INPUT_STALLS", "LOW_SAVINGS"};
+    for (int i = 0; i < COUNTERS; i++) begin
       address = ADDR_COUNTERS + 8'(4 * i);
       expected = counter_mem[i][31:0];
       reg_read(address, value);
@@ -817,6 +821,8 @@ module cmp_cluster_tb;
     logic [31:0] value;
     reg_expect(ADDR_CONTROL, 32'd0, 32'h1, 1'b0, "CONTROL after core reset");
     reg_expect(ADDR_INJECT, 32'd0, 32'h3F, 1'b0, "INJECT after core reset");
+    reg_expect(ADDR_LIMIT, 32'hE00, '1, 1'b0, "COMPRESSED_LIMIT after core reset");
+    reg_expect(ADDR_LOW_SAVINGS, 32'd0, '1, 1'b0, "LOW_SAVINGS after core reset");
     for (int i = 0; i < 8; i++)
       reg_expect(ADDR_COUNTERS + 8'(4 * i), 32'd0, '1, 1'b0, "counter after core reset");
     reg_read(ADDR_INPUT_STALLS, value);
@@ -836,7 +842,7 @@ module cmp_cluster_tb;
     reg_expect(ADDR_ID, ID_VALUE, '1, 1'b0, "ID after an unlisted write");
 
     // Clear every counter by a write, with the cluster idle
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < COUNTERS; i++) begin
       reg_store(ADDR_COUNTERS + 8'(4 * i), 32'hFFFF_FFFF);
       reg_expect(ADDR_COUNTERS + 8'(4 * i), 32'd0, '1, 1'b0, "counter after a write");
     end
