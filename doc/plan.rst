@@ -432,6 +432,10 @@ Verdicts
    * - expand
      - the ring words are discarded and the page is emitted from its page
        buffer as form 2
+   * - over the limit (packed length above ``COMPRESSED_LIMIT`` and below
+       4096)
+     - as for expand, after one pass and whatever the match result, so the
+       page is never run again
    * - first mismatch
      - the cluster flushes the engine, waits for ``vd_flushed``, moves the
        write pointer back over the words of every abandoned pass (they are
@@ -441,7 +445,14 @@ Verdicts
      - the ring words are discarded and the page is emitted raw as form 2
 
 Words that arrive with the tag of an abandoned pass are not written, and
-their credit is returned at once. A page buffer is released after the verdict
+their credit is returned at once. The same holds for the words of a pass
+beyond the ``ceil(limit / 16)`` words that a page within its limit can need,
+where the limit is the one that the page took with its first beat. At the
+reset limit of 3,584 bytes a page therefore holds at most 224 ring words,
+which leaves 32 words for the next pass. That pass packs at most 4.25 bytes
+a cycle, so it needs up to 27 words in the 100 cycles before the previous
+verdict. A limit of 4,095 stores pages exactly as the requirements do, but a
+pass that follows a page of more than 224 words can then wait for credit. A page buffer is released after the verdict
 for a page emitted from the ring, and after emission for a stored one.
 
 Store-all mode
