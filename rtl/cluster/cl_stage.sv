@@ -113,8 +113,14 @@ module cl_stage (
 
     // Write words of live passes up to the page's capacity, drop the rest
     // with an immediate credit
-    assign word_write[e] = word_valid[e] && live_tags[4 * e + word_tag[e]] && open[e][word_tag[e]];
-    assign word_dead[e]  = word_valid[e] && !(live_tags[4 * e + word_tag[e]] && open[e][word_tag[e]]);
+    logic [3:0] take;
+
+    for (genvar t = 0; t < 4; t++) begin : g_take
+      assign take[t] = live_tags[4 * e + t] && open[e][t];
+    end
+
+    assign word_write[e] = word_valid[e] && take[word_tag[e]];
+    assign word_dead[e]  = word_valid[e] && !take[word_tag[e]];
     assign ring_hit[e]   = ring_grant && (ring_engine == 2'(e));
 
     // Take a pass's capacity a cycle after its start, long before its first
