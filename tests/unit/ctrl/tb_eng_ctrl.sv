@@ -208,6 +208,27 @@ module tb_eng_ctrl;
     check("verdict count after flush", verdicts.size(), 6);
     expect_verdict(5, 3, 1, 0, 20);
 
+    // Reset for exactly the cycle in which the merged results would issue
+    $display("tb_eng_ctrl: a one-cycle reset in the cycle of an issue raises no verdict");
+    pack(0, 30, 1'b0);
+    result(0, 1'b1);
+    rst_n = 1'b0;
+    step();
+    rst_n = 1'b1;
+    check("vd_valid after a one-cycle reset", vd_valid, 0);
+    repeat (3) step();
+    check("verdict count after a one-cycle reset", verdicts.size(), 6);
+    ctl_start = 1'b1;
+    #0.01;
+    check("tag after a one-cycle reset", pass_tag, 1);
+    step();
+    ctl_start = 1'b0;
+    pack(1, 40, 1'b0);
+    result(1, 1'b1);
+    repeat (3) step();
+    check("verdict count after the next pass", verdicts.size(), 7);
+    expect_verdict(6, 1, 1, 0, 40);
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "tb_eng_ctrl: FAIL");

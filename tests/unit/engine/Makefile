@@ -15,8 +15,15 @@ SOURCES := $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
            $(HERE)/tb_cmp_engine.sv
 
 # Every run checks each packed word, verdict and drop total against the model
-.PHONY: test vectors
-test:
+# Equal bucket and tag imply equal bytes at one candidate per bucket, where the
+# tag holds every hash bit, so the compare of a candidate's first four bytes
+# cannot fail there; at two candidates the tag is shorter and the proof must fail
+HASH_PROOF = yosys -p "read_slang $(ROOT)/rtl/engine/eng_hash.sv $(ROOT)/rtl/common/clock_gate.sv \
+  $(HERE)/hash_unique.sv --top hash_unique -G CANDIDATES=$(1); prep -top hash_unique; flatten; \
+  sat -seq 2 -prove-skip 1 -prove unique_hash 1 -set-init-zero -show-inputs -verify"
+
+.PHONY: test vectors hash
+test: hash
 	mkdir -p $(BUILD)
 	printf '%s\n' $(SOURCES) $(BUILD)/benches.sv > $(BUILD)/files.f
 	printf 'module tb_cmp_engine_c1;\n  tb_cmp_engine #(.CANDIDATES(1)) bench ();\nendmodule\n' > $(BUILD)/benches.sv
@@ -35,6 +42,18 @@ test:
 	  echo "engine: the corrupted word was not caught"; exit 1; \
 	else \
 	  grep -m 1 "expected pass" $(BUILD)/corrupt.log; echo "engine: the corrupted word was caught"; \
+	fi
+
+hash:
+	mkdir -p $(BUILD)
+	@echo "engine: hash bucket and tag are unique at one candidate"
+	$(call HASH_PROOF,1) > $(BUILD)/hash_c1.log 2>&1 || { tail -n 20 $(BUILD)/hash_c1.log; exit 1; }
+	grep -m 1 "SUCCESS" $(BUILD)/hash_c1.log
+	@echo "engine: hash bucket and tag must collide at two candidates"
+	if $(call HASH_PROOF,2) > $(BUILD)/hash_c2.log 2>&1; then \
+	  echo "engine: no collision found at two candidates"; exit 1; \
+	else \
+	  grep -m 1 "model found" $(BUILD)/hash_c2.log && echo "engine: the collision was found"; \
 	fi
 
 vectors:
