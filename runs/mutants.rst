@@ -1,0 +1,172 @@
+==============================
+Survivors of the mutant checks
+==============================
+
+The mutant check of the cluster's final sign-off (``--out
+build/signoff/cluster-final``) left three survivors. Both engine runs left the
+same six, with the same draw: the first (``build/signoff/engine``) ran without
+``--record`` and failed only on its record check, and the second
+(``build/signoff/engine-full``) is the recorded run that gave SIGNOFF PASS.
+The draw's wording names the module and line; the exact bit was read from the
+check's ``mutated.v``. A test counts as a kill only where it was seen to fail
+on a scratch copy of the RTL with the mutation applied by hand (under
+``build/mutants``) and to pass on the real RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Verdict
+   * - 13, ``eng_compare.sv:55``, ``equal[3][1]`` of engine 2 stuck at 1
+     - cluster
+     - equivalent at one candidate per bucket (proof below)
+   * - 20, ``cl_csr.sv:172``, counter 1 reads the upper half of counter 0
+     - cluster
+     - killed by the new register unit test (``tests/unit/csr``)
+   * - 24, ``sram_1r1w_128x64.sv:14``, ``wclk`` inverted at decompressor
+       window bank 2 of engine 2
+     - cluster
+     - equivalent (argument below)
+   * - 22, ``eng_decomp_queue.sv:104``, ``offset[0]`` of queue lane 5, row 2
+       stuck at 0
+     - both engine runs
+     - equivalent in the engine, killable in a unit test; no test yet
+   * - 25, ``eng_decomp_queue.sv:104``, bit 1 of ``lane - tail_lane`` of
+       queue lane 11, row 0 stuck at 0
+     - both engine runs
+     - equivalent in the engine, killable in a unit test; no test yet
+   * - 27, ``eng_packer.sv:306``, bit 328 of the ``keep_mask`` constant
+       inverted
+     - both engine runs
+     - equivalent (proof below)
+   * - 30, ``eng_decomp.sv:511``, bit 1 of ``piece_literal_base[3] + 5``
+       stuck at 1
+     - both engine runs
+     - equivalent for every stream the packer can send, killable in a unit
+       test; no test yet
+   * - 90, ``eng_ctrl.sv:132``, reset of ``vd_valid`` lost
+     - both engine runs
+     - killed by the control unit test, unreachable from the cluster
+   * - 97, ``eng_fetch.sv:211``, write enable of compressor window bank 3
+       without ``advance && request_valid``
+     - both engine runs
+     - equivalent (argument below)
+
+Killed
+======
+
+Mutant 20 shows only once a counter passes 65,535, so the read of
+``PAGES_RECOMPRESSED`` returns the upper half of ``PAGES_COMPRESSED``. The
+bench would need about 16.8 million cycles of pages. The new unit test
+``make -C tests/unit/csr test`` drives the core registers directly with
+65,537 compressed pages, 3 recompressed and 2 stored, then 74,400 dropped
+candidates, and reads each counter and the clear of one by write. On the
+mutant it fails with
+``PAGES_RECOMPRESSED is 0x10003, expected 0x3``, and it passes on the RTL
+(19 checks).
+
+Mutant 90 leaves ``vd_valid`` loaded from ``issue`` during reset. The queue
+counts clear at the first reset edge, so the two differ only in the cycle
+after that edge, and the engine's own port register hides it unless the reset
+lasts exactly one cycle. The cluster holds the engine reset for at least 33
+cycles, so no cluster test can see it. The control unit test now resets
+``eng_ctrl`` for exactly the cycle in which a pass's pack and check results
+issue, and checks that no verdict follows and that the next pass starts at
+tag 1. On the mutant it fails with ``vd_valid after a one-cycle reset is 1,
+expected 0`` and 5 more checks, and it passes on the RTL (68 checks).
+
+Equivalent
+==========
+
+Mutant 13 drops the compare of a candidate's second byte in lane 3. A
+candidate is granted only when its bucket and its 23-bit tag match, and at one
+candidate per bucket the 9 bucket bits and the tag are all 32 bits of the
+hash, which is ``x ^ rotl(x, 13) ^ rotl(x, 22)`` and so invertible. Equal
+bucket and tag therefore mean equal first four bytes, which the window or the
+lookahead registers return correctly, so the compare of bytes 0 to 3 can never
+fail. ``make -f tests/unit/engine/Makefile hash`` proves with the SAT solver
+on two copies of ``eng_hash`` that equal bucket and tag imply equal bytes at
+one candidate (``SUCCESS``), and finds a collision at two candidates
+(``model found``), where the tag has 20 bits and this mutant would be a real
+survivor. The sign-off's own proof could not show it, because it cuts out the
+window macros.
+
+Mutant 24 makes decompressor window bank 2 write on the falling edge, half a
+cycle early, from the same registered enable, address, mask and data. The
+result differs only if that row is read at the rising edge at which it would
+have been written. The decompressor reads the window only for bytes at least
+3 words behind the word it is addressing, while the word being written is at
+most two operations, and so at most two words, behind that word. Parsed copies
+never reach behind the pass start, because the parser rejects an offset beyond
+the bytes produced, so the read and the write never meet on one row.
+
+Mutant 27 keeps byte ``41 + base`` (bit 0) of the packer's assembly register
+instead of clearing it. Whatever is kept there is cleared in the next cycle in
+which the byte count changes or a word leaves, since the count grows by at
+most 20 bytes a cycle (32 after padding) and a word shifts the register by
+16. It never falls below the count into the bytes that ``pk_data`` shows. A
+miter of ``eng_packer`` and its mutated copy (assertions removed, clock gates
+passed through, since no gated register is in the cone of the assembly
+register) was proved equal from a start of zeros by ABC's ``dprove`` in
+0.4 s (``Networks are equivalent``). The same miter with ``pk_bytes`` changed
+from 16 to 15 fails in frame 0.
+
+Mutant 97 writes compressor window bank 3 in every cycle whose request index
+names that bank. In a stall the request registers hold, so the extra writes
+put the same bytes into the row before the group's own write. An empty group
+carries the index of the next group of the pass, which has not been written
+yet and is written by its own group before any candidate reads it. After a
+flush or reset the index is 0 (bank 0). The window therefore holds the same
+bytes at every read whose bytes are used.
+
+Not yet tested
+==============
+
+The decompressor is being redesigned, so mutants 22, 25 and 30 have no test
+yet. In the queue, both mutants only add writes at lanes just beyond the new
+tail, which are free unless the queue holds 199 bytes or more. The queue's
+ready signal stops new chunks at 160 bytes plus two chunks in flight, and the
+packer never sends two chunks totalling more than 33 bytes in two cycles (a
+20-byte chunk is a full literal token or a closed one of 13 or more, and the
+next is at most 13), so the queue stays at 193 bytes or less. A unit test should
+kill both by holding the reference stream back while it sends 20-byte chunks
+in every ready cycle, which fills the queue to 200 bytes with the overwritten
+lane (row 2 lane 5, or row 0 lane 11) at the head.
+
+Mutant 30 picks the wrong literal byte in lane 5 only when the fourth piece
+of one output word is a literal that covers lane 5, with 0 or 3 (mod 4)
+literals before it. Pieces after the first are whole tokens, a match takes at
+least 4 lanes, and a literal token follows another only after 16 literals, so
+the packer's streams never place four pieces in the first five lanes. An
+injected pass can, but is a mismatch already. A unit test should kill it with a
+hand-made page that starts with three one-literal tokens and a three-literal
+token (bytes ``00 a 00 b 00 c 02 d e f``), where lane 5 takes literal 7
+instead of literal 5.
+
+Figures
+=======
+
+The sign-off counts only the cluster bench (its ``[[extra_bench]]`` must be a
+bench of the same top), so the unit tests do not move its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control
+     - Survivors answered
+   * - cluster
+     - 27 of 30 (90.0%)
+     - 20 of 20 (100%)
+     - 3 of 3: 1 killed, 2 equivalent
+   * - engine (both runs)
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90.0%)
+     - 6 of 6: 1 killed, 2 equivalent, 3 analysed only
+
+Not done: tests for mutants 22, 25 and 30, and formal proofs of mutants 24
+and 97, which rest on the arguments above. A proof of either would need the
+window macros' models inside the unit (four 128x64 banks), and mutant 97 also
+the bucket stage's rule that every candidate lies below its group.
