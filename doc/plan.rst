@@ -672,6 +672,87 @@ carries the two streams, ``clk_core`` and ``rst_core_n`` (283 pins), and the
 north edge the register port, ``clk_reg``, ``rst_reg_n`` and scan (118 pins).
 Top signal routing uses M1 to M7.
 
+Planned sizes
+-------------
+
+The requirements estimated 24,000 cells for each engine and 12,000 for the
+top's own logic. The engine is planned at about 34,000 cells (see Engine
+above). The top's own logic is planned at about 25,000 cells, because most of
+it is storage that the page flow needs at the engine boundary and in the
+spine, and the compressed limit adds about 1,200 cells to that. The table
+gives the top's cells and registers by unit, from the synthesized netlist
+with the compressed limit, counted by ``scripts/unit_cells.py``, which gives
+each cell the unit of the first register, macro or engine pin that it
+drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - What the registers hold
+   * - ``cl_stage``
+     - 9,914
+     - 3,340
+     - the write queues in front of the four staging macros (four entries of
+       128 bits and a row each), the ``pk_`` port registers of the four
+       engines, and each ring's pointers, owed credits and word counts and
+       capacities for each of the four pass tags
+   * - ``cl_pagebuf`` (four)
+     - 8,292
+     - 3,092
+     - two 128-bit rows of read-ahead for each of the ``cmp_`` and ``ref_``
+       streams of each engine, since a single-port buffer is read in bursts
+       between the input's writes, the ``cmp_`` and ``ref_`` port registers,
+       and each buffer's compressed limit
+   * - ``cl_emit``
+     - 2,316
+     - 759
+     - the four-entry read queue between the staging and page buffers and the
+       output, and the output register slice
+   * - ``cl_verdict`` (four)
+     - 1,939
+     - 516
+     - each engine's queue of four decided pages that wait for the emitter
+       (length, last word, form, framing flag) and the verdict registers
+   * - ``cl_csr``
+     - 1,886
+     - 433
+     - ten 32-bit counters, the configuration registers and the read data
+   * - ``cl_distrib``
+     - 738
+     - 419
+     - the pipelined 128-bit input bus up the spine, with one stage at each
+       end
+   * - ``cl_axis_in``
+     - 436
+     - 324
+     - the two-slot input register slice, framing and the page's settings
+   * - ``cl_regport``
+     - 237
+     - 61
+     - the ``clk_reg`` handshake, its read data and the synchronizers
+   * - logic between the registers and the engines' pins
+     - 426
+     - 1
+     - the engines' reset register, and inverters behind the port registers,
+       whose scan flops have inverted outputs
+   * - logic to the output ports, and the reset synchronizers
+     - 139
+     - 4
+     -
+   * - total
+     - 26,323
+     - 8,949
+     -
+
+Every register above is either a pipeline stage that the 1.25 ns period or
+the die's distances need, or storage that the page flow needs: the boundary
+port registers that the engine ports' timing budget asks for, the read-ahead
+that lets single-port macros feed 4 and 8 bytes a cycle while they are
+written, and the queues that keep pages in order.
+
 Power
 =====
 
