@@ -23,6 +23,18 @@ module cmp_cluster_tb;
   localparam int PAGE_LATENCY_BOUND = 2048;
   localparam int RERUN_LATENCY = 1124;
 
+  // Pages after a page with a second pass that share its allowance, since page
+  // k + 8 needs page k's buffer and so cannot arrive before page k's verdicts
+  localparam int RERUN_SHADOW = 7;
+
+  // Streams: pages that the page buffers hide, the rate that every stream must
+  // reach, and the cycles from a page's pass end to its first output beat
+  localparam int STREAM_SETTLE = 16;
+  localparam real STREAM_RATE = 15.9;
+  localparam int EMISSION_DELAY = 100;
+  localparam int PASS_START_DELAY = 0;
+  localparam int PASS_GAP = 0;
+
   // Bench limits
   localparam int STIM_DEPTH = 24576;
   localparam int EXPECT_DEPTH = 24576;
@@ -124,6 +136,8 @@ module cmp_cluster_tb;
   bit page_flag [PAGE_DEPTH];
   bit page_rerun [PAGE_DEPTH];
   int beat_page [STIM_DEPTH];
+  int beat_owner [STIM_DEPTH];
+  bit beat_closes [STIM_DEPTH];
   int page_count;
   int expect_page_end [PAGE_DEPTH];
   int expect_page_count;
@@ -139,6 +153,13 @@ module cmp_cluster_tb;
   int first_accept_cycle;
   int last_accept_cycle;
   int page_first_accept [PAGE_DEPTH];
+  int page_last_accept [PAGE_DEPTH];
+  int page_input_gaps [PAGE_DEPTH];
+  int page_ready_low_mark [PAGE_DEPTH];
+  int page_out_first [PAGE_DEPTH];
+  int page_out_last [PAGE_DEPTH];
+  int open_page;
+  int ready_low_cycles;
   int stall_count;
   int early_stalls;
   bit ready_seen;
@@ -157,8 +178,18 @@ module cmp_cluster_tb;
   int out_beats;
   int pages_out;
   logic [2:0] out_user;
-  bit check_latency;
   int worst_latency;
+  int worst_latency_page;
+  int worst_allowed_latency;
+  int worst_allowed_page;
+  int worst_exempt_latency;
+  int worst_exempt_page;
+  int run_worst_latency;
+  string run_worst_case;
+  int pages_bounded;
+  int pages_allowed;
+  int pages_exempt;
+  int pages_gapped;
 
   // Register-side monitor state
   int reg_cycle;
@@ -199,6 +230,8 @@ module cmp_cluster_tb;
 
   // End the run
   task automatic finish_run();
+    $display("[%0t] run %s: worst page latency %0d cycles (case %s) of the pages held to %0d", $time, test_name,
+             run_worst_latency, run_worst_case, PAGE_LATENCY_BOUND);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -295,6 +328,8 @@ module cmp_cluster_tb;
     for (int i = 0; i < stim_count; i++) begin
       tlast = stim_mem[i][128];
       beat_page[i] = -1;
+      beat_owner[i] = -1;
+      beat_closes[i] = 0;
       if (dropping) begin
         if (tlast) dropping = 0;
         continue;
@@ -305,14 +340,17 @@ module cmp_cluster_tb;
         page_flag[page] = 0;
         for (int j = 0; j < 256; j++) page_mem[page * 256 + j] = '0;
       end
+      beat_owner[i] = page;
       page_mem[page * 256 + beat] = stim_mem[i][127:0];
       beat++;
       if (tlast) begin
         page_flag[page] = (beat < 256);
+        beat_closes[i] = 1;
         page++;
         beat = 0;
       end else if (beat == 256) begin
         page_flag[page] = 1;
+        beat_closes[i] = 1;
         dropping = 1;
         page++;
         beat = 0;
@@ -357,9 +395,56 @@ module cmp_cluster_tb;
     out_length = 0;
     out_beats = 0;
     pages_out = 0;
-    for (int i = 0; i < PAGE_DEPTH; i++) page_first_accept[i] = -1;
+    open_page = -1;
+    for (int i = 0; i < PAGE_DEPTH; i++) begin
+      page_first_accept[i] = -1;
+      page_last_accept[i] = -1;
+      page_input_gaps[i] = 0;
+      page_ready_low_mark[i] = 0;
+      page_out_first[i] = -1;
+      page_out_last[i] = -1;
+    end
+    worst_latency = 0;
+    worst_latency_page = -1;
+    worst_allowed_latency = 0;
+    worst_allowed_page = -1;
+    worst_exempt_latency = 0;
+    worst_exempt_page = -1;
+    pages_bounded = 0;
+    pages_allowed = 0;
+    pages_exempt = 0;
+    pages_gapped = 0;
+
+    // The counters were cleared by a write or a core reset before a new case
+    stall_count = 0;
+    early_stalls = 0;
     $display("[%0t] case %s: %0d input beats, %0d pages, %0d output beats, %0d register events",
              $time, name, stim_count, page_count, expect_count, event_count);
+  endtask
+
+  // Count the second passes of the page and of the pages just before it, each of which delays its output
+  function automatic int reruns_before(input int page);
+    int count;
+    count = 0;
+    for (int k = page - RERUN_SHADOW; k <= page; k++)
+      if (k >= 0 && page_rerun[k]) count++;
+    return count;
+  endfunction
+
+  // Print the latency of the case's pages under each rule
+  task automatic report_latency();
+    $display("[%0t] case %s latency: %0d pages held to %0d cycles, worst %0d (page %0d)", $time, case_name,
+             pages_bounded, PAGE_LATENCY_BOUND, worst_latency, worst_latency_page);
+    if (pages_allowed > 0)
+      $display("[%0t] case %s latency: %0d pages at or up to %0d after a second pass, held to %0d more for each, worst %0d (page %0d)",
+               $time, case_name, pages_allowed, RERUN_SHADOW, RERUN_LATENCY, worst_allowed_latency,
+               worst_allowed_page);
+    if (pages_exempt > 0)
+      $display("[%0t] case %s latency: %0d pages exempt, since m_axis_tready held an output beat while they were inside, worst %0d (page %0d)",
+               $time, case_name, pages_exempt, worst_exempt_latency, worst_exempt_page);
+    if (pages_gapped > 0)
+      $display("[%0t] case %s latency: %0d pages had input gaps, which their latency leaves out", $time, case_name,
+               pages_gapped);
   endtask
 
   // Check an output page against its input page
@@ -402,13 +487,41 @@ module cmp_cluster_tb;
       fail($sformatf("page %0d has form %0d", page, out_user[1:0]));
     end
 
-    // Latency from the page's first accepted beat
+    // Latency from the page's first accepted beat, less the sender's gaps inside the page
+    page_out_last[page] = core_cycle;
     if (page_first_accept[page] >= 0) begin
-      latency = core_cycle - page_first_accept[page];
-      bound = PAGE_LATENCY_BOUND + (page_rerun[page] ? RERUN_LATENCY : 0);
-      if (latency > worst_latency) worst_latency = latency;
-      if (check_latency && latency > bound)
-        fail($sformatf("page %0d left %0d cycles after its first beat, bound %0d", page, latency, bound));
+      latency = core_cycle - page_first_accept[page] - page_input_gaps[page];
+      if (page_input_gaps[page] > 0) pages_gapped++;
+      if (ready_low_cycles != page_ready_low_mark[page]) begin
+        pages_exempt++;
+        if (latency > worst_exempt_latency) begin
+          worst_exempt_latency = latency;
+          worst_exempt_page = page;
+        end
+      end else if (reruns_before(page) > 0) begin
+        pages_allowed++;
+        if (latency > worst_allowed_latency) begin
+          worst_allowed_latency = latency;
+          worst_allowed_page = page;
+        end
+        bound = PAGE_LATENCY_BOUND + reruns_before(page) * RERUN_LATENCY;
+        if (latency > bound)
+          fail($sformatf("page %0d left %0d cycles after its first beat, bound %0d with %0d second passes", page,
+                         latency, bound, reruns_before(page)));
+      end else begin
+        pages_bounded++;
+        if (latency > worst_latency) begin
+          worst_latency = latency;
+          worst_latency_page = page;
+        end
+        if (latency > run_worst_latency) begin
+          run_worst_latency = latency;
+          run_worst_case = case_name;
+        end
+        if (latency > PAGE_LATENCY_BOUND)
+          fail($sformatf("page %0d left %0d cycles after its first beat, bound %0d", page, latency,
+                         PAGE_LATENCY_BOUND));
+      end
     end
 
     pages_out++;
@@ -457,11 +570,21 @@ module cmp_cluster_tb;
 
       // Input side
       if ($isunknown(s_axis_tready)) fail("s_axis_tready is unknown");
+      if (m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1) ready_low_cycles++;
+      if (open_page >= 0 && s_axis_tvalid !== 1'b1) page_input_gaps[open_page]++;
       if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
         if (accept_index < stim_count) begin
           if ({s_axis_tlast, s_axis_tdata} !== stim_mem[accept_index][128:0])
             fail($sformatf("bench drove beat %0d wrongly", accept_index));
-          if (beat_page[accept_index] >= 0) page_first_accept[beat_page[accept_index]] = core_cycle;
+          if (beat_page[accept_index] >= 0) begin
+            page_first_accept[beat_page[accept_index]] = core_cycle;
+            page_ready_low_mark[beat_page[accept_index]] = ready_low_cycles;
+          end
+          if (beat_owner[accept_index] >= 0) open_page = beat_owner[accept_index];
+          if (beat_closes[accept_index]) begin
+            page_last_accept[beat_owner[accept_index]] = core_cycle;
+            open_page = -1;
+          end
         end
         if (accepted_beats == 0) first_accept_cycle = core_cycle;
         last_accept_cycle = core_cycle;
@@ -496,6 +619,7 @@ module cmp_cluster_tb;
         end
 
         // Collect the page's bytes for the decoder
+        if (out_beats == 0 && pages_out < PAGE_DEPTH) page_out_first[pages_out] = core_cycle;
         if (out_beats == 0) out_user = m_axis_tuser;
         else if (m_axis_tuser !== out_user) fail($sformatf("tuser changes inside output page %0d", pages_out));
         for (int i = 0; i < 16; i++) begin
@@ -784,6 +908,7 @@ module cmp_cluster_tb;
     if (pages_out != page_count) fail($sformatf("%0d output pages, expected %0d", pages_out, page_count));
     $display("[%0t] case %s: %0d beats in, %0d beats and %0d pages out", $time, case_name, accept_index,
              out_index, pages_out);
+    report_latency();
   endtask
 
   // Counters against the case, the input stall count against the bench's own
@@ -1004,7 +1129,6 @@ module cmp_cluster_tb;
   task automatic run_workload();
     real rate;
     watchdog_cycles = 40000;
-    check_latency = 1;
     run_case("workload", READY_HIGH, 1'b0);
     rate = 16.0 * accepted_beats / (last_accept_cycle - first_accept_cycle + 1);
     $display("[%0t] %0d beats accepted over cycles %0d to %0d, worst page latency %0d, bound %0d", $time,
@@ -1012,11 +1136,100 @@ module cmp_cluster_tb;
     $display("FIGURE input_bytes_per_cycle %.3f", rate);
     $display("FIGURE cycles %0d", core_cycle);
     if (rate < 15.9) fail($sformatf("input rate %.3f bytes per cycle is below 15.9", rate));
+
+    // Streams that hold one kind of page, the compressed limit at its reset value
+    watchdog_cycles = core_cycle + 3 * 20000;
+    run_stream("near_full_stream", "near_full_bytes_per_cycle");
+    run_stream("stored_stream", "stored_bytes_per_cycle");
+    run_stream("clash_stream", "clash_bytes_per_cycle");
+  endtask
+
+  // A stream of pages after the case before it, with its rate measured from the settled page on
+  task automatic run_stream(input string name, input string figure);
+    int first_cycle;
+    int last_cycle;
+    int beats;
+    int pass_end [PAGE_DEPTH];
+    int start;
+    int delay;
+    int worst_delay;
+    int worst_page;
+    int late_pages;
+    int gap;
+    int worst_gap;
+    real rate;
+
+    load_case(name);
+    ready_mode = READY_HIGH;
+    input_gaps = 0;
+    if (page_count < STREAM_SETTLE + 8 || page_count % 4 != 0)
+      stop_run($sformatf("stream %s has %0d pages, not a multiple of 4 beyond page %0d", name, page_count,
+                         STREAM_SETTLE + 8));
+    start_input(1'b0);
+    wait_traffic_done();
+
+    // Rate from the first beat of the settled page to the stream's last beat
+    first_cycle = page_first_accept[STREAM_SETTLE];
+    last_cycle = page_last_accept[page_count - 1];
+    beats = 0;
+    for (int i = 0; i < stim_count; i++)
+      if (beat_owner[i] >= STREAM_SETTLE) beats++;
+    rate = 16.0 * beats / (last_cycle - first_cycle + 1);
+    $display("[%0t] stream %s: pages %0d to %0d, %0d beats accepted over cycles %0d to %0d", $time, name,
+             STREAM_SETTLE, page_count - 1, beats, first_cycle, last_cycle);
+    $display("FIGURE %s %.3f", figure, rate);
+    if (rate < STREAM_RATE)
+      fail($sformatf("stream %s rate %.3f bytes per cycle over pages %0d to %0d is below %.1f", name, rate,
+                     STREAM_SETTLE, page_count - 1, STREAM_RATE));
+
+    // Emission within its budget of the pass end, which the ports bound from below: a
+    // pass streams 1,024 words without a pause and starts only after its page has arrived
+    // and the engine's previous pass has ended
+    if (name == "near_full_stream") begin
+      worst_delay = -PAGE_LATENCY_BOUND;
+      worst_page = -1;
+      late_pages = 0;
+      for (int k = 0; k < page_count; k++) begin
+        start = page_last_accept[k] + PASS_START_DELAY;
+        if (k >= 4 && pass_end[k - 4] + PASS_GAP > start) start = pass_end[k - 4] + PASS_GAP;
+        pass_end[k] = start + 1023;
+        delay = page_out_first[k] - pass_end[k];
+        if (delay > worst_delay) begin
+          worst_delay = delay;
+          worst_page = k;
+        end
+        if (delay > EMISSION_DELAY) begin
+          late_pages++;
+          fail($sformatf("page %0d of %s starts to leave %0d cycles after its pass end, over %0d", k, name, delay,
+                         EMISSION_DELAY));
+        end
+      end
+      $display("[%0t] stream %s: first output beat at most %0d cycles after the pass end (page %0d), %0d pages over %0d",
+               $time, name, worst_delay, worst_page, late_pages, EMISSION_DELAY);
+    end
+
+    // Stored pages leave back to back once the stream has settled
+    if (name == "stored_stream") begin
+      worst_gap = 0;
+      worst_page = -1;
+      for (int k = STREAM_SETTLE; k < page_count; k++) begin
+        gap = page_out_first[k] - page_out_last[k - 1] - 1;
+        if (gap > worst_gap) begin
+          worst_gap = gap;
+          worst_page = k;
+        end
+        if (gap != 0) fail($sformatf("page %0d of %s starts %0d idle cycles after page %0d ends", k, name, gap, k - 1));
+      end
+      $display("[%0t] stream %s: pages %0d to %0d leave with at most %0d idle cycles before a page (page %0d)", $time,
+               name, STREAM_SETTLE, page_count - 1, worst_gap, worst_page);
+    end
+
+    check_counters();
+    check_identity();
   endtask
 
   task automatic run_silence();
     watchdog_cycles = 30000;
-    check_latency = 1;
     drain_page = 1;
     run_case("silence", READY_HIGH, 1'b0);
     $display("[%0t] worst page latency %0d cycles, bound %0d, or %0d with a second pass", $time, worst_latency,
@@ -1282,8 +1495,11 @@ module cmp_cluster_tb;
     out_beats = 0;
     pages_out = 0;
     out_user = '0;
-    check_latency = 0;
     worst_latency = 0;
+    run_worst_latency = 0;
+    run_worst_case = "none";
+    ready_low_cycles = 0;
+    open_page = -1;
     reg_req_prev = 0;
     reg_ack_prev = 0;
     reg_busy = 0;
