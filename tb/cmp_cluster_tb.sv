@@ -32,8 +32,6 @@ module cmp_cluster_tb;
   localparam int STREAM_SETTLE = 16;
   localparam real STREAM_RATE = 15.9;
   localparam int EMISSION_DELAY = 100;
-  localparam int PASS_START_DELAY = 0;
-  localparam int PASS_GAP = 0;
 
   // Bench limits
   localparam int STIM_DEPTH = 24576;
@@ -187,8 +185,6 @@ module cmp_cluster_tb;
   int worst_allowed_page;
   int worst_exempt_latency;
   int worst_exempt_page;
-  int run_worst_latency;
-  string run_worst_case;
   int pages_bounded;
   int pages_allowed;
   int pages_exempt;
@@ -233,8 +229,6 @@ module cmp_cluster_tb;
 
   // End the run
   task automatic finish_run();
-    $display("[%0t] run %s: worst page latency %0d cycles (case %s) of the pages held to %0d", $time, test_name,
-             run_worst_latency, run_worst_case, PAGE_LATENCY_BOUND);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -516,10 +510,6 @@ module cmp_cluster_tb;
         if (latency > worst_latency) begin
           worst_latency = latency;
           worst_latency_page = page;
-        end
-        if (latency > run_worst_latency) begin
-          run_worst_latency = latency;
-          run_worst_case = case_name;
         end
         if (latency > PAGE_LATENCY_BOUND)
           fail($sformatf("page %0d left %0d cycles after its first beat, bound %0d", page, latency,
@@ -1196,8 +1186,8 @@ module cmp_cluster_tb;
       worst_page = -1;
       late_pages = 0;
       for (int k = 0; k < page_count; k++) begin
-        start = page_last_accept[k] + PASS_START_DELAY;
-        if (k >= 4 && pass_end[k - 4] + PASS_GAP > start) start = pass_end[k - 4] + PASS_GAP;
+        start = page_last_accept[k];
+        if (k >= 4 && pass_end[k - 4] > start) start = pass_end[k - 4];
         pass_end[k] = start + 1023;
         delay = page_out_first[k] - pass_end[k];
         if (delay > worst_delay) begin
@@ -1502,8 +1492,6 @@ module cmp_cluster_tb;
     pages_out = 0;
     out_user = '0;
     worst_latency = 0;
-    run_worst_latency = 0;
-    run_worst_case = "none";
     ready_low_cycles = 0;
     open_page = -1;
     reg_req_prev = 0;
