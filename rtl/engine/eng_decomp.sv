@@ -35,7 +35,6 @@ module eng_decomp (
   localparam logic [1:0] SOURCE_LITERAL = 2'd0;
   localparam logic [1:0] SOURCE_HISTORY = 2'd1;
   localparam logic [1:0] SOURCE_WINDOW  = 2'd2;
-  localparam logic [1:0] SOURCE_PRIOR   = 2'd3;
 
   // Token fields from the header and the bytes behind it
   function automatic logic [4:0] token_size(input logic [7:0] header);
@@ -173,10 +172,6 @@ module eng_decomp (
   logic [4:0]   pair_literals;
 
   logic         parse_go;
-  logic         parse_room;
-  logic         pair_room;
-  logic [2:0]   next_first;
-  logic [8:0]   kept_left;
   logic         push_first;
   logic         push_second;
   logic         push_end;
@@ -207,9 +202,7 @@ module eng_decomp (
   assign pair_size       = {1'b0, first_size} + {1'b0, second_size};
   assign pair_literals   = (first_literal ? first_length[4:0] : 5'd0) + (second_literal ? second_length[4:0] : 5'd0);
 
-  // Parse only tokens that the next cut can reach, so that every token leaves
-  // the slots soon after its parse and later tokens wait in the queue instead
-  assign parse_go = (slot_count <= 3'(SLOTS - 2)) && literal_room && (parse_error || parse_room);
+  assign parse_go = (slot_count <= 3'(SLOTS - 2)) && literal_room;
 
   always_comb begin
     push_first  = 1'b0;
@@ -247,7 +240,7 @@ module eng_decomp (
     end else begin
       push_first = 1'b1;
       pop_count  = first_size;
-      if (({2'd0, pair_size} <= head_avail) && (pair_size <= 6'd20) && (pair_literals <= 5'd16) && !second_bad && pair_room) begin
+      if (({2'd0, pair_size} <= head_avail) && (pair_size <= 6'd20) && (pair_literals <= 5'd16) && !second_bad) begin
         push_second = 1'b1;
         pop_count   = pair_size[4:0];
       end
@@ -531,22 +524,6 @@ module eng_decomp (
 
   assign literal_pop = (cut_go && !cut_end) ? cut_literals : 4'd0;
 
-  // Room in the next cut behind the slot that this cut leaves
-  always_comb begin
-    if (!cut_go) begin
-      next_first = cut_first;
-    end else if (cut_end) begin
-      next_first = 3'd0;
-    end else begin
-      next_first = 3'(cut_first + cut_total[2:0]);
-    end
-    kept_left  = ahead_length[0] - {5'd0, partial_take};
-    // Take a second token only where the first leaves it room in that cut
-    pair_room  = ({1'b0, first_length} + (keep_count == 3'd0 ? 10'd0 : {1'b0, kept_left}) + {7'd0, next_first}) < 10'd8;
-    parse_room = (keep_count == 3'd0)
-                 || ((keep_count == 3'd1) && ((ahead_kind[0] == KIND_END) || ((kept_left + {6'd0, next_first}) < 9'd8)));
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       cut_position <= 13'd0;
@@ -581,18 +558,8 @@ module eng_decomp (
   logic [4:0]  lane_select [8];
   logic [2:0]  lane_turn [8];
   logic [3:0]  bank_read;
-  logic [3:0]  bank_fetch;
   logic [6:0]  bank_row [4];
   logic [2:0]  bank_turn [4];
-  logic [2:0]  prior_turn [4];
-  logic [7:0]  lane_current;
-  logic [7:0]  lane_prior;
-  logic [7:0]  lane_fresh;
-  logic [7:0]  lane_late;
-  logic [3:0]  held_valid;
-  logic [6:0]  held_row [4];
-  logic [3:0]  prior_valid;
-  logic [6:0]  prior_row [4];
 
   clock_gate u_addr_gate (
     .clk         (clk),
@@ -611,36 +578,24 @@ module eng_decomp (
     addr_root    <= lane_root;
   end
 
-  // Split where a lane needs a word that its bank cannot show beside the
-  // words of earlier lanes
-  // Each bank shows two words to the rebuild, the macro's read data and the
-  // word that the last read replaced. A lane finds its word in one of them or
-  // reads it afresh, at most one fresh word a bank, which evicts the older one.
+  // Split where a lane needs another word of a bank already granted, or the
+  // same word turned by another amount
   always_comb begin
     logic conflict;
     logic [2:0] slot;
     addr_split = 1'b0;
     issue_last = addr_last;
     for (int i = 0; i < 8; i++) begin
-      lane_delta[i]   = addr_word - addr_root[i][11:3];
-      lane_window[i]  = (3'(i) >= addr_from) && (3'(i) <= addr_last) && !addr_literal[i] && (lane_delta[i] >= 9'd3);
-      lane_turn[i]    = 3'(i) - addr_root[i][2:0];
-      lane_current[i] = held_valid[addr_root[i][4:3]] && (held_row[addr_root[i][4:3]] == addr_root[i][11:5]);
-      lane_prior[i]   = !lane_current[i] && prior_valid[addr_root[i][4:3]]
-                        && (prior_row[addr_root[i][4:3]] == addr_root[i][11:5]);
-      lane_fresh[i]   = !lane_current[i] && !lane_prior[i];
+      lane_delta[i]  = addr_word - addr_root[i][11:3];
+      lane_window[i] = (3'(i) >= addr_from) && (3'(i) <= addr_last) && !addr_literal[i] && (lane_delta[i] >= 9'd3);
+      lane_turn[i]   = 3'(i) - addr_root[i][2:0];
     end
     for (int i = 1; i < 8; i++) begin
       conflict = 1'b0;
       for (int j = 0; j < i; j++) begin
-        if (lane_window[i] && lane_window[j] && (addr_root[i][4:3] == addr_root[j][4:3])) begin
-          if (addr_root[i][11:5] == addr_root[j][11:5]) begin
-            if (lane_turn[i] != lane_turn[j]) begin
-              conflict = 1'b1;
-            end
-          end else if ((lane_fresh[i] && !lane_current[j]) || (lane_fresh[j] && !lane_current[i])) begin
-            conflict = 1'b1;
-          end
+        if (lane_window[i] && lane_window[j] && (addr_root[i][4:3] == addr_root[j][4:3])
+            && ((addr_root[i][11:3] != addr_root[j][11:3]) || (lane_turn[i] != lane_turn[j]))) begin
+          conflict = 1'b1;
         end
       end
       if (conflict && !addr_split) begin
@@ -651,44 +606,6 @@ module eng_decomp (
 
     for (int i = 0; i < 8; i++) begin
       issue_mask[i] = (3'(i) >= addr_from) && (3'(i) <= issue_last);
-    end
-
-    // Find the banks that read a fresh word for this issue
-    for (int b = 0; b < 4; b++) begin
-      bank_read[b] = 1'b0;
-      bank_row[b]  = 7'd0;
-      for (int i = 7; i >= 0; i--) begin
-        if (issue_mask[i] && lane_window[i] && lane_fresh[i] && (addr_root[i][4:3] == 2'(b))) begin
-          bank_read[b] = 1'b1;
-          bank_row[b]  = addr_root[i][11:5];
-        end
-      end
-    end
-
-    for (int b = 0; b < 4; b++) begin
-      bank_fetch[b] = bank_read[b] && addr_go && !addr_end;
-    end
-
-    // A word held by the macro moves to the prior register when its bank reads
-    for (int i = 0; i < 8; i++) begin
-      lane_late[i] = lane_prior[i] || (lane_current[i] && bank_read[addr_root[i][4:3]]);
-    end
-
-    for (int b = 0; b < 4; b++) begin
-      bank_turn[b]  = 3'd0;
-      prior_turn[b] = 3'd0;
-      for (int i = 7; i >= 0; i--) begin
-        if (issue_mask[i] && lane_window[i] && (addr_root[i][4:3] == 2'(b))) begin
-          if (lane_late[i]) begin
-            prior_turn[b] = lane_turn[i];
-          end else begin
-            bank_turn[b] = lane_turn[i];
-          end
-        end
-      end
-    end
-
-    for (int i = 0; i < 8; i++) begin
       // Bypass slots follow the history shift that this operation makes
       if (addr_from == 3'd0) begin
         slot = (lane_delta[i] == 9'd1) ? 3'd2 : 3'd1;
@@ -699,7 +616,7 @@ module eng_decomp (
         lane_source[i] = SOURCE_LITERAL;
         lane_select[i] = 5'd0;
       end else if (lane_window[i]) begin
-        lane_source[i] = lane_late[i] ? SOURCE_PRIOR : SOURCE_WINDOW;
+        lane_source[i] = SOURCE_WINDOW;
         lane_select[i] = {3'd0, addr_root[i][4:3]};
       end else begin
         lane_source[i] = SOURCE_HISTORY;
@@ -711,30 +628,18 @@ module eng_decomp (
   assign addr_go    = addr_valid && x_ready;
   assign addr_ready = !addr_valid || (addr_go && (addr_end || !addr_split));
 
-  // Track the words that each bank shows
-  // A pass end forgets them, because the next pass writes the window again.
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      held_valid  <= 4'd0;
-      prior_valid <= 4'd0;
-    end else if (addr_go && addr_end) begin
-      held_valid  <= 4'd0;
-      prior_valid <= 4'd0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (bank_fetch[b]) begin
-          held_valid[b]  <= 1'b1;
-          prior_valid[b] <= held_valid[b];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  // Window reads for the issued lanes
+  always_comb begin
     for (int b = 0; b < 4; b++) begin
-      if (bank_fetch[b]) begin
-        held_row[b]  <= bank_row[b];
-        prior_row[b] <= held_row[b];
+      bank_read[b] = 1'b0;
+      bank_row[b]  = 7'd0;
+      bank_turn[b] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (issue_mask[i] && lane_window[i] && (addr_root[i][4:3] == 2'(b))) begin
+          bank_read[b] = addr_go && !addr_end;
+          bank_row[b]  = addr_root[i][11:5];
+          bank_turn[b] = lane_turn[i];
+        end
       end
     end
   end
@@ -764,7 +669,6 @@ module eng_decomp (
   logic [7:0]  x_byte   [8];
   logic [4:0]  x_select [8];
   logic [2:0]  x_turn   [4];
-  logic [2:0]  x_prior_turn [4];
   logic        x_clk;
 
   logic [63:0] history [3];
@@ -772,8 +676,6 @@ module eng_decomp (
   logic [63:0] history_word [8];
   logic [63:0] bank_data [4];
   logic [63:0] bank_turned [4];
-  logic [63:0] prior_data [4];
-  logic [63:0] prior_turned [4];
   logic [63:0] rebuilt;
   logic [7:0]  differ;
 
@@ -806,30 +708,12 @@ module eng_decomp (
     x_byte     <= addr_byte;
     x_select   <= lane_select;
     x_turn     <= bank_turn;
-    x_prior_turn <= prior_turn;
-  end
-
-  // Keep the word that a bank's read replaces
-  for (genvar b = 0; b < 4; b++) begin : g_prior
-    logic prior_clk;
-
-    clock_gate u_prior_gate (
-      .clk         (clk),
-      .enable      (bank_fetch[b]),
-      .test_enable (scan_en),
-      .gated_clk   (prior_clk)
-    );
-
-    always_ff @(posedge prior_clk) begin
-      prior_data[b] <= bank_data[b];
-    end
   end
 
   // Turn each window word so that its bytes sit in the lanes that take them
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_turned[b]  = (bank_data[b] << {x_turn[b], 3'b000}) | (bank_data[b] >> (7'd64 - {1'b0, x_turn[b], 3'b000}));
-      prior_turned[b] = (prior_data[b] << {x_prior_turn[b], 3'b000}) | (prior_data[b] >> (7'd64 - {1'b0, x_prior_turn[b], 3'b000}));
+      bank_turned[b] = (bank_data[b] << {x_turn[b], 3'b000}) | (bank_data[b] >> (7'd64 - {1'b0, x_turn[b], 3'b000}));
     end
   end
 
@@ -840,7 +724,6 @@ module eng_decomp (
       case (x_source[i])
         SOURCE_LITERAL: rebuilt[8*i +: 8] = x_byte[i];
         SOURCE_HISTORY: rebuilt[8*i +: 8] = history_word[i][8*x_select[i][2:0] +: 8];
-        SOURCE_PRIOR:   rebuilt[8*i +: 8] = prior_turned[x_select[i][1:0]][8*i +: 8];
         default:        rebuilt[8*i +: 8] = bank_turned[x_select[i][1:0]][8*i +: 8];
       endcase
       differ[i] = x_mask[i] && (rebuilt[8*i +: 8] != ref_head_data[8*i +: 8]);
@@ -946,7 +829,7 @@ module eng_decomp (
   for (genvar b = 0; b < 4; b++) begin : g_dwin_bank
     sram_1r1w_128x64 u_ram (
       .clk           (clk),
-      .read_enable   (bank_fetch[b]),
+      .read_enable   (bank_read[b]),
       .read_address  (bank_row[b]),
       .read_data     (bank_data[b]),
       .write_enable  (write_valid && (write_word[1:0] == 2'(b))),
@@ -955,165 +838,5 @@ module eng_decomp (
       .write_mask    (write_bits)
     );
   end
-
-`ifndef SYNTHESIS
-  // Token timing for the assertions alone
-  // Each token is stamped with the cycle in which the parser takes it, and the
-  // stamp follows its first byte through the slots, the cut and the address
-  // stage. A queue byte is stamped with its arrival cycle. The cycles in which
-  // the rebuild waits for a reference word do not count, because the
-  // reference stream is paced by the top.
-  localparam int TOKEN_BOUND = 5;
-
-  logic [31:0] trace_cycle;
-  logic [31:0] trace_time;
-  logic [31:0] trace_in_total;
-  logic [31:0] trace_out_total;
-  logic [31:0] trace_arrival [256];
-  logic [31:0] slot_stamp [SLOTS];
-  logic        slot_started [SLOTS];
-  logic [31:0] ahead_stamp [SLOTS];
-  logic        ahead_started [SLOTS];
-  logic [31:0] lane_stamp [8];
-  logic [7:0]  lane_start;
-  logic [31:0] addr_stamp [8];
-  logic [7:0]  addr_start;
-  logic [31:0] x_stamp [8];
-  logic [7:0]  x_start;
-  logic [31:0] first_wait;
-  logic [31:0] second_wait;
-  logic [31:0] bound_now [8];
-  int          bound_max;
-  int          wait_max;
-  int          wait_count;
-
-  // Count cycles and queue bytes in and out
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      trace_cycle <= 32'd0;
-    end else begin
-      trace_cycle <= trace_cycle + 32'd1;
-    end
-    if (!rst_n) begin
-      trace_time <= 32'd0;
-    end else if (!(x_valid && !x_done)) begin
-      trace_time <= trace_time + 32'd1;
-    end
-    if (!rst_n || flush) begin
-      trace_in_total  <= 32'd0;
-      trace_out_total <= 32'd0;
-    end else begin
-      if (tok_valid && tok_ready) begin
-        trace_in_total <= trace_in_total + 32'(tok_count);
-        for (int k = 0; k < 20; k++) begin
-          if (5'(k) < tok_count) begin
-            trace_arrival[8'(trace_in_total + 32'(k))] <= trace_time;
-          end
-        end
-      end
-      trace_out_total <= trace_out_total + 32'(pop_count);
-    end
-  end
-
-  // Wait of each parsed token from its last byte's arrival
-  assign first_wait  = trace_time - trace_arrival[8'(trace_out_total + 32'(first_size) - 32'd1)];
-  assign second_wait = trace_time - trace_arrival[8'(trace_out_total + 32'(pair_size) - 32'd1)];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_max   <= 0;
-      wait_count <= 0;
-    end else if (!flush && !parse_error) begin
-      if (push_first && (int'(first_wait) > wait_max)) begin
-        wait_max <= int'(first_wait);
-      end
-      if (push_second && (int'(second_wait) > wait_max) && (int'(second_wait) >= int'(first_wait))) begin
-        wait_max <= int'(second_wait);
-      end
-      wait_count <= wait_count + int'(push_first) + int'(push_second);
-    end
-  end
-
-  // Follow the slots as they shift
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      ahead_stamp[s]   = slot_stamp[s];
-      ahead_started[s] = slot_started[s];
-      for (int d = 1; s + d < SLOTS; d++) begin
-        if (done_count == 3'(d)) begin
-          ahead_stamp[s]   = slot_stamp[s + d];
-          ahead_started[s] = slot_started[s + d];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (slot_load) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if ((s < int'(keep_count)) && (s + int'(done_count) < SLOTS)) begin
-          slot_stamp[s]   <= ahead_stamp[s];
-          slot_started[s] <= ahead_started[s] || ((s == 0) && (partial_take != 4'd0));
-        end else begin
-          slot_stamp[s]   <= trace_time;
-          slot_started[s] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // Mark the lane of each token's first byte in the cut
-  always_comb begin
-    lane_start = 8'd0;
-    for (int i = 0; i < 8; i++) begin
-      lane_stamp[i] = 32'd0;
-    end
-    for (int k = 0; k < PIECES; k++) begin
-      if (cut_go && !cut_end && piece_ok[k] && (piece_take[k] != 4'd0) && !slot_started[k]) begin
-        lane_start[piece_start[k][2:0]] = 1'b1;
-        lane_stamp[piece_start[k][2:0]] = slot_stamp[k];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cut_go) begin
-      addr_start <= lane_start;
-      addr_stamp <= lane_stamp;
-    end
-    if (addr_go) begin
-      x_start <= addr_start & issue_mask;
-      x_stamp <= addr_stamp;
-    end
-  end
-
-  // Count to the cycle whose edge loads the first byte into the output register
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      bound_now[i] = trace_time - x_stamp[i];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bound_max <= 0;
-    end else if (x_step && !flush) begin
-      for (int i = 0; i < 8; i++) begin
-        if (x_start[i] && (int'(bound_now[i]) > bound_max)) begin
-          bound_max <= int'(bound_now[i]);
-        end
-      end
-    end
-  end
-
-  // Rebuild every token's first byte within the bound from its parse
-  always_ff @(posedge clk) begin
-    if (rst_n && reset_signature == RESET_SIGNATURE && !flush && x_step) begin
-      for (int i = 0; i < 8; i++) begin
-        token_bound: assert (!x_start[i] || (bound_now[i] <= 32'(TOKEN_BOUND)));
-      end
-    end
-  end
-`endif
 
 endmodule

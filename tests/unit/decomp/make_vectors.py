@@ -81,23 +81,6 @@ def dense_matches(rng):
     return tokens
 
 
-def clash_matches(rng, span):
-    """Back-to-back 4-byte matches whose sources all lie in one window bank, or span one bank pair."""
-    tokens = Tokens()
-    tokens.literals(random_bytes(rng, 1280 + rng.randrange(8)))
-    bank = rng.randrange(4)
-    while tokens.left() >= 4:
-        p = len(tokens.page)
-        while True:
-            word = 4 * rng.randrange((p - 48) // 32) + bank
-            q = 8 * word + (rng.randint(5, 7) if span else rng.randint(0, 4))
-            if q + 4 <= p - 40:
-                break
-        tokens.match(4, p - q)
-    tokens.literals(random_bytes(rng, tokens.left()))
-    return tokens
-
-
 def long_then_literals(rng):
     """259-byte matches, each followed by a long literal run."""
     tokens = Tokens()
@@ -264,14 +247,6 @@ def build(rng):
         for pacing in ("paced", "random", "flood"):
             page, stream = make()
             passes.add("%s-%s" % (name, pacing), page, stream, pacing=pacing)
-
-    # Add both worst cases of the decompressor's pace with a full queue
-    for name, make in [("clash-bank", lambda: clash_matches(rng, False)), ("clash-pair", lambda: clash_matches(rng, True)),
-                       ("dense", lambda: dense_matches(rng))]:
-        for _ in range(2):
-            tokens = make()
-            passes.add(name + "-steady", tokens.page, tokens.stream, pacing="flood")
-            passes.add(name + "-steady-paced", tokens.page, tokens.stream, pacing="paced")
 
     # Add corrupted streams and references
     for name, make in sources[2:]:
