@@ -46,6 +46,7 @@ module cl_emit (
 
   // Page being read
   logic [1:0]   engine;
+  logic [1:0]   next_engine;
   logic         active;
   logic [1:0]   form;
   logic         frame;
@@ -55,6 +56,9 @@ module cl_emit (
   logic [8:0]   count;
   logic         raw;
   logic         start;
+  logic         chain;
+  logic         take;
+  logic [1:0]   take_engine;
   logic         issue;
   logic         granted;
   logic         issue_last;
@@ -90,8 +94,14 @@ module cl_emit (
   logic         out_clk;
 
   // Take the pages round-robin, in arrival order
-  assign raw   = (form == FORM_STORED);
-  assign start = !active && page_valid[engine];
+  // The next engine's page is taken in the cycle of the last read, so that a
+  // stream of stored pages leaves with no idle beat between pages.
+  assign raw         = (form == FORM_STORED);
+  assign next_engine = engine + 2'd1;
+  assign start       = !active && page_valid[engine];
+  assign chain       = granted && issue_last && page_valid[next_engine];
+  assign take        = start || chain;
+  assign take_engine = start ? engine : next_engine;
 
   // Issue a read only when the queue has room for everything in flight
   assign issue      = active && ((fifo_count + 3'(s1_valid) + 3'(s2_valid)) < 3'(FIFO_DEPTH));
@@ -124,19 +134,20 @@ module cl_emit (
     end else if (granted) begin
       count <= count + 9'd1;
       if (issue_last) begin
-        active <= 1'b0;
-        engine <= engine + 2'd1;
+        active <= chain;
+        engine <= next_engine;
+        count  <= 9'd0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      form   <= page_form[2 * engine +: 2];
-      frame  <= page_frame[engine];
-      tail   <= page_tail[4 * engine +: 4];
-      words  <= page_words[9 * engine +: 9];
-      buffer <= page_buffer[engine];
+    if (take) begin
+      form   <= page_form[2 * take_engine +: 2];
+      frame  <= page_frame[take_engine];
+      tail   <= page_tail[4 * take_engine +: 4];
+      words  <= page_words[9 * take_engine +: 9];
+      buffer <= page_buffer[take_engine];
     end
   end
 
