@@ -23,6 +23,10 @@ module cmp_cluster_tb;
   localparam int PAGE_LATENCY_BOUND = 2048;
   localparam int RERUN_LATENCY = 1124;
 
+  // A page stored after its second pass also holds the output for its 256
+  // beats after that late verdict
+  localparam int STORED_RERUN_LATENCY = RERUN_LATENCY + 256;
+
   // Pages after a page with a second pass that share its allowance, since page
   // k + 8 needs page k's buffer and so cannot arrive before page k's verdicts
   localparam int RERUN_SHADOW = 7;
@@ -136,6 +140,7 @@ module cmp_cluster_tb;
   logic [127:0] page_mem [PAGE_DEPTH * 256];
   bit page_flag [PAGE_DEPTH];
   bit page_rerun [PAGE_DEPTH];
+  bit page_stored_rerun [PAGE_DEPTH];
   int beat_page [STIM_DEPTH];
   int beat_owner [STIM_DEPTH];
   bit beat_closes [STIM_DEPTH];
@@ -371,6 +376,7 @@ module cmp_cluster_tb;
         entry++;
       end
       page_rerun[k] = (inject_passes != 0 && inject_engine == 2'(k % 4) && !store_all);
+      page_stored_rerun[k] = page_rerun[k] && inject_passes >= 2;
       if (page_rerun[k]) inject_passes = 0;
     end
 
@@ -420,12 +426,12 @@ module cmp_cluster_tb;
   endtask
 
   // Count the second passes of the page and of the pages just before it, each of which delays its output
-  function automatic int reruns_before(input int page);
-    int count;
-    count = 0;
+  function automatic int rerun_allowance(input int page);
+    int cycles;
+    cycles = 0;
     for (int k = page - RERUN_SHADOW; k <= page; k++)
-      if (k >= 0 && page_rerun[k]) count++;
-    return count;
+      if (k >= 0 && page_rerun[k]) cycles += page_stored_rerun[k] ? STORED_RERUN_LATENCY : RERUN_LATENCY;
+    return cycles;
   endfunction
 
   // Print the latency of the case's pages under each rule
@@ -433,8 +439,8 @@ module cmp_cluster_tb;
     $display("[%0t] case %s latency: %0d pages held to %0d cycles, worst %0d (page %0d)", $time, case_name,
              pages_bounded, PAGE_LATENCY_BOUND, worst_latency, worst_latency_page);
     if (pages_allowed > 0)
-      $display("[%0t] case %s latency: %0d pages at or up to %0d after a second pass, held to %0d more for each, worst %0d (page %0d)",
-               $time, case_name, pages_allowed, RERUN_SHADOW, RERUN_LATENCY, worst_allowed_latency,
+      $display("[%0t] case %s latency: %0d pages at or up to %0d after a second pass, held to %0d more for each (%0d when it ends stored), worst %0d (page %0d)",
+               $time, case_name, pages_allowed, RERUN_SHADOW, RERUN_LATENCY, STORED_RERUN_LATENCY, worst_allowed_latency,
                worst_allowed_page);
     if (pages_exempt > 0)
       $display("[%0t] case %s latency: %0d pages exempt, since m_axis_tready held an output beat while they were inside, worst %0d (page %0d)",
@@ -495,16 +501,16 @@ module cmp_cluster_tb;
           worst_exempt_latency = latency;
           worst_exempt_page = page;
         end
-      end else if (reruns_before(page) > 0) begin
+      end else if (rerun_allowance(page) > 0) begin
         pages_allowed++;
         if (latency > worst_allowed_latency) begin
           worst_allowed_latency = latency;
           worst_allowed_page = page;
         end
-        bound = PAGE_LATENCY_BOUND + reruns_before(page) * RERUN_LATENCY;
+        bound = PAGE_LATENCY_BOUND + rerun_allowance(page);
         if (latency > bound)
-          fail($sformatf("page %0d left %0d cycles after its first beat, bound %0d with %0d second passes", page,
-                         latency, bound, reruns_before(page)));
+          fail($sformatf("page %0d left %0d cycles after its first beat, bound %0d after second passes", page,
+                         latency, bound));
       end else begin
         pages_bounded++;
         if (latency > worst_latency) begin
