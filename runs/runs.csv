@@ -22,3 +22,5 @@ signoff-final,f0320b0,cluster,sign-off,0.1525,0.0,0.0121,0,0,5912,SIGNOFF PASS; 
 signoff-full,39b05bb,engine,sign-off,0.0559,0.0,0.0103,0,0,5817,SIGNOFF PASS with --record; IR 0.32%; power 101.6 mW
 boundary-clock,b256ffe,cluster,finish,0.0961,0.0,0.0124,0,0,,engine pins led by the first tree's skew at SS; boundary clocks -4.6 to +5.6 ps at SS and +8.1 to +16.9 ps at FF (+8.9 to +23.8 before); placement and engine views of the last full build
 boundary-clock,b256ffe,cluster,own flat timing,0.0416,0.0,0.0106,,,,FAIL: hold path skew across the engine pins 40.2 to 44.5 ps at FF (40.5 to 50.7 before); boundary hold slack 36.8 ps at FF at the least
+bench-clash,ca89225,cluster,bench,,,,,,,clash_bytes_per_cycle 12.371 (near-full 16.000; stored 16.000 with no idle cycle); 10 of 12 runs pass; workload and silence fail on the clash pages
+bench-decomp-attempt1,a2f8098,cluster,bench,,,,,,,first decompressor pace attempt: 5 of 12 runs pass (token-bound assertion); 0.99 to 1.0 copies a cycle in one bank and 0.9 across a pair in the unit bench; engine 36,730 cells; not taken
