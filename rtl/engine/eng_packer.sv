@@ -411,4 +411,19 @@ module eng_packer (
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_signature !== RESET_SIGNATURE)
     !(advance && tail_alone && string_count != 5'd0));
 
+`ifndef SYNTHESIS
+  // Mark the cycles whose queue ready follows neither a reset nor a flush
+  // The decompressor's queue holds its ready low in the first cycle after
+  // either, so that cycle is no stall on a full queue.
+  logic tok_ready_known;
+
+  always_ff @(posedge clk) begin
+    tok_ready_known <= rst_n && !flush;
+  end
+
+  // Never stall on a full token queue outside a flush
+  token_queue_stall: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_signature !== RESET_SIGNATURE || flush)
+    !(tok_ready_known && room && chunk_valid && !tok_ready));
+`endif
+
 endmodule
