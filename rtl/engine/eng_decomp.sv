@@ -839,4 +839,273 @@ module eng_decomp (
     );
   end
 
+`ifndef SYNTHESIS
+  // Token timing for the assertions alone
+  // A token's stamp is the cycle in which it stands whole at the queue head
+  // before the parser, and it follows the token's first byte through the
+  // slots, the cut and the address stage. Cycles in which the rebuild waits
+  // for a reference word are left out of the bound, because the top paces
+  // that stream, and the raw count is kept beside it.
+  localparam int TOKEN_BOUND = 5;
+  localparam int LONGEST     = 259;
+
+  int unsigned trace_cycle;
+  int unsigned trace_time;
+  int unsigned trace_in_total;
+  int unsigned trace_out_total;
+  int unsigned trace_arrival [256];
+  int unsigned trace_paced   [256];
+  logic        head_whole;
+  logic        head_seen;
+  int unsigned head_cycle;
+  int unsigned head_time;
+  int unsigned first_cycle;
+  int unsigned first_time;
+  int unsigned first_wait;
+  int unsigned second_wait;
+  logic        first_behind;
+  logic        second_behind;
+  logic        last_long;
+
+  int unsigned record_cycle  [2];
+  int unsigned record_time   [2];
+  logic        record_behind [2];
+  int unsigned slot_cycle    [SLOTS];
+  int unsigned slot_time     [SLOTS];
+  logic        slot_behind   [SLOTS];
+  logic        slot_started  [SLOTS];
+  int unsigned ahead_cycle   [SLOTS];
+  int unsigned ahead_time    [SLOTS];
+  logic        ahead_behind  [SLOTS];
+  logic        ahead_started [SLOTS];
+
+  logic [7:0]  lane_start;
+  int unsigned lane_cycle  [8];
+  int unsigned lane_time   [8];
+  logic [7:0]  lane_behind;
+  logic [7:0]  addr_start;
+  int unsigned addr_cycle  [8];
+  int unsigned addr_time   [8];
+  logic [7:0]  addr_behind;
+  logic [7:0]  x_start;
+  int unsigned x_cycle     [8];
+  int unsigned x_time      [8];
+  logic [7:0]  x_behind;
+  int unsigned addr_cut;
+  int unsigned x_cut;
+  int unsigned cut_bound_max;
+
+  int unsigned bound_max;
+  int unsigned bound_raw_max;
+  int unsigned behind_bound_max;
+  int unsigned wait_max;
+  int unsigned behind_wait_max;
+  int unsigned token_total;
+
+  // Count cycles, and stamp each queue byte with its arrival
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trace_cycle <= 0;
+      trace_time  <= 0;
+    end else begin
+      trace_cycle <= trace_cycle + 1;
+      if (!(x_valid && !x_done)) begin
+        trace_time <= trace_time + 1;
+      end
+    end
+
+    if (!rst_n || flush) begin
+      trace_in_total  <= 0;
+      trace_out_total <= 0;
+    end else begin
+      // Take every chunk that is offered, since ready only asks the packer to
+      // stop a cycle later and the queue keeps room for that chunk
+      if (tok_valid) begin
+        trace_in_total <= trace_in_total + int'(tok_count);
+        for (int k = 0; k < 20; k++) begin
+          if (5'(k) < tok_count) begin
+            trace_arrival[8'(trace_in_total + k)] <= trace_cycle;
+            trace_paced[8'(trace_in_total + k)]   <= trace_time;
+          end
+        end
+      end
+      trace_out_total <= trace_out_total + int'(pop_count);
+    end
+  end
+
+  // Note the first cycle in which the head token stands whole before the parser
+  assign head_whole = !parse_error && (head_avail != 8'd0) && ({3'd0, first_size} <= head_avail);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || (pop_count != 5'd0) || !head_whole) begin
+      head_seen <= 1'b0;
+    end else if (!head_seen) begin
+      head_seen  <= 1'b1;
+      head_cycle <= trace_cycle;
+      head_time  <= trace_time;
+    end
+  end
+
+  assign first_cycle = head_seen ? head_cycle : trace_cycle;
+  assign first_time  = head_seen ? head_time : trace_time;
+
+  // Wait in the queue from each token's last byte to the parser
+  assign first_wait  = first_time - trace_paced[8'(trace_out_total + int'(first_size) - 1)];
+  assign second_wait = trace_time - trace_paced[8'(trace_out_total + int'(pair_size) - 1)];
+
+  // Mark the token straight behind a 259-byte match
+  assign first_behind  = last_long;
+  assign second_behind = !first_literal && (int'(first_length) == LONGEST);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || push_end) begin
+      last_long <= 1'b0;
+    end else if (push_second) begin
+      last_long <= !second_literal && (int'(second_length) == LONGEST);
+    end else if (push_first) begin
+      last_long <= second_behind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_max        <= 0;
+      behind_wait_max <= 0;
+      token_total     <= 0;
+    end else if (!flush && push_first) begin
+      if ((first_wait > wait_max) && (!push_second || (first_wait >= second_wait))) begin
+        wait_max <= first_wait;
+      end else if (push_second && (second_wait > wait_max)) begin
+        wait_max <= second_wait;
+      end
+      if (first_behind && (first_wait > behind_wait_max)) begin
+        behind_wait_max <= first_wait;
+      end else if (push_second && second_behind && (second_wait > behind_wait_max)) begin
+        behind_wait_max <= second_wait;
+      end
+      token_total <= token_total + (push_second ? 2 : 1);
+    end
+  end
+
+  // Follow the slots as they shift
+  always_comb begin
+    record_cycle[0]  = first_cycle;
+    record_time[0]   = first_time;
+    record_behind[0] = first_behind;
+    record_cycle[1]  = trace_cycle;
+    record_time[1]   = trace_time;
+    record_behind[1] = second_behind;
+    for (int s = 0; s < SLOTS; s++) begin
+      ahead_cycle[s]   = slot_cycle[s];
+      ahead_time[s]    = slot_time[s];
+      ahead_behind[s]  = slot_behind[s];
+      ahead_started[s] = slot_started[s];
+      for (int d = 1; s + d < SLOTS; d++) begin
+        if (done_count == 3'(d)) begin
+          ahead_cycle[s]   = slot_cycle[s + d];
+          ahead_time[s]    = slot_time[s + d];
+          ahead_behind[s]  = slot_behind[s + d];
+          ahead_started[s] = slot_started[s + d];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if ((s < int'(keep_count)) && (s + int'(done_count) < SLOTS)) begin
+          slot_cycle[s]   <= ahead_cycle[s];
+          slot_time[s]    <= ahead_time[s];
+          slot_behind[s]  <= ahead_behind[s];
+          slot_started[s] <= ahead_started[s] || ((s == 0) && (partial_take != 4'd0));
+        end else begin
+          slot_cycle[s]   <= record_cycle[record_pick[s]];
+          slot_time[s]    <= record_time[record_pick[s]];
+          slot_behind[s]  <= record_behind[record_pick[s]];
+          slot_started[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Mark the lane of each token's first byte in the cut
+  always_comb begin
+    lane_start  = 8'd0;
+    lane_behind = 8'd0;
+    for (int i = 0; i < 8; i++) begin
+      lane_cycle[i] = 0;
+      lane_time[i]  = 0;
+    end
+    for (int k = 0; k < PIECES; k++) begin
+      if (cut_go && !cut_end && piece_ok[k] && (piece_take[k] != 4'd0) && !slot_started[k]) begin
+        lane_start[piece_start[k][2:0]]  = 1'b1;
+        lane_behind[piece_start[k][2:0]] = slot_behind[k];
+        lane_cycle[piece_start[k][2:0]]  = slot_cycle[k];
+        lane_time[piece_start[k][2:0]]   = slot_time[k];
+      end
+    end
+  end
+
+  // Carry the marks with the lanes that each issue takes
+  always_ff @(posedge clk) begin
+    if (cut_go) begin
+      addr_start  <= lane_start;
+      addr_behind <= lane_behind;
+      addr_cycle  <= lane_cycle;
+      addr_time   <= lane_time;
+      addr_cut    <= trace_time;
+    end
+    if (addr_go) begin
+      x_start  <= addr_start & issue_mask;
+      x_behind <= addr_behind;
+      x_cycle  <= addr_cycle;
+      x_time   <= addr_time;
+      x_cut    <= addr_cut;
+    end
+  end
+
+  // Count to the cycle whose edge loads the first byte into the output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound_max        <= 0;
+      bound_raw_max    <= 0;
+      behind_bound_max <= 0;
+      cut_bound_max    <= 0;
+    end else if (x_step && !flush) begin
+      if ((x_start != 8'd0) && ((trace_time - x_cut) > cut_bound_max)) begin
+        cut_bound_max <= trace_time - x_cut;
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (x_start[i] && ((trace_time - x_time[i]) > bound_max)) begin
+          bound_max <= trace_time - x_time[i];
+        end
+        if (x_start[i] && ((trace_cycle - x_cycle[i]) > bound_raw_max)) begin
+          bound_raw_max <= trace_cycle - x_cycle[i];
+        end
+        if (x_start[i] && x_behind[i] && ((trace_time - x_time[i]) > behind_bound_max)) begin
+          behind_bound_max <= trace_time - x_time[i];
+        end
+      end
+    end
+  end
+
+  // Rebuild every token's first byte within the bound from the parser
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_signature == RESET_SIGNATURE && !flush && x_step) begin
+      for (int i = 0; i < 8; i++) begin
+        token_bound: assert (!x_start[i] || ((trace_time - x_time[i]) <= TOKEN_BOUND))
+          else $error("%m: token of cycle %0d reaches the output register after %0d cycles, %0d of them from the cut%s",
+                      x_cycle[i], trace_time - x_time[i], trace_time - x_cut, x_behind[i] ? ", behind a 259-byte match" : "");
+      end
+    end
+  end
+
+  // Report the longest bound and queue wait
+  final begin
+    $display("%m: %0d tokens, bound %0d cycles at most (%0d with reference waits, %0d from the cut), queue wait %0d cycles at most, behind a 259-byte match wait %0d and bound %0d",
+             token_total, bound_max, bound_raw_max, cut_bound_max, wait_max, behind_wait_max, behind_bound_max);
+  end
+`endif
+
 endmodule
