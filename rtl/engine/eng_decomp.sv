@@ -1090,21 +1090,34 @@ module eng_decomp (
     end
   end
 
-  // Rebuild every token's first byte within the bound from the parser
+  // Count the tokens rebuilt past the bound from the parser
+  // A miss is reported at the end of the run and fails it there, so that the
+  // run still gives every figure and check that follows the first miss.
+  int bound_misses = 0;
+
   always_ff @(posedge clk) begin
+    int misses;
+    misses = 0;
     if (rst_n && reset_signature == RESET_SIGNATURE && !flush && x_step) begin
       for (int i = 0; i < 8; i++) begin
-        token_bound: assert (!x_start[i] || ((trace_time - x_time[i]) <= TOKEN_BOUND))
-          else $error("%m: token of cycle %0d reaches the output register after %0d cycles, %0d of them from the cut%s",
-                      x_cycle[i], trace_time - x_time[i], trace_time - x_cut, x_behind[i] ? ", behind a 259-byte match" : "");
+        if (x_start[i] && ((trace_time - x_time[i]) > TOKEN_BOUND)) begin
+          if (bound_misses + misses < 3) begin
+            $display("%m: token of cycle %0d reaches the output register after %0d cycles, %0d of them from the cut%s",
+                     x_cycle[i], trace_time - x_time[i], trace_time - x_cut, x_behind[i] ? ", behind a 259-byte match" : "");
+          end
+          misses = misses + 1;
+        end
       end
     end
+    bound_misses <= bound_misses + misses;
   end
 
-  // Report the longest bound and queue wait
+  // Report the longest bound and queue wait, and fail on a miss
   final begin
     $display("%m: %0d tokens, bound %0d cycles at most (%0d with reference waits, %0d from the cut), queue wait %0d cycles at most, behind a 259-byte match wait %0d and bound %0d",
              token_total, bound_max, bound_raw_max, cut_bound_max, wait_max, behind_wait_max, behind_bound_max);
+    token_bound: assert (bound_misses == 0)
+      else $error("%m: %0d tokens reached the output register more than %0d cycles after the parser", bound_misses, TOKEN_BOUND);
   end
 `endif
 

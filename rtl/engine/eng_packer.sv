@@ -421,9 +421,27 @@ module eng_packer (
     tok_ready_known <= rst_n && !flush;
   end
 
-  // Never stall on a full token queue outside a flush
-  token_queue_stall: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_signature !== RESET_SIGNATURE || flush)
-    !(tok_ready_known && room && chunk_valid && !tok_ready));
+  // Count the cycles stalled on a full token queue outside a flush
+  // A stall is reported at the end of the run and fails it there, so that the
+  // run still gives its throughput figures.
+  int stall_cycles = 0;
+  int first_stall = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_signature === RESET_SIGNATURE && !flush) begin
+      if (tok_ready_known && room && chunk_valid && !tok_ready) begin
+        if (stall_cycles == 0) begin
+          first_stall <= int'($time);
+        end
+        stall_cycles <= stall_cycles + 1;
+      end
+    end
+  end
+
+  final begin
+    token_queue_stall: assert (stall_cycles == 0)
+      else $error("%m: the compressor stalled %0d cycles on a full token queue, the first at %0t", stall_cycles, first_stall);
+  end
 `endif
 
 endmodule
