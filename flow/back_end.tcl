@@ -27,9 +27,11 @@ proc macro_clock_pins {pairs} {
   return $pins
 }
 
-# Return the mean of the early and late arrival of a rising clock edge at a pin, at one corner
-proc clock_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_full_name $pin]]
+# Return the mean of the early and late arrival of a rising clock edge at a pin, at one corner or in a
+# session of one corner
+proc clock_arrival {pin {corner ""}} {
+  set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  with_output_to_variable text [list report_arrival {*}$scene -digits 3 [get_full_name $pin]]
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "No rising clock edge reaches [get_full_name $pin]"
   }

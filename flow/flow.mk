@@ -110,10 +110,11 @@ ir-engine: place-engine
 	  $(ENGINE_PNR)/power_mw.txt)
 
 # Write each corner's timing view in a session of its own, since one session with several corners
-# mixes their clock-to-output times
+# mixes their clock-to-output times, and beside it the clock arrival at the port registers, which the
+# cluster's tree balances against its own
 engine_model = $(call layout_stage,$(ENGINE_PNR),timing_model_$(1),flow/engine/timing_model.tcl,$(call engine_env,$(LIBS_$(1))) CORNER=$(1),\
 	  flow/back_end.tcl constraints/engine_func.sdc /opt/signoff/sdc.tcl $(ENGINE_PNR)/final.odb $(ENGINE_PNR)/final.spef $(LIBS_$(1)),\
-	  $(ENGINE_PNR)/cmp_engine_$(1).lib)
+	  $(ENGINE_PNR)/cmp_engine_$(1).lib $(ENGINE_PNR)/cmp_engine_$(1).clock)
 
 abstract-engine: finish-engine
 	$(call layout_stage,$(ENGINE_PNR),abstract,flow/engine/abstract.tcl,$(call engine_env,$(LIBS_SS)),\
