@@ -75,10 +75,8 @@ proc corner_libraries {corner} {
   return $::env(LIBS)
 }
 
-# Return the clock tree delay that a block's Liberty view gives behind its clock pin at one corner,
-# from the max_clock_tree_path table at the pin's slew, or nothing if the view has no such table
-proc block_insertion_delay {pin corner} {
-  set port [get_property $pin liberty_port]
+# Return the Liberty file that gives a block's view at one corner
+proc block_view {pin corner} {
   set file ""
   foreach cell [get_lib_cells -quiet */[get_property [$pin instance] ref_name]] {
     if {[get_property $cell filename] in [corner_libraries $corner]} {
@@ -88,58 +86,62 @@ proc block_insertion_delay {pin corner} {
   if {$file eq ""} {
     error "Clock: no $corner view of [get_full_name [$pin instance]] among the libraries read"
   }
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-
-  # Take the rising table from the pin's own group
-  set start [string first "pin(\"[get_name $port]\")" $text]
-  if {$start < 0} {
-    error "Clock: $file has no pin [get_name $port]"
-  }
-  set end [string first "pin(" $text [expr {$start + 1}]]
-  set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  set table [string first "max_clock_tree_path" $group]
-  if {$table < 0} {
-    return ""
-  }
-  if {![regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} [string range $group $table end] -> template values]} {
-    error "Clock: $file gives no rising max_clock_tree_path table for [get_name $port]"
-  }
-  set at [string first "lu_table_template($template)" $text]
-  if {$at < 0 || ![regexp {index_1\("([^"]*)"\)} [string range $text $at end] -> index]} {
-    error "Clock: $file has no table template $template"
-  }
-
-  # Interpolate at the pin's slew, holding the end values outside the table
-  set slews [split $index ,]
-  set delays [split $values ,]
-  set slew [get_property $pin slew_max_rise]
-  set last [expr {[llength $slews] - 1}]
-  if {$slew <= [lindex $slews 0]} {
-    return [lindex $delays 0]
-  }
-  for {set i 1} {$i <= $last} {incr i} {
-    if {$slew <= [lindex $slews $i]} {
-      set low [lindex $slews [expr {$i - 1}]]
-      set share [expr {($slew - $low) / ([lindex $slews $i] - $low)}]
-      return [expr {[lindex $delays [expr {$i - 1}]] + $share * ([lindex $delays $i] - [lindex $delays [expr {$i - 1}]])}]
-    }
-  }
-  return [lindex $delays $last]
+  return $file
 }
 
-# Return the clock pins of the blocks whose Liberty views give a clock tree delay behind them
+# Return the clock pins of the blocks whose Liberty views give a clock tree behind them
 proc block_clock_pins {} {
   set pins {}
   foreach cell [get_cells -quiet * -filter "is_macro == 1"] {
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-      if {[get_property [get_property $pin liberty_port] is_clock] && [block_insertion_delay $pin SS] ne ""} {
+      set port [get_property $pin liberty_port]
+      if {![get_property $port is_clock]} {
+        continue
+      }
+      set text [read_file_or_empty [block_view $pin SS]]
+      set start [string first "pin(\"[get_name $port]\")" $text]
+      set end [string first "pin(" $text [expr {$start + 1}]]
+      if {$start >= 0 && [string first "max_clock_tree_path" [string range $text $start [expr {$end < 0 ? "end" : $end}]]] >= 0} {
         lappend pins $pin
       }
     }
   }
   return $pins
+}
+
+# Return the mean, earliest and latest clock arrival at the registers behind a block's signal pins,
+# counted from its clock pin at one corner. They come from the clock view written beside the block's
+# Liberty view, one row a slew at the clock pin, and are interpolated at the pin's own slew.
+proc block_port_clock {pin corner} {
+  set path "[file rootname [block_view $pin $corner]].clock"
+  if {![file exists $path]} {
+    error "Clock: no clock view $path of [get_full_name [$pin instance]] at $corner"
+  }
+  set rows {}
+  foreach line [split [read_file_or_empty $path] "\n"] {
+    if {[lindex $line 0] eq [get_name [get_property $pin liberty_port]]} {
+      lappend rows [lrange $line 1 4]
+    }
+  }
+  if {[llength $rows] == 0} {
+    error "Clock: $path has no row for [get_name [get_property $pin liberty_port]]"
+  }
+  set rows [lsort -real -index 0 $rows]
+
+  # Interpolate between the rows, holding the end rows outside them
+  set slew [get_property $pin slew_max_rise]
+  set below [lindex $rows 0]
+  set above $below
+  foreach row $rows {
+    set above $row
+    if {[lindex $row 0] >= $slew} {
+      break
+    }
+    set below $row
+  }
+  set span [expr {[lindex $above 0] - [lindex $below 0]}]
+  set share [expr {$span > 0 ? min(1.0, max(0.0, ($slew - [lindex $below 0]) / $span)) : 0.0}]
+  return [lmap low [lrange $below 1 3] high [lrange $above 1 3] {expr {$low + $share * ($high - $low)}}]
 }
 
 # Return the clock pins of the registers that a block's data pins reach, or are reached from, with
@@ -168,29 +170,33 @@ proc block_port_registers {block_clock_pin} {
   return $pins
 }
 
-# Return the clock arrival at a block's pin, the block's own insertion delay, the mean arrival of the
-# registers across its boundary, the skew from them to the block's registers, and the registers' earliest
-# and latest arrival, at one corner
+# Return the clocks on both sides of a block's boundary at one corner: the arrival at its clock pin, the
+# mean, earliest and latest arrival at its own port registers and at the registers across its boundary,
+# the skew between the two means, and the widest gap from a register on one side to one on the other
 proc block_clock_skew {pin registers corner} {
   set arrival [clock_arrival $pin $corner]
-  set insertion [block_insertion_delay $pin $corner]
+  set block [lmap time [block_port_clock $pin $corner] {expr {$arrival + $time}}]
   set times [lmap register $registers {clock_arrival $register $corner}]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [list $arrival $insertion $mean [expr {$arrival + $insertion - $mean}] \
+  set level [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  lassign $block block_mean block_earliest block_latest
+  lassign $level level_mean level_earliest level_latest
+  return [dict create pin $arrival block $block level $level skew [expr {$block_mean - $level_mean}] \
+    widest [expr {max($block_latest - $level_earliest, $level_latest - $block_earliest)}]]
 }
 
-# Report the clocks on both sides of each block's boundary at both corners, and stop if they are
-# further apart than the limit at either
+# Report the clocks on both sides of each block's boundary at both corners, and stop if the means or
+# any two registers across the boundary are further apart than the limit at either
 proc check_block_clocks {block_pins limit} {
   set worst 0.0
   foreach pin $block_pins {
     set registers [block_port_registers $pin]
     foreach corner {SS FF} {
-      lassign [block_clock_skew $pin $registers $corner] arrival insertion mean skew earliest latest
-      puts [format "Clock: %s %s pin %.1f ps, insertion %.1f ps, %d port registers at %.1f ps (%.1f to %.1f), skew %+.1f ps" \
-        [get_full_name $pin] $corner $arrival $insertion [llength $registers] $mean $earliest $latest $skew]
-      set worst [expr {max($worst, abs($skew))}]
+      set clocks [block_clock_skew $pin $registers $corner]
+      puts [format "Clock: %s %s pin %.1f ps, port registers inside at %.1f ps (%.1f to %.1f), %d outside at %.1f ps (%.1f to %.1f), skew %+.1f ps, widest %.1f ps" \
+        [get_full_name $pin] $corner [dict get $clocks pin] {*}[dict get $clocks block] [llength $registers] \
+        {*}[dict get $clocks level] [dict get $clocks skew] [dict get $clocks widest]]
+      set worst [expr {max($worst, abs([dict get $clocks skew]), [dict get $clocks widest])}]
     }
   }
   if {$worst > $limit} {

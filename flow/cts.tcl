@@ -19,21 +19,41 @@ set macro_pins [macro_clock_pins $macro_clock_pins]
 set_clock_latency -$macro_advance $macro_pins
 clock_tree_synthesis -buf_list [library_cells $clock_cells] -latency_as_skew
 
-# Build the tree again with each block's clock pin led by the skew that the first tree left at the slow
-# corner. The builder leads a block's pin by the insertion delay of its Liberty view on its own, but it
-# put the engines' registers 11 to 14 ps behind the cluster's port registers at SS and 16 to 25 ps at FF.
+# Build the tree again with each block's clock pin led so that its port registers are as far from the
+# cluster's at SS as at FF, until every block is within the goal. A block's own tree scales less from SS
+# to FF than the cluster's, so a block balanced at SS comes 10 to 16 ps late at FF, and a lead reaches FF
+# scaled by the pin's arrival there. Each build starts from the one before and places the whole tree
+# anew, so that the same leads have given skews up to 12 ps apart.
 set block_pins [block_clock_pins]
-if {[llength $block_pins] > 0} {
+set registers [dict create]
+set leads [dict create]
+foreach pin $block_pins {
+  dict set registers [get_full_name $pin] [block_port_registers $pin]
+  dict set leads [get_full_name $pin] 0.0
+}
+for {set build 1} {[llength $block_pins] > 0 && $build < $clock_tree_builds} {incr build} {
   estimate_parasitics -placement
   read_tree_constraints $::env(SDC)
-  set leads {}
+  set widest 0.0
   foreach pin $block_pins {
-    lappend leads $pin [lindex [block_clock_skew $pin [block_port_registers $pin] SS] 3]
+    set name [get_full_name $pin]
+    set slow [block_clock_skew $pin [dict get $registers $name] SS]
+    set fast [block_clock_skew $pin [dict get $registers $name] FF]
+    set scale [expr {[dict get $fast pin] / [dict get $slow pin]}]
+    set step [expr {([dict get $slow skew] + [dict get $fast skew]) / (1 + $scale)}]
+    dict set leads $name [expr {[dict get $leads $name] + $step}]
+    set widest [expr {max($widest, [dict get $slow widest], [dict get $fast widest])}]
+    puts [format "Clock: tree %d, %s skew %+.1f ps at SS and %+.1f ps at FF, widest %.1f and %.1f ps, lead %.1f ps" \
+      $build $name [dict get $slow skew] [dict get $fast skew] [dict get $slow widest] [dict get $fast widest] \
+      [dict get $leads $name]]
+  }
+  if {$widest <= $block_skew_goal} {
+    break
   }
   read_checked_sdc $::env(SDC)
   set_clock_latency -$macro_advance $macro_pins
-  foreach {pin lead} $leads {
-    set_clock_latency [expr {-$lead}] $pin
+  dict for {name lead} $leads {
+    set_clock_latency [expr {-$lead}] [get_pins $name]
   }
   clock_tree_synthesis -buf_list [library_cells $clock_cells] -latency_as_skew
 }

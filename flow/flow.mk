@@ -152,10 +152,11 @@ place-cluster: floorplan-cluster
 cluster_back_env = $(call cluster_env,$(LIBS_SS) $(ENGINE_PNR)/cmp_engine_SS.lib) LIBS_FAST="$(LIBS_FF) $(ENGINE_PNR)/cmp_engine_FF.lib"
 CLUSTER_BACK_INPUTS := flow/back_end.tcl flow/cluster/settings.tcl constraints/cluster_func.sdc /opt/signoff/sdc.tcl \
                        $(LIBS_SS) $(LIBS_FF) $(ENGINE_PNR)/cmp_engine_SS.lib $(ENGINE_PNR)/cmp_engine_FF.lib
+ENGINE_CLOCK_VIEWS := $(ENGINE_PNR)/cmp_engine_SS.clock $(ENGINE_PNR)/cmp_engine_FF.clock
 
 cts-cluster: place-cluster
 	$(call layout_stage,$(CLUSTER_PNR),5_cts,flow/cts.tcl,$(cluster_back_env),\
-	  $(CLUSTER_BACK_INPUTS) $(CLUSTER_PNR)/4_place.odb,\
+	  $(CLUSTER_BACK_INPUTS) $(ENGINE_CLOCK_VIEWS) $(CLUSTER_PNR)/4_place.odb,\
 	  $(CLUSTER_PNR)/5_cts.odb)
 
 global-route-cluster: cts-cluster
@@ -175,7 +176,7 @@ eco-cluster: route-cluster
 
 finish-cluster: eco-cluster
 	$(call layout_stage,$(CLUSTER_PNR),final,flow/finish.tcl,$(cluster_back_env),\
-	  $(CLUSTER_BACK_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules $(CLUSTER_PNR)/8_eco.odb,\
+	  $(CLUSTER_BACK_INPUTS) $(ENGINE_CLOCK_VIEWS) $(PLATFORM_DIR)/rcx_patterns.rules $(CLUSTER_PNR)/8_eco.odb,\
 	  $(CLUSTER_PNR)/final.odb $(CLUSTER_PNR)/final.def $(CLUSTER_PNR)/final.v $(CLUSTER_PNR)/final.spef)
 	@$(CELL_REPORT) $(CLUSTER_PNR)/final.v --level cluster --report $(CLUSTER_PNR)/final_cells.txt
 

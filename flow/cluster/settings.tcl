@@ -76,6 +76,10 @@ set macro_clock_pins {fakeram_256x128 clk}
 set macro_advance 85
 set least_macro_advance 35
 set block_skew_limit 24
+# Build the tree up to six times, until no two port registers across an engine's boundary are more than
+# 20 ps apart on the placement's estimate, which leaves room for the change that extraction brings
+set block_skew_goal 20
+set clock_tree_builds 6
 
 # Timing repair
 set setup_margin 15
