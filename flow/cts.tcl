@@ -23,7 +23,7 @@ clock_tree_synthesis -buf_list [library_cells $clock_cells] -latency_as_skew
 # cluster's at SS as at FF, until every block is within the goal. A block's own tree scales less from SS
 # to FF than the cluster's, so a block balanced at SS comes 10 to 16 ps late at FF, and a lead reaches FF
 # scaled by the pin's arrival there. Each build starts from the one before and places the whole tree
-# anew, so that the same leads have given skews up to 12 ps apart.
+# anew, so that the same leads have given skews up to 14 ps apart.
 set block_pins [block_clock_pins]
 set registers [dict create]
 set leads [dict create]
