@@ -205,15 +205,180 @@ every boundary path, by 36.8 ps at FF at the least. Paths out of engines 0
 and 1 lost 11 to 12 ps of hold at FF, because their registers now come
 earlier against the cluster's, and those of engines 2 and 3 gained 3 ps.
 
+Port register insertion
+-----------------------
+
+The own flat-timing check was then changed to take each clock pin at the mean
+of its early and late arrival. On the layout above it passed at FF (worst path
+13.3 ps) and failed at SS on engine 2 (30.1 ps), with every engine's port
+registers 9 to 19 ps earlier than the cluster's. The tree had taken each
+engine's insertion delay from ``max_clock_tree_path`` of its Liberty view,
+which is the latest register inside the engine with the late derate (236 to
+238 ps at SS on the pins' slews). The registers behind the engine's signal
+pins are clocked about 222 ps behind the pin on average, so the lead
+measured against the view placed the engines about 15 ps too early at SS.
+
+Each session that writes an engine timing view now also writes a clock view
+beside it (``cmp_engine_SS.clock``, and the same for TT and FF). It gives, for
+``clk_core`` at a slew of 0, 10, 20, 40 and 80 ps, the mean, earliest and
+latest nominal clock arrival of the 278 registers that the functional mode
+times from the 109 data inputs and to the 169 outputs. Scan enable reaches
+none of them in that mode. The tree and finish stages read the view at the
+pin's slew and stop with a clear message when it is missing::
+
+  SS: clk_core 10 221.52 215.33 226.45 278
+  FF: clk_core 10 145.53 134.69 148.76 278
+  Error: ... Clock: no clock view build/pnr/engine/cmp_engine_FF.clock of u_engine0 at FF
+
+On the tree without leads the engines came out 0.5 to 3.5 ps early at SS and
+6.9 to 15.8 ps late at FF, because the engine's own tree scales less from SS
+to FF than the cluster's. The lead is therefore set so that the skew is as
+large at SS as at FF, with the FF share scaled by the pin's FF to SS
+arrival, and the tree is built again until no two port registers across an
+engine's boundary are more than 20 ps apart on the placement's estimate, six
+builds at most. The goal was not met on this placement. Each build starts from
+the one before, and two builds in a row with the same leads gave skews up to
+14 ps apart, so the loop does not converge and the sixth tree stands. Its
+widest gap was 22.1 ps at the tree stage and 23.1 ps once extracted. The tree
+and finish stages stop when the two means, or any register on one side and
+any on the other, are over 24 ps apart at SS or FF. Four other settings were
+tried on the same placement. A lead from the SS skew alone left 16.0 ps of
+skew at FF (widest 22.7 ps). Four builds with the step above stopped on
+25.7 ps at SS, and five builds with half the step stopped on 26.4 ps at FF::
+
+  Error: cts.tcl, 68 Clock: block and port registers 26.4 ps apart, over the 24 ps planned
+
+Five builds with the full step passed the tree stage, but left one global
+route edge over its adjusted capacity.
+
+The finish reads::
+
+  Clock: u_engine1/clk_core SS pin 148.6 ps, port registers inside at 373.1 ps (367.0 to 378.1), 256 outside at 379.3 ps (373.3 to 385.2), skew -6.2 ps, widest 18.2 ps
+  Clock: u_engine1/clk_core FF pin 92.7 ps, port registers inside at 240.0 ps (229.2 to 243.3), 256 outside at 228.1 ps (220.2 to 233.2), skew +11.9 ps, widest 23.1 ps
+
+and the own check::
+
+  flat_timing: FF u_engine1: largest skew across the boundary -21.4 ps, from u_engine1/pk_pass[1]$_SDFF_PP0_/CLK to u_stage.g_ring[1].tag[1]$_DFF_P_/CLK
+  flat_timing: PASS: func setup 41.6 ps at SS, hold 10.6 ps at FF; shift setup 409.2 ps at SS, hold 10.6 ps at FF; engine port register skew 17.5 ps at SS and 21.4 ps at FF
+
+The table gives the own check's figures on the layout of the first step and
+on this one (commit 4384060 for the flow), in ps. The means are those of the
+port registers on paths across the engine's pins, and the skew is the largest
+of any such path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Corner
+     - Engine mean, before / after
+     - Cluster mean, before / after
+     - Largest path skew, before / after
+   * - 0
+     - SS
+     - 373.6 / 379.5
+     - 382.9 / 380.8
+     - 15.9 / 8.8
+   * - 0
+     - FF
+     - 240.6 / 241.9
+     - 238.3 / 232.2
+     - 9.0 / 16.7
+   * - 1
+     - SS
+     - 372.2 / 372.9
+     - 382.3 / 379.3
+     - 17.9 / 17.5
+   * - 1
+     - FF
+     - 240.6 / 239.1
+     - 233.7 / 228.1
+     - 13.3 / 21.4
+   * - 2
+     - SS
+     - 367.3 / 380.6
+     - 386.6 / 382.6
+     - 30.1 / 8.0
+   * - 2
+     - FF
+     - 237.9 / 245.6
+     - 239.5 / 233.5
+     - 10.3 / 17.9
+   * - 3
+     - SS
+     - 372.2 / 378.8
+     - 383.7 / 381.1
+     - 20.3 / 12.2
+   * - 3
+     - FF
+     - 238.8 / 244.2
+     - 238.3 / 232.6
+     - 8.2 / 18.4
+
+The worst slack of the paths that the check reports through each engine's
+pins, into the engine and out of it, in ps, before / after. Setup is read at
+SS, and hold at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Setup into, SS
+     - Setup out, SS
+     - Hold into, SS
+     - Hold out, SS
+     - Hold into, FF
+     - Hold out, FF
+   * - 0
+     - 245.1 / 240.5
+     - 198.8 / 195.8
+     - 165.4 / 156.5
+     - 88.8 / 79.2
+     - 66.1 / 59.6
+     - 40.7 / 38.2
+   * - 1
+     - 279.0 / 286.8
+     - 233.9 / 258.7
+     - 166.3 / 161.9
+     - 71.2 / 71.2
+     - 62.8 / 57.9
+     - 36.8 / 35.4
+   * - 2
+     - 194.2 / 162.8
+     - 126.6 / 118.9
+     - 174.2 / 160.9
+     - 97.6 / 69.5
+     - 67.3 / 56.3
+     - 42.0 / 34.7
+   * - 3
+     - 204.1 / 222.3
+     - 137.9 / 166.9
+     - 167.2 / 161.7
+     - 105.4 / 76.2
+     - 65.8 / 59.8
+     - 45.8 / 37.2
+
+Hold out of the engines lost up to 9 ps at FF and up to 29 ps at SS, because
+their registers now come later than the cluster's. The finished layout has 100.1 ps of
+setup slack at SS and 12.9 ps of hold at FF (96.1 ps and 12.4 ps before),
+with 36,859 cells against 38,168, the difference being buffers. Global
+route has no edge over capacity, and detailed routing and the ECO end with
+no marker. The figures before were read again from the same check's reports
+on the first step's layout. Some setup columns of the table in the section
+before differ from them.
+
 Not checked
 -----------
 
-The sign-off command was not run on this layout, so its clock and port skew
+The sign-off command was not run on either layout, so its clock and port skew
 figures are not known. The engines were not rebuilt, and the cluster's
-placement is that of the last full build. The finish check compares the mean
-of the cluster's port registers with the engine's latest register as its view
-gives it, so the spread of the port registers inside the engine is not in
-that figure. A lead taken as the mean of the first tree's SS and FF skews was tried
-through the finish and dropped. It moved the extracted skews to +3.4 to
-+6.7 ps at SS and +6.7 to +16.4 ps at FF, but left 59.8 ps of setup slack and
-39,255 cells.
+placement is that of the last full build. The skew at FF passes by 2.6 ps,
+on the sixth build of a tree that moves by up to 14 ps from one build to the
+next, so another placement can fail where this one passed. The clock view is
+read at the slew that the timer gives for the pin without naming a corner, so
+at FF it may be the slow corner's slew, which moves the mean by less than
+1 ps. A lead taken as the mean
+of the first tree's SS and FF skews, measured against the Liberty view, was
+tried through the finish in the first step and dropped. It moved the
+extracted skews to +3.4 to +6.7 ps at SS and +6.7 to +16.4 ps at FF, but left
+59.8 ps of setup slack and 39,255 cells.

@@ -22,3 +22,5 @@ signoff-final,f0320b0,cluster,sign-off,0.1525,0.0,0.0121,0,0,5912,SIGNOFF PASS; 
 signoff-full,39b05bb,engine,sign-off,0.0559,0.0,0.0103,0,0,5817,SIGNOFF PASS with --record; IR 0.32%; power 101.6 mW
 boundary-clock,b256ffe,cluster,finish,0.0961,0.0,0.0124,0,0,,engine pins led by the first tree's skew at SS; boundary clocks -4.6 to +5.6 ps at SS and +8.1 to +16.9 ps at FF (+8.9 to +23.8 before); placement and engine views of the last full build
 boundary-clock,b256ffe,cluster,own flat timing,0.0416,0.0,0.0106,,,,FAIL: hold path skew across the engine pins 40.2 to 44.5 ps at FF (40.5 to 50.7 before); boundary hold slack 36.8 ps at FF at the least
+boundary-clock,4384060,cluster,finish,0.1001,0.0,0.0129,0,0,,engine insertion from the port registers of its clock view; lead balanced between SS and FF over six tree builds (goal of 20 ps not met); boundary clocks -6.2 to -1.0 ps at SS and +10.9 to +13.4 ps at FF, widest 23.1 ps; 36859 cells against 38168
+boundary-clock,4384060,cluster,own flat timing,0.0416,0.0,0.0106,,,,PASS: largest path skew across the engine pins 17.5 ps at SS and 21.4 ps at FF (30.1 and 13.3 before); boundary hold slack 34.7 ps at FF at the least
