@@ -25,3 +25,5 @@ boundary-clock,b256ffe,cluster,own flat timing,0.0416,0.0,0.0106,,,,FAIL: hold p
 bench-clash,ca89225,cluster,bench,,,,,,,clash_bytes_per_cycle 12.371 (near-full 16.000; stored 16.000 with no idle cycle); 10 of 12 runs pass; workload and silence fail on the clash pages
 bench-decomp-attempt1,a2f8098,cluster,bench,,,,,,,first decompressor pace attempt: 5 of 12 runs pass (token-bound assertion); 0.99 to 1.0 copies a cycle in one bank and 0.9 across a pair in the unit bench; engine 36,730 cells; not taken
 token-bound,7b3304f,cluster,bench,,,,,,,assertions on the frozen RTL: token bound from the parser 34 to 39 cycles in every run (2 to 4 from the cut); queue stalls only on clash pages (workload 4032 cycles; stalls 268; silence 350); engine netlist byte-identical
+boundary-clock,4384060,cluster,finish,0.1001,0.0,0.0129,0,0,,engine insertion from the port registers of its clock view; lead balanced between SS and FF over six tree builds (goal of 20 ps not met); boundary clocks -6.2 to -1.0 ps at SS and +10.9 to +13.4 ps at FF, widest 23.1 ps; 36859 cells against 38168
+boundary-clock,4384060,cluster,own flat timing,0.0416,0.0,0.0106,,,,PASS: largest path skew across the engine pins 17.5 ps at SS and 21.4 ps at FF (30.1 and 13.3 before); boundary hold slack 34.7 ps at FF at the least
