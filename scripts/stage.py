@@ -17,6 +17,16 @@ def file_digest(path):
     return digest.hexdigest()
 
 
+def checkout_commit():
+    """Commit of the checkout, marked dirty when a file differs from it or is not yet added."""
+    try:
+        head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True)
+        status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True)
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+    return head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Run COMMAND unless the stamp records the same inputs, settings and command.",
@@ -70,6 +80,7 @@ def main():
             changed.append("command")
         reason = "changed: " + " ".join(changed[:5]) + (" .." if len(changed) > 5 else "")
     print("stage %s: running, %s" % (name, reason), flush=True)
+    commit = checkout_commit()
 
     # Run the command, keeping a log if asked
     if stamp.exists():
@@ -93,7 +104,10 @@ def main():
         print("stage %s: FAIL: command left no %s" % (name, " ".join(absent)))
         sys.exit(1)
 
+    # Keep the outputs' content and the commit beside the digest, which neither enters
     record["digest"] = digest
+    record["outputs"] = {path: file_digest(path) for path in args.outputs if Path(path).is_file()}
+    record["commit"] = commit
     stamp.write_text(json.dumps(record, indent=1, sort_keys=True) + "\n")
     print("stage %s: done (digest %s)" % (name, digest[:12]))
 
