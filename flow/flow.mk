@@ -38,11 +38,12 @@ layout_stage = $(STAGE) $(1)/.$(2).json \
 LAYOUT_TARGETS := floorplan-engine place-engine route-check-engine ir-engine abstract-engine \
                   cts-engine global-route-engine route-engine eco-engine finish-engine \
                   floorplan-cluster ir-floorplan-cluster place-cluster route-check-cluster ir-cluster \
-                  cts-cluster global-route-cluster route-cluster eco-cluster finish-cluster abstract-cluster
+                  cts-cluster global-route-cluster route-cluster eco-cluster finish-cluster abstract-cluster \
+                  netlists-engine netlists-cluster
 .PHONY: $(LAYOUT_TARGETS) gds-engine gds-cluster handoff pictures layout-pictures check-floorplan check-floorplan-engine check-floorplan-cluster
 
 # Give each layout run its own thread count, which synthesis before it does not inherit
-$(LAYOUT_TARGETS): private THREADS = $(PNR_THREADS)
+$(LAYOUT_TARGETS) handoff: private THREADS = $(PNR_THREADS)
 
 # Engine
 
@@ -109,19 +110,37 @@ ir-engine: place-engine
 	  flow/engine/settings.tcl constraints/engine_func.sdc $(ENGINE_PNR)/4_place.odb,\
 	  $(ENGINE_PNR)/power_mw.txt)
 
+# Write the timing views from the functional constraints without their driving cells, because
+# write_timing_model would count the clock port's driver into every arc
+# $(call view_sdc,FOLDER,SOURCE,TARGET)
+view_sdc = $(STAGE) $(1)/.view_sdc.json --inputs scripts/view_sdc.py $(2) --outputs $(3) \
+           -- python3 scripts/view_sdc.py $(2) $(3)
+ENGINE_VIEW_SDC := $(ENGINE_PNR)/cmp_engine_func_views.sdc
+
 # Write each corner's timing view in a session of its own, since one session with several corners
 # mixes their clock-to-output times
-engine_model = $(call layout_stage,$(ENGINE_PNR),timing_model_$(1),flow/engine/timing_model.tcl,$(call engine_env,$(LIBS_$(1))) CORNER=$(1),\
-	  flow/back_end.tcl constraints/engine_func.sdc /opt/signoff/sdc.tcl $(ENGINE_PNR)/final.odb $(ENGINE_PNR)/final.spef $(LIBS_$(1)),\
+engine_model = $(call layout_stage,$(ENGINE_PNR),timing_model_$(1),flow/timing_model.tcl,\
+	  $(call layout_env,engine,$(ENGINE_PNR),$(ENGINE_SYN)/cmp_engine.v,$(ENGINE_VIEW_SDC),$(ENGINE_MACRO_LEFS),$(LIBS_$(1))) CORNER=$(1) TOP=cmp_engine,\
+	  flow/back_end.tcl $(ENGINE_VIEW_SDC) /opt/signoff/sdc.tcl $(ENGINE_PNR)/final.odb $(ENGINE_PNR)/final.spef $(LIBS_$(1)),\
 	  $(ENGINE_PNR)/cmp_engine_$(1).lib)
 
 abstract-engine: finish-engine
 	$(call layout_stage,$(ENGINE_PNR),abstract,flow/engine/abstract.tcl,$(call engine_env,$(LIBS_SS)),\
 	  $(ENGINE_PNR)/final.odb,\
 	  $(ENGINE_PNR)/cmp_engine.lef)
+	@$(call view_sdc,$(ENGINE_PNR),constraints/engine_func.sdc,$(ENGINE_VIEW_SDC))
 	$(call engine_model,SS)
 	$(call engine_model,TT)
 	$(call engine_model,FF)
+
+# Write the final netlist with and without the cells that have no signal pin (taps, fillers, decaps)
+# $(call final_netlist,FOLDER,SCRIPT,NAME)
+final_netlist = $(STAGE) $(1)/.$(3).json --inputs $(2) $(1)/final.odb --outputs $(1)/$(3).v --settings "$(PNR_VERSION)" \
+	  -- env DATABASE=$(1)/final.odb NETLIST=$(1)/$(3).v $(call pnr_script,$(2),$(1)/$(3).log)
+
+netlists-engine: finish-engine
+	$(call final_netlist,$(ENGINE_PNR),flow/write_netlist.tcl,cmp_engine)
+	$(call final_netlist,$(ENGINE_PNR),flow/physical_netlist.tcl,cmp_engine_physical)
 
 # Cluster, placed with the finished engine's views
 
@@ -186,27 +205,60 @@ gds-cluster: finish-cluster gds-engine
 	  -- $(call merge_gds,$(CLUSTER_PNR)/final.def,$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS),$(ENGINE_PNR)/final.gds $(KIT_GDS),fake.*,$(CLUSTER_PNR)/final.gds)
 
 # Cluster views for the chip: abstract, and a timing view a corner, each in a session of its own
-cluster_model = $(call layout_stage,$(CLUSTER_PNR),timing_model_$(1),flow/timing_model.tcl,$(call cluster_env,$(LIBS_$(1)) $(ENGINE_PNR)/cmp_engine_$(1).lib) CORNER=$(1) TOP=cmp_cluster,\
-	  flow/back_end.tcl constraints/cluster_func.sdc /opt/signoff/sdc.tcl $(CLUSTER_PNR)/final.odb $(CLUSTER_PNR)/final.spef $(LIBS_$(1)) $(ENGINE_PNR)/cmp_engine_$(1).lib,\
+CLUSTER_VIEW_SDC := $(CLUSTER_PNR)/cmp_cluster_func_views.sdc
+cluster_model = $(call layout_stage,$(CLUSTER_PNR),timing_model_$(1),flow/timing_model.tcl,\
+	  $(call layout_env,cluster,$(CLUSTER_PNR),$(CLUSTER_SYN)/cmp_cluster.v,$(CLUSTER_VIEW_SDC),$(CLUSTER_MACRO_LEFS),$(LIBS_$(1)) $(ENGINE_PNR)/cmp_engine_$(1).lib) CORNER=$(1) TOP=cmp_cluster,\
+	  flow/back_end.tcl $(CLUSTER_VIEW_SDC) /opt/signoff/sdc.tcl $(CLUSTER_PNR)/final.odb $(CLUSTER_PNR)/final.spef $(LIBS_$(1)) $(ENGINE_PNR)/cmp_engine_$(1).lib,\
 	  $(CLUSTER_PNR)/cmp_cluster_$(1).lib)
 
-abstract-cluster: finish-cluster
+abstract-cluster: finish-cluster abstract-engine
 	$(call layout_stage,$(CLUSTER_PNR),abstract,flow/cluster/abstract.tcl,$(call cluster_env,$(LIBS_SS) $(ENGINE_PNR)/cmp_engine_SS.lib),\
 	  $(CLUSTER_PNR)/final.odb,\
 	  $(CLUSTER_PNR)/cmp_cluster.lef)
+	@$(call view_sdc,$(CLUSTER_PNR),constraints/cluster_func.sdc,$(CLUSTER_VIEW_SDC))
 	$(call cluster_model,SS)
 	$(call cluster_model,TT)
 	$(call cluster_model,FF)
 
-# Hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, parasitics, DEF and the constraints of each mode
+netlists-cluster: finish-cluster
+	$(call final_netlist,$(CLUSTER_PNR),flow/write_netlist.tcl,cmp_cluster)
+	$(call final_netlist,$(CLUSTER_PNR),flow/physical_netlist.tcl,cmp_cluster_physical)
+
+# Hand-off views of a level, each with the stage record that made it, or - for a checked-in file
+# $(call level_views,LEVEL,TOP,FOLDER)
+level_views = --view $(1)/$(2).gds $(3)/final.gds $(3)/.gds.json \
+	--view $(1)/$(2).lef $(3)/$(2).lef $(3)/.abstract.json \
+	$(foreach corner,SS TT FF,--view $(1)/$(2)_$(corner).lib $(3)/$(2)_$(corner).lib $(3)/.timing_model_$(corner).json) \
+	--view $(1)/$(2).v $(3)/$(2).v $(3)/.$(2).json \
+	--view $(1)/$(2)_physical.v $(3)/$(2)_physical.v $(3)/.$(2)_physical.json \
+	--view $(1)/$(2).spef $(3)/final.spef $(3)/.final.json \
+	--view $(1)/$(2).def $(3)/final.def $(3)/.final.json \
+	--view $(1)/$(2)_func.sdc constraints/$(1)_func.sdc - \
+	--view $(1)/$(2)_shift.sdc constraints/$(1)_shift.sdc - \
+	--view $(1)/$(2)_func_views.sdc $(3)/$(2)_func_views.sdc $(3)/.view_sdc.json \
+	--note "$(1)/$(2).v" "Without the cells that have no signal pin (taps, fillers, decaps)" \
+	--note "$(1)/$(2)_physical.v" "Every cell, taps, fillers and decaps included, with supply pins" \
+	--note "$(1)/$(2)_func_views.sdc" "Functional constraints without set_driving_cell, from which the timing models are written"
+
+# The macros' Liberty is typical only, and the derived libraries list the same file at every corner
+TYPICAL_NOTE = Estimate at every corner: rests on the typical-only Liberty of $(1), which serves SS, TT and FF alike
+SPEF_NOTE := One extraction with the kit's only rule file (rcx_patterns.rules) serves SS, TT and FF
+
+# Gather both levels' views and the manifest, then load them in a fresh session and time the cluster on them
 HANDOFF := build/handoff
-handoff: gds-engine abstract-engine gds-cluster abstract-cluster
-	mkdir -p $(HANDOFF)/engine $(HANDOFF)/cluster
-	cp $(foreach view,final.gds final.def final.v final.spef cmp_engine.lef cmp_engine_SS.lib cmp_engine_TT.lib cmp_engine_FF.lib,$(ENGINE_PNR)/$(view)) \
-	  constraints/engine_func.sdc constraints/engine_shift.sdc $(HANDOFF)/engine/
-	cp $(foreach view,final.gds final.def final.v final.spef cmp_cluster.lef cmp_cluster_SS.lib cmp_cluster_TT.lib cmp_cluster_FF.lib,$(CLUSTER_PNR)/$(view)) \
-	  constraints/cluster_func.sdc constraints/cluster_shift.sdc $(HANDOFF)/cluster/
-	@echo "handoff: views of both levels in $(HANDOFF)"
+handoff: gds-engine abstract-engine netlists-engine gds-cluster abstract-cluster netlists-cluster
+	python3 scripts/handoff.py --out $(HANDOFF) \
+	  $(call level_views,engine,cmp_engine,$(ENGINE_PNR)) \
+	  $(call level_views,cluster,cmp_cluster,$(CLUSTER_PNR)) \
+	  --note "engine/*.lib" "$(call TYPICAL_NOTE,the register files (fakeregfile_128x64))" \
+	  --note "cluster/*.lib" "$(call TYPICAL_NOTE,the page and staging buffers (fakeram_256x128) and of the engines' register files (fakeregfile_128x64))" \
+	  --note "*.spef" "$(SPEF_NOTE)" \
+	  --note "engine/cmp_engine.gds" "The register files are empty cells, because the kit has no layout for them" \
+	  --note "cluster/cmp_cluster.gds" "With the four engines' layout merged in. The buffers and register files are empty cells, because the kit has no layout for them"
+	env HANDOFF=$(HANDOFF) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(KIT_LEF_DIR)/fakeram_256x128.lef" \
+	  LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_FF)" \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -log $(PNR_DIR)/check_views.log -exit flow/check_views.tcl
+	@echo "handoff: views of both levels and manifest.csv in $(HANDOFF), checked in $(PNR_DIR)/check_views.log"
 
 route-check-cluster: place-cluster
 	$(call layout_stage,$(CLUSTER_PNR),5_route_check,flow/route_check.tcl,$(call cluster_env,$(LIBS_SS) $(ENGINE_PNR)/cmp_engine_SS.lib),\
