@@ -13,7 +13,9 @@ and registers is specified in the Keelback-CMP interface specification.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout, as the README describes.
+``make handoff`` builds every view from a clean checkout, as the README
+describes, and gathers them in ``build/handoff/engine`` and
+``build/handoff/cluster``.
 
 .. list-table::
    :header-rows: 1
@@ -23,31 +25,54 @@ The Makefile builds every view from a clean checkout, as the README describes.
      - Copies
    * - GDS
      - the cluster's layout with the four engines merged in, and the
-       engine's own layout
+       engine's own layout. The buffers and register files are empty cells,
+       because the kit has no layout for them.
      - one for each level
    * - LEF
-     - the cluster's abstract (size, pins, obstructions, supply pins), and the
-       engine's abstract
+     - the abstract of each level: size, signal pins, obstructions on every
+       layer that it uses, and the supply pins on its top straps (M6 for
+       the engine, M9 for the cluster)
      - one for each level
    * - Liberty
      - timing models of the cluster and of the engine
      - one for each corner: slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V, 0 C)
        and typical (TT, 0.7 V, 25 C)
    * - netlist
-     - routed Verilog of the cluster, with the engines as instances, and of
-       the engine
-     - one for each level
+     - routed Verilog of each level, with the engines as instances in the
+       cluster. ``NAME.v`` leaves out the cells without a signal pin (taps,
+       fillers, decaps), and ``NAME_physical.v`` holds every cell with its
+       supply pins.
+     - two for each level
    * - SPEF
      - parasitics extracted from each level's routed layout
-     - one for each level, since ASAP7 has one set of extraction rules
+     - one for each level, which serves SS, TT and FF, since the kit has one
+       set of extraction rules
    * - SDC
      - the constraints that the block was closed with
      - one for each mode and level: ``func`` and ``shift``
+   * - DEF
+     - each level's routed layout
+     - one for each level
+
+Each timing model is written in a session of its own, one corner loaded,
+from ``NAME_func_views.sdc``. A script derives that file at build time from
+the functional SDC without its ``set_driving_cell`` command, because the
+model would otherwise count the clock port's driving cell into every arc.
+Each Liberty file says in its header that it rests on the macros'
+typical-only views. ``manifest.csv`` lists every file with its source, the
+stage that wrote it, the commit of the checkout that ran that stage (marked
+``-dirty`` where files differed from it), its SHA-256 and these notes.
+
+At the end, ``make handoff`` reads both levels' abstracts and models in a
+fresh OpenROAD session, checks that each model has exactly its abstract's
+signal pins and that the supply pins lie on the top layer, and times the
+cluster's netlist and parasitics on the engine's views at all three corners.
+It fails if any of these checks fails. The log is ``build/pnr/check_views.log``.
 
 The restricted cell libraries are derived at build time from the installed
-kit by the project's derivation script, and each level's netlist has a cell
-report with its threshold-voltage mix and its count of withdrawn cells, which
-fails on any withdrawn cell.
+kit by the project's derivation script, as the library notes describe, and
+each level's netlist has a cell report with its threshold-voltage mix and
+its count of withdrawn cells, which fails on any withdrawn cell.
 Timing and power figures that rest on the macros' typical-only views are
 estimates.
 
