@@ -30,19 +30,27 @@ The Makefile builds every view from a clean checkout, as the README describes.
        engine's abstract
      - one for each level
    * - Liberty
-     - timing models of the cluster and of the engine
+     - timing models of the cluster and of the engine, each corner written
+       in a session of its own from the ``func`` constraints without their
+       driving cell, so that no input driver counts into an arc
      - one for each corner: slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V, 0 C)
        and typical (TT, 0.7 V, 25 C)
    * - netlist
      - routed Verilog of the cluster, with the engines as instances, and of
        the engine
-     - one for each level
+     - two for each level: one without the cells that have no signal pin
+       (taps, fillers, decaps), and one with every cell and its supply pins
    * - SPEF
      - parasitics extracted from each level's routed layout
-     - one for each level, since ASAP7 has one set of extraction rules
+     - for SS, TT and FF, which share one extraction, since ASAP7 has one
+       set of extraction rules
    * - SDC
      - the constraints that the block was closed with
      - one for each mode and level: ``func`` and ``shift``
+   * - manifest
+     - every file of the hand-off with the stage and commit that built it
+       and its checksum
+     - one
 
 The restricted cell libraries are derived at build time from the installed
 kit by the project's derivation script, and each level's netlist has a cell
@@ -51,125 +59,579 @@ fails on any withdrawn cell.
 Timing and power figures that rest on the macros' typical-only views are
 estimates.
 
-Clocks and resets
-=================
+Where the figures come from
+===========================
+
+The figures below come from the last full build, which is being rebuilt on
+changed RTL. Each table names its run with one of the short names below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
+   * - Run
+     - What it is
+     - Record
+   * - layout
+     - both levels routed by the layout flow of commit 73362cc from the
+       netlists of commit 861c67e (``build/pnr/cluster/final.def``,
+       ``build/pnr/engine/scan_chains.txt``,
+       ``build/pnr/cluster/scan_chains.txt``)
+     - run record *Cluster route: repair over the blocks and the spine*
+   * - engine sign-off
+     - sign-off run ``build/signoff/engine-full`` on that layout, SIGNOFF PASS
+     - run record *First full engine sign-off*
+   * - cluster sign-off
+     - sign-off run ``build/signoff/cluster-final`` on that layout, with the
+       configuration of commit f0320b0, SIGNOFF PASS
+     - run record *First full cluster sign-offs*
+   * - own checks
+     - the project's own checks on the routed views of that layout
+     - run record *Own checks on the routed layouts*
+
+Placing the block
+=================
+
+The block's outline is 377.352 um by 326.160 um (layout). Its core is inset
+1.08 um from the die edge on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+     - Reason
+   * - orientation
+     - R0 only
+     - The M9 straps are laid out in phase with the bump pads (see Power).
+       A mirror about the y axis (MY, R180) puts no strap of either rail under
+       the mirrored pad columns, and a mirror about the x axis (MX) moves the
+       pads along the straps to places that the grid was not signed off with.
+   * - distance between copies
+     - origins a whole multiple of 50 um apart in x and in y, so at least
+       400 um in x and 350 um in y between origins
+     - Every copy must see the same pad phase. This leaves a channel of
+       22.648 um between copies side by side and 23.840 um between copies
+       above each other.
+   * - halo for your standard cells
+     - 2 um on the north and south edges, 1 um on the east and west edges
+     - The block cuts its own rows 2 um from the pin edges of its hardened
+       blocks and 1 um from their other edges, and the same halo is used
+       here.
+   * - routing over the block
+     - none, on any layer
+     - Cells and signals use M1 to M7 and the supply grid takes M7, M8 and
+       M9 over the whole outline, so the abstract obstructs every layer.
+   * - your supply grid at the block's edge
+     - no connection needed
+     - The block is fed only from the pads above it.
+
+Pins
+====
+
+The signal pins are taken from the routed cluster DEF of the layout run
+(``build/pnr/cluster/final.def``), since that build wrote no cluster
+abstract. Every signal pin is a 24 nm by 84 nm shape on M5 at the die edge,
+on every M5 track (0.096 um apart) over its span, so a pin can only leave
+the edge straight out on M5. Coordinates are x in um from the block's
+south-west corner in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
      - Edge
-     - Use
+     - Layer
+     - Inputs
+     - Outputs
+     - Span (x, um)
+   * - ``s_axis_*``
+     - south
+     - M5
+     - 130
+     - 1
+     - 127.308 to 139.788
    * - ``clk_core``
-     - south, at the spine
-     - clocks the engines and all of the block but the register port
+     - south
+     - M5
+     - 1
+     -
+     - 182.796
+   * - ``rst_core_n``
+     - south
+     - M5
+     - 1
+     -
+     - 182.892
+   * - ``m_axis_*``
+     - south
+     - M5
+     - 1
+     - 149
+     - 184.524 to 198.828
+   * - ``reg_*``
+     - north
+     - M5
+     - 42
+     - 33
+     - 185.388 to 192.492
    * - ``clk_reg``
      - north
-     - clocks the register port, with no relation to ``clk_core``
-   * - ``rst_core_n``
-     - south, at the spine
-     - core reset, active low, asynchronous to both clocks
+     - M5
+     - 1
+     -
+     - 212.076
    * - ``rst_reg_n``
      - north
-     - register port reset, active low, asynchronous to both clocks
+     - M5
+     - 1
+     -
+     - 213.516
+   * - ``scan_*`` (``scan_en``, ``scan_in``, ``scan_out``)
+     - north
+     - M5
+     - 21
+     - 20
+     - 215.052 to 218.892
+   * - ``VDD``, ``VSS``
+     - whole outline
+     - M9
+     -
+     -
+     - 52 and 53 straps
 
-The frequencies are in the interface specification's Ports table. In
-``shift`` mode both clocks run at the shift rate of the design plan's Names
-table. The block builds its own clock trees, so you deliver each clock to its
-pin only, and the Liberty views give the insertion delay that your tree must
-balance against. Each reset is sampled and applied synchronously, so its clock
-must run while the reset is low. The minimum lengths, and what each reset does
-alone and with the other, are in the interface specification, section Resets.
-The two resets may be applied in any order.
+The south edge carries 283 signal pins and the north edge 118. The east and west edges have no pin. Keep
+your own M5 wires and straps out of the area in front of the two pin spans
+on each edge, so that your router can turn the pins onto M4 and M6.
+
+Routing layers
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+   * - M1, M2
+     - cell pins and supply rails
+   * - M2 to M7
+     - signal routing of the cluster (M2 to M6 inside the engines)
+   * - M5, M6
+     - supply straps in the spine, and the engines' straps and supply pins
+   * - M7
+     - supply straps over the whole outline, 0.544 um wide every 10.8 um a
+       rail, dropping onto the engines' M6 pins
+   * - M8
+     - horizontal supply straps over the whole outline, 1.6 um wide every
+       10 um a rail, 32 a rail
+   * - M9
+     - vertical supply straps from y = 1.071 um to 325.089 um, 1.6 um wide,
+       every 7.143 um a rail with the two rails alternating (52 of VDD, 53
+       of VSS); these are the block's supply pins
+
+Clocks
+======
+
+The block builds its own clock trees, so you deliver each clock to its pin
+only. Your tree must treat each pin as a sink with the insertion delay
+below, which is the mean clock arrival at the block's port registers. The
+cluster's timing views were not written by the layout run, so the figures
+come from the routed database as sign-off times it (cluster sign-off,
+``clocks`` check). They rest on the engines' timing views and the buffers'
+typical-only views, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay
+     - Largest port register offset from the mean
+     - Port registers
+   * - ``clk_core``
+     - SS
+     - 386.7 ps
+     - 8.7 ps
+     - 448
+   * - ``clk_core``
+     - TT
+     - 291.9 ps
+     - 6.6 ps
+     - 448
+   * - ``clk_core``
+     - FF
+     - 238.5 ps
+     - 8.4 ps
+     - 448
+   * - ``clk_reg``
+     - SS
+     - 70.4 ps
+     - 0.7 ps
+     - 51
+   * - ``clk_reg``
+     - TT
+     - 50.8 ps
+     - 0.6 ps
+     - 51
+   * - ``clk_reg``
+     - FF
+     - 40.2 ps
+     - 0.7 ps
+     - 51
+
+The clock slew inside is at most 32.5 ps at TT (cluster sign-off). The two
+clocks are unrelated, and the block bounds every path between them itself.
+A change of the tree at the engine boundary that is under way (run record
+*Cluster clock at the engine boundary*) moves the register mean by a few
+picoseconds, and these figures will be refreshed after the next sign-off.
+
+Scan shift clocking
+-------------------
+
+In ``shift`` mode both ``clk_core`` and ``clk_reg`` run at 10 ns and
+``scan_en`` is held high, which also opens every clock gate. The shift
+insertion delay of ``clk_core`` is the same as in ``func`` within 1 ps, and
+its port registers lie within 9.4 ps of the mean at FF (cluster sign-off).
+Chains 0 to 18 shift on ``clk_core`` and chain 19 on ``clk_reg``, and no
+chain crosses between them, so the two shift clocks need no phase relation.
+No mode times a change of ``scan_en``, so change it only while both clocks
+are stopped.
 
 Port timing
 ===========
 
-Every budget below counts from the mean clock arrival at the block's port
-registers, so the clock tree inside the block takes nothing from your side.
-Minimum delays are zero. The block assumes a ``BUFx4_ASAP7_75t_R`` driving
-each input and 4 fF on each output.
+Every budget counts from the mean clock arrival at the block's port
+registers (the insertion delay above), so the clock tree inside the block
+takes nothing from your side. The block was closed to the constraints of
+its ``func`` and ``shift`` modes with 40 ps of setup and 8 ps of hold
+uncertainty, 5% OCV, a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF
+on each output. Minimum delays are zero.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside delay in ``func`` mode
-   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``m_axis_tready``
+     - ``func``
+     - ``shift``
+     - What your side must meet
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``m_axis_tready``
      - ``clk_core``
      - 550 ps input
-   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tvalid``,
-       ``m_axis_tlast``, ``m_axis_tuser``
+     - 550 ps input
+     - data at the pin within 550 ps of the edge at the port registers, and
+       no change before that edge
+   * - ``s_axis_tready``, ``m_axis_*`` outputs
      - ``clk_core``
      - 600 ps output
+     - 600 ps output
+     - capture within 600 ps of the pin, setup and your skew included, and
+       a hold requirement of no more than your own path delay
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``clk_reg``
      - 4 ns input
+     - 4 ns input
+     - as the stream inputs, with 4 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``clk_reg``
      - 4 ns output
+     - 4 ns output
+     - as the stream outputs, with 4 ns
    * - ``scan_in[18:0]``, ``scan_out[18:0]``
      - ``clk_core``
-     - 500 ps, and 4 ns in ``shift`` mode
+     - 500 ps
+     - 4 ns
+     - the tester's 4 ns in shift
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``clk_reg``
      - 4 ns
+     - 4 ns
+     - the tester's 4 ns in shift
+   * - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+     - static in each mode
    * - ``rst_core_n``, ``rst_reg_n``
      - none
-     - one ``clk_core`` period from the pin to its synchronizer, with no hold
-       check
+     - 1,250 ps from the pin to its synchronizer inside, no hold check
+     - as ``func``
+     - none beyond a clean edge
 
-The stream ports keep their ``func`` budgets in ``shift`` mode, where the
-longer period only eases them.
+The stream ports keep their ``func`` budgets in ``shift``, where the longer
+period only eases them. On these budgets the cluster sign-off reads 152.5 ps
+of setup slack at SS and 12.1 ps of hold slack at FF over the whole block,
+171.5 ps of setup slack at an output (``scan_out[11]``) at SS and 50.2 ps of
+hold slack at an output (``m_axis_tdata[50]``) at FF. Paths through the
+engines are timed on their timing views, and paths through the page and
+staging buffers on typical-only views, so these slacks are estimates.
 
 Power
 =====
 
-The block has one supply pair, ``VDD`` and ``VSS``, and no power switch. Its
-grid ends in M8 and M9 straps over the whole outline, and it expects your
-bump array to land a pad of each rail over those straps in the pattern that
-the design plan gives (section Power). The feed points that the block was
-signed off with are listed in the cluster's sign-off configuration, and each
-lies on an M9 strap under a pad. The block's own static drop is held to
-its share of the limit, which the design plan derives. Your package and bumps
-carry their own drop on top of it. Because the block uses every layer up to
-M9, no chip wiring crosses it.
-
-Scan
-====
-
-The block has 20 scan chains, one scan enable and no compression. Scan flops
-are ``SDFH`` cells, whose output is inverted, so a chain of odd length
-returns its input inverted. Scan stitching writes a chain list with each
-chain's clock, length, inversion and flops in order. Reset and crossing
-synchronizers are left out of the chains.
+The block has one supply pair, ``VDD`` and ``VSS``, and no power switch. It
+is fed only from the chip's bump array, a 16 um pad of each rail every
+50 um, through the two M9 straps of that rail under each pad. In block
+coordinates (R0) the pad centres are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
+   * - Rail
+     - x (um)
+     - y (um)
+     - Pads over the block
+   * - ``VDD``
+     - 26.176 + 50 i, i = 0 to 7
+     - 0.580 + 50 j, j = 0 to 6
+     - 56 (42 whole, 13 cut by the die edge, 1 in a corner)
+   * - ``VSS``
+     - 1.176 + 50 i, i = 0 to 7
+     - 25.580 + 50 j, j = 0 to 6
+     - 56 (42 whole, 13 cut by the die edge, 1 in a corner)
+
+That is, ``VDD`` pads sit 12.5 um south-west and ``VSS`` pads 12.5 um
+north-east of the die centre, plus whole multiples of 50 um. The sign-off
+configuration of the cluster lists the feed points, 8 points 2 um apart
+along each of the two straps under a pad (fewer under a cut pad), 780 a
+rail. The other rail's straps also pass under each pad, so your pad must
+drop only onto its own rail's straps.
+
+Workload power
+--------------
+
+The power below is sign-off's figure at TT on the activity of the
+testbench's workload run (``test=workload``, 28,129 ns, 16.0 input bytes a
+cycle). The macros have typical-only Liberty views, and sign-off adds the
+planned figure of each macro (3 mW for each 128x64 register file, 5 mW for
+each 256x128 buffer) to the power that those views give on the run's
+activity. The cluster counts each engine with the figure of the engine's
+own run. Every figure is therefore an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Macros, from their views
+     - Macros, planned figure
+     - Other
+     - Run
+   * - engine
+     - 101.6 mW
+     - 53.3 mW (12 register files)
+     - 36.0 mW
+     - 12.2 mW of cells
+     - engine sign-off
+   * - cluster
+     - 503.2 mW
+     - 27.7 mW (12 buffers)
+     - 60.0 mW
+     - 406.2 mW of engines, 9.3 mW of cells
+     - cluster sign-off
+
+Eight copies draw about 4.0 W, and one copy about 719 mA a rail at 0.7 V,
+on average about 13 mA for each of its 56 pads of a rail.
+
+Static IR drop
+--------------
+
+The 3% static drop limit of each rail is shared between the levels, because
+their drops add: 0.5% inside the engine and 2.5% at the cluster, as the
+Keelback-CMP design plan derives (section Power). Sign-off holds each level
+to its share with ideal supplies at its feed points (the cluster at the
+feed points above, the engine at its M6 pins). The drop in your bumps,
+package and supply comes on top, outside the block's 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Drop
+     - Limit
+     - Run
+   * - engine
+     - ``VDD``
+     - 0.32% (2.23 mV)
+     - 0.5%
+     - engine sign-off
+   * - engine
+     - ``VSS``
+     - 0.32% (2.24 mV)
+     - 0.5%
+     - engine sign-off
+   * - cluster
+     - ``VDD``
+     - 0.78% (5.48 mV)
+     - 2.5%
+     - cluster sign-off
+   * - cluster
+     - ``VSS``
+     - 0.97% (6.81 mV)
+     - 2.5%
+     - cluster sign-off
+
+The drops rest on the macros' planned power and typical-only views, and
+the cluster's on each engine drawn as a current at its pins, so they are
+estimates.
+
+Resets
+======
+
+Each reset pin is asynchronous at the pin and is sampled by a two-flop
+synchronizer in its own domain, so its clock must run while the reset is
+low. Bring the block up as follows:
+
+#. Start ``clk_core`` and ``clk_reg``.
+#. Pull ``rst_core_n`` and ``rst_reg_n`` low, in any order and with any
+   overlap.
+#. Hold each low for at least its minimum below.
+#. Release them in either order. ``s_axis_tready`` stays low for at least
+   two ``clk_core`` cycles after ``rst_core_n`` rises and is high within
+   eight, and ``STATUS`` bit 0 clears within three ``clk_reg`` cycles of the
+   core's reset ending.
+#. Firmware reads ``ID`` (0x4B430001), waits for ``STATUS`` bit 0 to read
+   0, and sets ``CONTROL`` and ``COMPRESSED_LIMIT`` if it needs other than
+   their reset values. Pages can then be sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time at 800 MHz and 100 MHz
+     - Alone, it
+   * - ``rst_core_n``
+     - 41.25 ns (33 ``clk_core`` cycles)
+     - empties the cluster, loses pages in flight, returns the counters and
+       configuration to their reset values, and leaves requests to core
+       registers unacknowledged until it ends
+   * - ``rst_reg_n``
+     - 30 ns (3 ``clk_reg`` cycles)
+     - returns the register handshake to idle and leaves the core, its pages,
+       counters and configuration untouched
+
+The minimums are derived from the synchronizers, the reset pipeline and the
+other domain's handshake in the Keelback-CMP interface specification,
+section Resets, which also gives the outcome of a request in flight. A
+reset may come from another reset domain of the chip than the other one.
+
+Scan
+====
+
+The block has 20 scan chains, one scan enable and no compression. Scan
+flops are ``SDFH`` cells, whose output is inverted, so a chain of odd length
+returns its input inverted. Reset and crossing synchronizers are left out of
+the chains. The lengths come from the scan stitch of the layout run
+(``build/pnr/engine/scan_chains.txt`` and
+``build/pnr/cluster/scan_chains.txt``), and every chain shifted without a
+mismatch in the project's scan shift simulation on the routed netlists (own
+checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in``, ``scan_out`` bit)
      - Clock
      - Flops
-   * - ``scan_in[4e+c]``, ``scan_out[4e+c]``
+     - Length
+     - Output
+   * - 0, 4, 8, 12
      - ``clk_core``
-     - chain ``c`` (0 to 3) of engine ``e`` (0 to 3)
-   * - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - chain 0 of engines 0 to 3
+     - 1,641
+     - inverted
+   * - 1, 5, 9, 13
+     - ``clk_core``
+     - chain 1 of engines 0 to 3
+     - 1,642
+     - true
+   * - 2, 6, 10, 14
+     - ``clk_core``
+     - chain 2 of engines 0 to 3
+     - 1,642
+     - true
+   * - 3, 7, 11, 15
+     - ``clk_core``
+     - chain 3 of engines 0 to 3
+     - 1,642
+     - true
+   * - 16
      - ``clk_core``
      - the cluster's own core flops
-   * - ``scan_in[19]``, ``scan_out[19]``
+     - 2,828
+     - true
+   * - 17, 18
+     - ``clk_core``
+     - the cluster's own core flops
+     - 2,829
+     - inverted
+   * - 19
      - ``clk_reg``
      - the register port's flops
+     - 51
+     - inverted
 
-To shift, hold ``scan_en`` high and run both clocks at the shift rate. In
-``func`` mode, tie ``scan_en`` low. ``scan_en`` also opens every clock gate.
+A full load takes 2,829 shift cycles, 28.3 us at 10 ns. To shift, hold
+``scan_en`` high and run both clocks at 10 ns. In ``func`` mode, tie
+``scan_en`` low. The scan shift simulation ran with both clocks from one
+source and every other input low, both resets included.
 
-Registers
+Output forms as firmware sees them
+==================================
+
+Every page leaves on ``m_axis`` in arrival order, and ``m_axis_tuser[1:0]``
+gives its form on every beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - When
+     - Payload
+     - Counted in
+   * - 0, compressed
+     - the first pass checks, and the packed length is at most
+       ``COMPRESSED_LIMIT``
+     - the page's tokens
+     - ``PAGES_COMPRESSED``
+   * - 1, recompressed
+     - the first pass mismatches and the second checks
+     - the page's tokens
+     - ``PAGES_RECOMPRESSED`` (the mismatch in ``MISMATCHES``)
+   * - 2, stored
+     - store-all mode, an expansion, a packed length over the limit, or a
+       second mismatch
+     - the page's 4,096 bytes as they arrived
+     - ``PAGES_STORED``, with ``EXPANSIONS`` or ``LOW_SAVINGS`` for the
+       first two causes of a stored page after a pass
+
+A page is kept compressed only if it saves enough. ``COMPRESSED_LIMIT`` is
+3,584 bytes after reset (a saving of one eighth), and firmware can set it up
+to 4,095 bytes. At 4,095 the block stores exactly the pages that expand or
+mismatch twice, at the cost of the line rate on long streams of pages that
+pack to more than 3,584 bytes. ``LOW_SAVINGS`` counts the pages stored for
+too little saving and ``EXPANSIONS`` the pages of 4,096 packed bytes or
+more, apart from each other. The token format is in the Keelback-CMP design
+plan, section Compressed format, and the registers, their addresses and the
+outcome of requests that meet are in the Keelback-CMP interface
+specification, sections Output forms, Register port and Requests that meet.
+
+Estimates
 =========
 
-The register map, the handshake and the outcome of requests that meet are in
-the interface specification, sections Register port and Requests that meet.
-The block identifier is the ``ID`` register.
+These figures rest on an abstract or on typical-only SRAM views and are
+estimates:
+
+- every timing figure of the cluster, because the engines are timed on
+  their timing views and the page and staging buffers on typical-only views;
+- the engine's timing through its register files, which have typical-only
+  views;
+- every power and IR drop figure, because the macros' power is their
+  typical-only view and the planned 3 mW and 5 mW, and the cluster counts
+  each engine with its own run's power;
+- the cluster's Liberty and LEF views themselves, which are abstracts of the
+  routed layout.
 
 Sign-off status
 ===============
