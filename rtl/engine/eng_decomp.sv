@@ -24,7 +24,7 @@ module eng_decomp (
   output logic         check_match
 );
 
-  localparam int SLOTS  = 6;
+  localparam int SLOTS  = 5;
   localparam int PIECES = 4;
   localparam int PAGE   = 4096;
 
@@ -77,6 +77,19 @@ module eng_decomp (
       bad = 1'b1;
     end
     return bad;
+  endfunction
+
+  // Cuts that take a token of this length at most, up to 4
+  function automatic logic [2:0] cut_count(input logic [8:0] length);
+    if (length <= 9'd8) begin
+      return 3'd1;
+    end else if (length <= 9'd16) begin
+      return 3'd2;
+    end else if (length <= 9'd24) begin
+      return 3'd3;
+    end else begin
+      return 3'd4;
+    end
   endfunction
 
   // Token queue
@@ -172,6 +185,9 @@ module eng_decomp (
   logic [4:0]   pair_literals;
 
   logic         parse_go;
+  logic [2:0]   slot_cuts;
+  logic [2:0]   first_cuts;
+  logic         pair_room;
   logic         push_first;
   logic         push_second;
   logic         push_end;
@@ -202,7 +218,15 @@ module eng_decomp (
   assign pair_size       = {1'b0, first_size} + {1'b0, second_size};
   assign pair_literals   = (first_literal ? first_length[4:0] : 5'd0) + (second_literal ? second_length[4:0] : 5'd0);
 
-  assign parse_go = (slot_count <= 3'(SLOTS - 2)) && literal_room;
+  // Parse a token only when the slots ahead of it need three cuts or fewer
+  // The cut of a token's first byte then comes within three cycles of its
+  // parse, which keeps the token bound of 5 cycles to the output register.
+  // Tokens further back wait in the queue, where no bound applies. This
+  // cycle's cut serves only the slots, so a pair parsed into empty slots
+  // counts one cut more.
+  assign first_cuts = cut_count(first_length);
+  assign pair_room  = ({1'b0, (slot_cuts == 3'd0) ? 3'd1 : slot_cuts} + {1'b0, first_cuts}) <= 4'd3;
+  assign parse_go   = (slot_cuts <= 3'd3) && literal_room;
 
   always_comb begin
     push_first  = 1'b0;
@@ -240,7 +264,7 @@ module eng_decomp (
     end else begin
       push_first = 1'b1;
       pop_count  = first_size;
-      if (({2'd0, pair_size} <= head_avail) && (pair_size <= 6'd20) && (pair_literals <= 5'd16) && !second_bad) begin
+      if (({2'd0, pair_size} <= head_avail) && (pair_size <= 6'd20) && (pair_literals <= 5'd16) && !second_bad && pair_room) begin
         push_second = 1'b1;
         pop_count   = pair_size[4:0];
       end
@@ -370,6 +394,20 @@ module eng_decomp (
     end
   end
 
+  // Count the cuts that the slots need at most
+  // A cut finishes the first slot when 8 bytes or fewer are left in it, and
+  // takes 8 bytes of it otherwise. An end record takes one cut.
+  always_comb begin
+    logic [3:0] sum;
+    sum = 4'd0;
+    for (int s = 0; s < 3; s++) begin
+      if (s < int'(slot_count)) begin
+        sum = sum + ((slot_kind[s] == KIND_END) ? 4'd1 : {1'b0, cut_count(slot_length[s])});
+      end
+    end
+    slot_cuts = ((slot_count > 3'd3) || (sum > 4'd4)) ? 3'd4 : sum[2:0];
+  end
+
   localparam logic [15:0] RESET_SIGNATURE = 16'hA5C3;
 
   // Load a signature during reset for the assertions alone, so that they wait for
@@ -390,7 +428,11 @@ module eng_decomp (
     end
   end
 
-  // Cut the head tokens into one operation on one output word
+  // Cut the head tokens into one operation on the next eight bytes
+  // An operation may run on into the next output word. It takes at most one
+  // copy from more than 16 bytes back, so that its window reads are one or two
+  // neighbouring words in two banks and never contend for a bank. A copy from
+  // 16 bytes back or less reads the history registers alone.
 
   logic [12:0] cut_position;
   logic [2:0]  cut_first;
@@ -399,6 +441,7 @@ module eng_decomp (
   logic        addr_ready;
 
   logic        piece_ok    [PIECES];
+  logic        piece_far   [PIECES];
   logic [3:0]  piece_start [PIECES];
   logic [3:0]  piece_take  [PIECES];
   logic        piece_done  [PIECES];
@@ -415,29 +458,33 @@ module eng_decomp (
   assign cut_go    = (slot_count != 3'd0) && addr_ready;
   assign cut_end   = (slot_kind[0] == KIND_END);
 
-  // Take pieces in order until the word is full
+  // Take pieces in order until eight bytes are taken
+  // Piece starts count from the cut position.
   always_comb begin
     logic [3:0] start;
     logic [3:0] room;
     logic       open;
+    logic       far_taken;
     logic [8:0] remaining;
     logic [4:0] limit;
     logic [3:0] take;
 
     logic [3:0] literals;
-    start    = {1'b0, cut_first};
-    room     = 4'd8 - {1'b0, cut_first};
-    open     = 1'b1;
-    literals = 4'd0;
+    start     = 4'd0;
+    room      = 4'd8;
+    open      = 1'b1;
+    far_taken = 1'b0;
+    literals  = 4'd0;
     for (int k = 0; k < PIECES; k++) begin
-      piece_ok[k] = open && (k < int'(slot_count)) && (slot_kind[k] != KIND_END);
-      remaining   = slot_length[k];
+      piece_far[k] = (slot_kind[k] == KIND_COPY) && (slot_distance[k] > 12'd16);
+      piece_ok[k]  = open && (k < int'(slot_count)) && (slot_kind[k] != KIND_END) && !(far_taken && piece_far[k]);
+      remaining    = slot_length[k];
 
       // A later copy may read only bytes before the operation
       limit = 5'd8;
       if ((k > 0) && (slot_kind[k] == KIND_COPY) && (slot_distance[k] < 12'd8)) begin
-        if (({2'd0, cut_first} + {2'd0, slot_distance[k][2:0]}) > {1'b0, start}) begin
-          limit = {2'd0, cut_first} + {2'd0, slot_distance[k][2:0]} - {1'b0, start};
+        if ({2'd0, slot_distance[k][2:0]} > {1'b0, start}) begin
+          limit = {2'd0, slot_distance[k][2:0]} - {1'b0, start};
         end else begin
           limit = 5'd0;
         end
@@ -461,11 +508,12 @@ module eng_decomp (
       start                 = start + take;
       room                  = room - take;
       open                  = piece_done[k] && (room != 4'd0);
+      far_taken             = far_taken || piece_far[k];
       if (slot_kind[k] == KIND_LITERAL) begin
         literals = literals + take;
       end
     end
-    cut_total    = start - {1'b0, cut_first};
+    cut_total    = start;
     cut_literals = literals;
   end
 
@@ -506,9 +554,9 @@ module eng_decomp (
       offset          = 3'd0;
       index           = 3'd0;
       for (int k = 0; k < PIECES; k++) begin
-        if (piece_ok[k] && (4'(i) >= piece_start[k]) && (4'(i) < piece_start[k] + piece_take[k])) begin
+        if (piece_ok[k] && ({1'b0, relative} >= piece_start[k]) && ({1'b0, relative} < piece_start[k] + piece_take[k])) begin
           base            = piece_base[k];
-          index           = 3'(piece_literal_base[k] + 4'(i) - piece_start[k]);
+          index           = 3'(piece_literal_base[k] + {1'b0, relative} - piece_start[k]);
           lane_literal[i] = (slot_kind[k] == KIND_LITERAL);
           offset          = relative;
           // Repeat the last bytes before the operation for a short distance
@@ -534,13 +582,13 @@ module eng_decomp (
     end
   end
 
-  // Address stage: choose window or bypass, grant banks, read ahead
+  // Address stage: choose window or bypass, read ahead
 
   logic        addr_valid;
   logic        addr_end;
   logic [3:0]  addr_result;
   logic [8:0]  addr_word;
-  logic [2:0]  addr_last;
+  logic [3:0]  addr_total;
   logic [7:0]  addr_literal;
   logic [7:0]  addr_byte [8];
   logic [11:0] addr_root [8];
@@ -549,8 +597,8 @@ module eng_decomp (
 
   logic        x_ready;
   logic        addr_go;
-  logic        addr_split;
-  logic [2:0]  issue_last;
+  logic        addr_complete;
+  logic        addr_cross;
   logic [7:0]  issue_mask;
   logic [7:0]  lane_window;
   logic [8:0]  lane_delta [8];
@@ -570,42 +618,25 @@ module eng_decomp (
 
   always_ff @(posedge addr_clk) begin
     addr_end     <= cut_end;
-    addr_result    <= slot_distance[0][3:0];
+    addr_result  <= slot_distance[0][3:0];
     addr_word    <= cut_position[11:3];
-    addr_last    <= 3'(cut_first + cut_total[2:0] - 3'd1);
+    addr_total   <= cut_total;
     addr_literal <= lane_literal;
     addr_byte    <= lane_byte;
     addr_root    <= lane_root;
   end
 
-  // Split where a lane needs another word of a bank already granted, or the
-  // same word turned by another amount
+  // Sources of the lanes that the operation covers
   always_comb begin
-    logic conflict;
+    logic [2:0] relative;
     logic [2:0] slot;
-    addr_split = 1'b0;
-    issue_last = addr_last;
     for (int i = 0; i < 8; i++) begin
+      relative       = 3'(i) - addr_from;
+      issue_mask[i]  = ({1'b0, relative} < addr_total);
       lane_delta[i]  = addr_word - addr_root[i][11:3];
-      lane_window[i] = (3'(i) >= addr_from) && (3'(i) <= addr_last) && !addr_literal[i] && (lane_delta[i] >= 9'd3);
+      lane_window[i] = issue_mask[i] && !addr_literal[i] && (lane_delta[i] >= 9'd3);
       lane_turn[i]   = 3'(i) - addr_root[i][2:0];
-    end
-    for (int i = 1; i < 8; i++) begin
-      conflict = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        if (lane_window[i] && lane_window[j] && (addr_root[i][4:3] == addr_root[j][4:3])
-            && ((addr_root[i][11:3] != addr_root[j][11:3]) || (lane_turn[i] != lane_turn[j]))) begin
-          conflict = 1'b1;
-        end
-      end
-      if (conflict && !addr_split) begin
-        addr_split = 1'b1;
-        issue_last = 3'(i - 1);
-      end
-    end
 
-    for (int i = 0; i < 8; i++) begin
-      issue_mask[i] = (3'(i) >= addr_from) && (3'(i) <= issue_last);
       // Bypass slots follow the history shift that this operation makes
       if (addr_from == 3'd0) begin
         slot = (lane_delta[i] == 9'd1) ? 3'd2 : 3'd1;
@@ -625,17 +656,21 @@ module eng_decomp (
     end
   end
 
-  assign addr_go    = addr_valid && x_ready;
-  assign addr_ready = !addr_valid || (addr_go && (addr_end || !addr_split));
+  // Finish the first word, and run on into the next
+  assign addr_complete = ({2'd0, addr_from} + {1'b0, addr_total}) >= 5'd8;
+  assign addr_cross    = ({2'd0, addr_from} + {1'b0, addr_total}) > 5'd8;
 
-  // Window reads for the issued lanes
+  assign addr_go    = addr_valid && x_ready;
+  assign addr_ready = !addr_valid || addr_go;
+
+  // Window reads for the operation's lanes
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_read[b] = 1'b0;
       bank_row[b]  = 7'd0;
       bank_turn[b] = 3'd0;
       for (int i = 7; i >= 0; i--) begin
-        if (issue_mask[i] && lane_window[i] && (addr_root[i][4:3] == 2'(b))) begin
+        if (lane_window[i] && (addr_root[i][4:3] == 2'(b))) begin
           bank_read[b] = addr_go && !addr_end;
           bank_row[b]  = addr_root[i][11:5];
           bank_turn[b] = lane_turn[i];
@@ -651,8 +686,18 @@ module eng_decomp (
     end else if (addr_ready) begin
       addr_valid <= cut_go;
       addr_from  <= cut_first;
-    end else if (addr_go) begin
-      addr_from  <= issue_last + 3'd1;
+    end
+  end
+
+  // Never need two words of one bank, or one word turned two ways
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_signature == RESET_SIGNATURE && !flush && addr_valid && !addr_end) begin
+      for (int i = 1; i < 8; i++) begin
+        for (int j = 0; j < i; j++) begin
+          bank_single: assert (!(lane_window[i] && lane_window[j] && (addr_root[i][4:3] == addr_root[j][4:3])
+                                 && ((addr_root[i][11:5] != addr_root[j][11:5]) || (lane_turn[i] != lane_turn[j]))));
+        end
+      end
     end
   end
 
@@ -662,8 +707,10 @@ module eng_decomp (
   logic        x_end;
   logic [3:0]  x_result;
   logic [8:0]  x_word;
+  logic [2:0]  x_from;
   logic [7:0]  x_mask;
   logic        x_shift;
+  logic        x_cross;
   logic        x_complete;
   logic [1:0]  x_source [8];
   logic [7:0]  x_byte   [8];
@@ -677,6 +724,8 @@ module eng_decomp (
   logic [63:0] bank_data [4];
   logic [63:0] bank_turned [4];
   logic [63:0] rebuilt;
+  logic [7:0]  first_lanes;
+  logic [63:0] finished;
   logic [7:0]  differ;
 
   logic        x_go;
@@ -699,11 +748,13 @@ module eng_decomp (
 
   always_ff @(posedge x_clk) begin
     x_end      <= addr_end;
-    x_result     <= addr_result;
+    x_result   <= addr_result;
     x_word     <= addr_word;
+    x_from     <= addr_from;
     x_mask     <= issue_mask;
     x_shift    <= (addr_from == 3'd0);
-    x_complete <= (issue_last == 3'd7);
+    x_cross    <= addr_cross;
+    x_complete <= addr_complete;
     x_source   <= lane_source;
     x_byte     <= addr_byte;
     x_select   <= lane_select;
@@ -726,19 +777,29 @@ module eng_decomp (
         SOURCE_HISTORY: rebuilt[8*i +: 8] = history_word[i][8*x_select[i][2:0] +: 8];
         default:        rebuilt[8*i +: 8] = bank_turned[x_select[i][1:0]][8*i +: 8];
       endcase
-      differ[i] = x_mask[i] && (rebuilt[8*i +: 8] != ref_head_data[8*i +: 8]);
     end
   end
 
-  // Wait for a reference word unless the pass has seen its last one
-  assign x_go       = x_valid && (ref_seen || ref_head_valid);
+  // Compare the first word with the reference once the operation finishes it
+  // Lanes below the operation's first lane belong to the next word when the
+  // operation runs on, and keep their earlier bytes in the finished word.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      first_lanes[i]     = x_mask[i] && (3'(i) >= x_from);
+      finished[8*i +: 8] = first_lanes[i] ? rebuilt[8*i +: 8] : history[2][8*i +: 8];
+      differ[i]          = (finished[8*i +: 8] != ref_head_data[8*i +: 8]);
+    end
+  end
+
+  // Wait for a reference word where one is compared, unless the pass has seen its last one
+  assign x_go       = x_valid && (ref_seen || ref_head_valid || (!x_end && !x_complete));
   assign x_step     = x_go && !x_end;
   assign x_marker   = x_valid && x_end && x_result[3];
   assign x_finish   = x_go && x_end && !x_result[3] && (ref_seen || ref_head_last);
   assign x_done     = x_step || x_marker || x_finish;
   assign x_ready    = !x_valid || x_done;
   assign ref_pop    = ref_head_valid && !ref_seen && (ref_drain || (x_go && ((x_end && !x_result[3]) || x_complete)));
-  assign x_mismatch = x_step && (differ != 8'd0);
+  assign x_mismatch = x_step && x_complete && (differ != 8'd0);
   assign x_frame    = x_step && ref_pop && (ref_head_last != (x_word == 9'd511));
 
   clock_gate u_history_gate (
@@ -748,10 +809,11 @@ module eng_decomp (
     .gated_clk   (history_clk)
   );
 
+  // Shift the history at a new word, or when the operation runs on into one
   always_ff @(posedge history_clk) begin
-    if (x_shift) begin
+    if (x_shift || x_cross) begin
       history[0] <= history[1];
-      history[1] <= history[2];
+      history[1] <= x_cross ? finished : history[2];
     end
     for (int i = 0; i < 8; i++) begin
       if (x_mask[i]) begin
@@ -799,11 +861,17 @@ module eng_decomp (
   end
 
   // Window write one cycle after the rebuild
+  // An operation that runs on writes the next word's bank as well, which is
+  // always another bank.
 
   logic       write_valid;
   logic [8:0] write_word;
+  logic [8:0] write_next;
   logic [7:0] write_mask;
-  logic [63:0] write_bits;
+  logic [7:0] write_spill;
+  logic [63:0] write_bits  [4];
+  logic [3:0]  write_bank;
+  logic [6:0]  write_row   [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -815,14 +883,21 @@ module eng_decomp (
 
   always_ff @(posedge clk) begin
     if (x_step) begin
-      write_word <= x_word;
-      write_mask <= x_mask;
+      write_word  <= x_word;
+      write_mask  <= first_lanes;
+      write_spill <= x_mask & ~first_lanes;
     end
   end
 
+  assign write_next = write_word + 9'd1;
+
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      write_bits[8*i +: 8] = {8{write_mask[i]}};
+    for (int b = 0; b < 4; b++) begin
+      write_bank[b] = write_valid && ((write_word[1:0] == 2'(b)) || ((write_next[1:0] == 2'(b)) && (write_spill != 8'd0)));
+      write_row[b]  = (write_word[1:0] == 2'(b)) ? write_word[8:2] : write_next[8:2];
+      for (int i = 0; i < 8; i++) begin
+        write_bits[b][8*i +: 8] = {8{(write_word[1:0] == 2'(b)) ? write_mask[i] : write_spill[i]}};
+      end
     end
   end
 
@@ -832,11 +907,171 @@ module eng_decomp (
       .read_enable   (bank_read[b]),
       .read_address  (bank_row[b]),
       .read_data     (bank_data[b]),
-      .write_enable  (write_valid && (write_word[1:0] == 2'(b))),
-      .write_address (write_word[8:2]),
+      .write_enable  (write_bank[b]),
+      .write_address (write_row[b]),
       .write_data    (history[2]),
-      .write_mask    (write_bits)
+      .write_mask    (write_bits[b])
     );
   end
+
+`ifndef SYNTHESIS
+  // Token timing for the assertions alone
+  // Each token is stamped with the cycle in which the parser takes it, and the
+  // stamp follows its first byte through the slots, the cut and the address
+  // stage. A queue byte is stamped with its arrival cycle. The cycles in which
+  // the rebuild waits for a reference word do not count, because the
+  // reference stream is paced by the top.
+  localparam int TOKEN_BOUND = 5;
+
+  logic [31:0] trace_cycle;
+  logic [31:0] trace_time;
+  logic [31:0] trace_in_total;
+  logic [31:0] trace_out_total;
+  logic [31:0] trace_arrival [256];
+  logic [31:0] slot_stamp [SLOTS];
+  logic        slot_started [SLOTS];
+  logic [31:0] ahead_stamp [SLOTS];
+  logic        ahead_started [SLOTS];
+  logic [31:0] lane_stamp [8];
+  logic [7:0]  lane_start;
+  logic [31:0] addr_stamp [8];
+  logic [7:0]  addr_start;
+  logic [31:0] x_stamp [8];
+  logic [7:0]  x_start;
+  logic [31:0] first_wait;
+  logic [31:0] second_wait;
+  logic [31:0] bound_now [8];
+  int          bound_max;
+  int          wait_max;
+  int          wait_count;
+
+  // Count cycles and queue bytes in and out
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trace_cycle <= 32'd0;
+    end else begin
+      trace_cycle <= trace_cycle + 32'd1;
+    end
+    if (!rst_n) begin
+      trace_time <= 32'd0;
+    end else if (!(x_valid && !x_done)) begin
+      trace_time <= trace_time + 32'd1;
+    end
+    if (!rst_n || flush) begin
+      trace_in_total  <= 32'd0;
+      trace_out_total <= 32'd0;
+    end else begin
+      if (tok_valid && tok_ready) begin
+        trace_in_total <= trace_in_total + 32'(tok_count);
+        for (int k = 0; k < 20; k++) begin
+          if (5'(k) < tok_count) begin
+            trace_arrival[8'(trace_in_total + 32'(k))] <= trace_time;
+          end
+        end
+      end
+      trace_out_total <= trace_out_total + 32'(pop_count);
+    end
+  end
+
+  // Wait of each parsed token from its last byte's arrival
+  assign first_wait  = trace_time - trace_arrival[8'(trace_out_total + 32'(first_size) - 32'd1)];
+  assign second_wait = trace_time - trace_arrival[8'(trace_out_total + 32'(pair_size) - 32'd1)];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_max   <= 0;
+      wait_count <= 0;
+    end else if (!flush && !parse_error) begin
+      if (push_first && (int'(first_wait) > wait_max)) begin
+        wait_max <= int'(first_wait);
+      end
+      if (push_second && (int'(second_wait) > wait_max) && (int'(second_wait) >= int'(first_wait))) begin
+        wait_max <= int'(second_wait);
+      end
+      wait_count <= wait_count + int'(push_first) + int'(push_second);
+    end
+  end
+
+  // Follow the slots as they shift
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      ahead_stamp[s]   = slot_stamp[s];
+      ahead_started[s] = slot_started[s];
+      for (int d = 1; s + d < SLOTS; d++) begin
+        if (done_count == 3'(d)) begin
+          ahead_stamp[s]   = slot_stamp[s + d];
+          ahead_started[s] = slot_started[s + d];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if ((s < int'(keep_count)) && (s + int'(done_count) < SLOTS)) begin
+          slot_stamp[s]   <= ahead_stamp[s];
+          slot_started[s] <= ahead_started[s] || ((s == 0) && (partial_take != 4'd0));
+        end else begin
+          slot_stamp[s]   <= trace_time;
+          slot_started[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Mark the lane of each token's first byte in the cut
+  always_comb begin
+    lane_start = 8'd0;
+    for (int i = 0; i < 8; i++) begin
+      lane_stamp[i] = 32'd0;
+    end
+    for (int k = 0; k < PIECES; k++) begin
+      if (cut_go && !cut_end && piece_ok[k] && (piece_take[k] != 4'd0) && !slot_started[k]) begin
+        lane_start[3'(cut_first + piece_start[k][2:0])] = 1'b1;
+        lane_stamp[3'(cut_first + piece_start[k][2:0])] = slot_stamp[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cut_go) begin
+      addr_start <= lane_start;
+      addr_stamp <= lane_stamp;
+    end
+    if (addr_go) begin
+      x_start <= addr_start & issue_mask;
+      x_stamp <= addr_stamp;
+    end
+  end
+
+  // Count to the cycle whose edge loads the first byte into the output register
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      bound_now[i] = trace_time - x_stamp[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound_max <= 0;
+    end else if (x_step && !flush) begin
+      for (int i = 0; i < 8; i++) begin
+        if (x_start[i] && (int'(bound_now[i]) > bound_max)) begin
+          bound_max <= int'(bound_now[i]);
+        end
+      end
+    end
+  end
+
+  // Rebuild every token's first byte within the bound from its parse
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_signature == RESET_SIGNATURE && !flush && x_step) begin
+      for (int i = 0; i < 8; i++) begin
+        token_bound: assert (!x_start[i] || (bound_now[i] <= 32'(TOKEN_BOUND)));
+      end
+    end
+  end
+`endif
 
 endmodule

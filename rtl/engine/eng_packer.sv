@@ -403,6 +403,17 @@ module eng_packer (
     end
   end
 
+  // Never stall on a full decompressor queue outside a flush
+  // The queue's ready is low in the first cycle after a reset or a flush.
+  logic tok_ready_known;
+
+  always_ff @(posedge clk) begin
+    tok_ready_known <= rst_n && !flush;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_signature !== RESET_SIGNATURE || flush)
+    !(tok_ready_known && room && chunk_valid && !tok_ready));
+
   // Only one pass end waits at a time
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_signature !== RESET_SIGNATURE)
     !(advance && chunk_valid && chunk_end && end_pending && !(emit && last_word)));
