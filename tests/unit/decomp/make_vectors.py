@@ -81,6 +81,35 @@ def dense_matches(rng):
     return tokens
 
 
+def clash_matches(rng, span):
+    """Back-to-back 4-byte matches whose sources all lie in one window bank, or span one bank pair."""
+    tokens = Tokens()
+    tokens.literals(random_bytes(rng, 1280 + rng.randrange(8)))
+    bank = rng.randrange(4)
+    while tokens.left() >= 4:
+        p = len(tokens.page)
+        while True:
+            word = 4 * rng.randrange((p - 48) // 32) + bank
+            q = 8 * word + (rng.randint(5, 7) if span else rng.randint(0, 4))
+            if q + 4 <= p - 40:
+                break
+        tokens.match(4, p - q)
+    tokens.literals(random_bytes(rng, tokens.left()))
+    return tokens
+
+
+def spaced_matches(rng):
+    """A match of 17 to 24 bytes and a short one, both from far back, for pairs that reach empty slots."""
+    tokens = Tokens()
+    tokens.literals(random_bytes(rng, 16))
+    tokens.literals(random_bytes(rng, 16))
+    while tokens.left() >= 30:
+        tokens.match(rng.randint(17, 24), rng.randint(17, min(len(tokens.page), 4095)))
+        tokens.match(rng.randint(4, 6), rng.randint(17, min(len(tokens.page), 4095)))
+    tokens.literals(random_bytes(rng, tokens.left()))
+    return tokens
+
+
 def long_then_literals(rng):
     """259-byte matches, each followed by a long literal run."""
     tokens = Tokens()
@@ -170,6 +199,18 @@ def paced_chunks(stream):
     return chunks
 
 
+def pair_chunks(stream, gap):
+    """Two tokens a chunk, each chunk after a gap long enough to empty the slots."""
+    sizes = [size for size, _ in token_ends(stream)]
+    chunks = []
+    for start in range(0, len(sizes), 2):
+        count = sum(sizes[start:start + 2])
+        chunks.append((gap, min(20, count)))
+        if count > 20:
+            chunks.append((0, count - 20))
+    return chunks
+
+
 def flood_chunks(length):
     return [(0, min(20, length - start)) for start in range(0, length, 20)] or [(0, 0)]
 
@@ -197,6 +238,8 @@ class Passes:
             chunks = paced_chunks(stream)
         elif pacing == "flood":
             chunks = flood_chunks(len(stream))
+        elif pacing == "pairs":
+            chunks = pair_chunks(stream, 8)
         else:
             chunks = random_chunks(self.rng, len(stream), 0.3, first_chunk)
         self.items.append(dict(name=name, stream=bytes(stream), reference=reference, inject=inject,
@@ -247,6 +290,19 @@ def build(rng):
         for pacing in ("paced", "random", "flood"):
             page, stream = make()
             passes.add("%s-%s" % (name, pacing), page, stream, pacing=pacing)
+
+    # Add both worst cases of the decompressor's pace with a full queue
+    for name, make in [("clash-bank", lambda: clash_matches(rng, False)), ("clash-pair", lambda: clash_matches(rng, True)),
+                       ("dense", lambda: dense_matches(rng))]:
+        for _ in range(2):
+            tokens = make()
+            passes.add(name + "-steady", tokens.page, tokens.stream, pacing="flood")
+            passes.add(name + "-steady-paced", tokens.page, tokens.stream, pacing="paced")
+
+    # Add token pairs that reach the parser with the slots empty
+    for _ in range(2):
+        tokens = spaced_matches(rng)
+        passes.add("spaced-pairs", tokens.page, tokens.stream, pacing="pairs")
 
     # Add corrupted streams and references
     for name, make in sources[2:]:

@@ -338,6 +338,84 @@ module tb_eng_decomp;
     end
   end
 
+  // Measure the token rate of the steady passes while the sender still feeds them
+  // A clash pass must take one token every cycle, and a dense pass 1.6. With
+  // gaps in the reference stream the cycles in which the rebuild waits for a
+  // reference word do not count, as for the token bound, because the top sets
+  // that stream's pace; without gaps every cycle counts.
+  int  rate_pass;
+  int  rate_tokens;
+  int  rate_window;
+  int  rate_waiting;
+  int  rate_waits;
+  int  rate_counted;
+  int  rate_start;
+  int  rate_end;
+  bit  rate_open;
+
+  function automatic int steady_rate(int p);
+    int length;
+    length = pass_name[p].len();
+    if ((length < 7) || (pass_name[p].substr(length - 7, length - 1) != "-steady")) begin
+      return 0;
+    end
+    return (pass_name[p].substr(0, 4) == "clash") ? 100 : 160;
+  endfunction
+
+  always @(posedge clk) begin
+    int need;
+    if (!rst_n) begin
+      rate_pass    = 0;
+      rate_tokens  = 0;
+      rate_window  = 0;
+      rate_waiting = 0;
+      rate_waits   = 0;
+      rate_open    = 1'b0;
+    end else if (flush) begin
+      rate_pass    = opened_upto + 1;
+      rate_tokens  = 0;
+      rate_window  = 0;
+      rate_waiting = 0;
+      rate_waits   = 0;
+      rate_open    = 1'b0;
+    end else if (dut.pass_done) begin
+      need = (rate_pass < pass_count) ? steady_rate(rate_pass) : 0;
+      if (need > 0) begin
+        rate_counted = (ref_gap_percent == 0) ? rate_end - rate_start : rate_end - rate_start - rate_waits;
+        $display("tb_eng_decomp: pass %0d (%s) takes %0d tokens in %0d cycles in steady state, %0d of them waits for the reference",
+                 rate_pass, pass_name[rate_pass], rate_window, rate_end - rate_start, rate_waits);
+        if ((rate_window < 200) || (100 * rate_window < need * rate_counted)) begin
+          $error("tb_eng_decomp: pass %0d (%s) falls below %0d tokens per 100 cycles", rate_pass, pass_name[rate_pass], need);
+          failed++;
+        end
+      end
+      rate_pass    = rate_pass + 1;
+      rate_tokens  = 0;
+      rate_window  = 0;
+      rate_waiting = 0;
+      rate_waits   = 0;
+      rate_open    = 1'b0;
+    end else begin
+      // Count the cycles in which the rebuild waits for a reference word
+      if (rate_open && dut.x_valid && !dut.x_done) begin
+        rate_waiting = rate_waiting + 1;
+      end
+      if (dut.push_first && !dut.push_end) begin
+        rate_tokens = rate_tokens + (dut.push_second ? 2 : 1);
+        if ((rate_tokens > 100) && (send_pass == rate_pass)) begin
+          if (!rate_open) begin
+            rate_open  = 1'b1;
+            rate_start = cycle;
+          end else begin
+            rate_window = rate_window + (dut.push_second ? 2 : 1);
+            rate_end    = cycle;
+            rate_waits  = rate_waiting;
+          end
+        end
+      end
+    end
+  end
+
   // Finish when every pass is through, or on a timeout
   initial begin
     wait (rst_n);
@@ -355,6 +433,8 @@ module tb_eng_decomp;
     end
     $display("tb_eng_decomp: %0d cycles, at most %0d bytes queued, %0d cycles of packer stall, %0d of them in paced passes",
              cycle, most_queued, stall_cycles, paced_stall_cycles);
+    $display("tb_eng_decomp: token bound %0d cycles at most from parse to output register, queue wait %0d cycles at most",
+             dut.bound_max, dut.wait_max);
     if (latency_count > 0) begin
       $display("tb_eng_decomp: last chunk to check_done %0d cycles on average, %0d at most",
                latency_sum / latency_count, latency_max);
