@@ -295,9 +295,19 @@ from an 8-byte reference stream, and its overlap loop closes in one cycle:
 from its output register through a distance-selected byte replicate, the
 literal and copy merge and a bypass-or-window select, back to that register.
 Copies from bytes that its window cannot return yet come from the bypass. A
-token's bytes leave that register at most 5 cycles after the token reaches
-the head of the queue. The queue holds at least 160 bytes, enough for the
-tokens that arrive while a 259-byte match is rebuilt.
+token's bytes leave that register at most 5 cycles after the parser takes
+the token from the head of the queue. The queue holds at least 160 bytes,
+enough for the tokens that arrive while a 259-byte match is rebuilt.
+
+Each cycle the decompressor cuts one operation of up to 8 bytes from its
+rebuild position, which may run on into the next output word. An operation
+holds at most one copy from more than 16 bytes back, so its window reads are
+at most two neighbouring words in two banks, and it never waits for a bank.
+Back-to-back 4-byte matches are therefore rebuilt at one copy per cycle
+wherever their sources lie, and one-literal tokens alternating with 4-byte
+matches at two tokens per cycle. The parser takes a token only when the
+tokens it already holds need three cuts or fewer (a token of ``n`` bytes
+needs ``ceil(n/8)``), which gives the 5-cycle bound.
 
 Engine ports
 ============
