@@ -65,11 +65,92 @@ leaves room for about 3% more. An operation whose copies need three issues
 costs two more cycles, and a read for the next output word cannot be issued
 ahead of the current one, which is why a bank pair stays near 0.9.
 
+Second attempt
+--------------
+
+The second design removes the cause instead of storing words around it. The
+cut now takes an operation of up to 8 bytes from any rebuild position, so an
+operation may run into the next output word, and it holds at most one copy
+from more than 16 bytes back. A copy from 16 bytes back or less always lies in
+the three history registers. The window reads of an operation are then at
+most two neighbouring words, which lie in two banks, so the address stage
+never splits an operation and every copy's source word is read once. A
+4-byte match is one operation and one cycle wherever its source lies. An
+operation that finishes a word compares the whole word with the reference and
+shifts the history, and one that runs on writes the next word's bank in the
+same cycle.
+
+The parser takes a token only when the tokens that it already holds need
+three cuts or fewer, counting ``ceil(n/8)`` cuts for a token of ``n`` bytes
+and one for an end record. A cut runs every cycle in which the rebuild does
+not wait for the reference, so a token's first byte is cut within three
+cycles and reaches the output register within five. A pair parsed into empty
+slots counts one cut more, because that cycle's cut has nothing to take. The
+cluster bench found that case first (a token bound of 6 cycles on engine 3 in
+the workload run), and the unit bench now holds a stream of such pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - First attempt
+     - Second attempt
+   * - copies a cycle, every source in one bank (unit bench)
+     - about 0.8
+     - 0.99 to 1.0
+     - 1.00 (601 in 601 and 600 in 600 cycles)
+   * - copies a cycle, sources across a bank pair (unit bench)
+     - not measured
+     - 0.89 to 0.90
+     - 1.00 (601 in 601 and 599 in 599 cycles)
+   * - tokens a cycle, one-literal tokens and 4-byte matches (unit bench)
+     - not measured
+     - 1.70
+     - 2.00 (1,452 in 726 cycles)
+   * - longest token bound from the parser to the output register
+     - not measured
+     - 6 cycles
+     - 5 cycles
+   * - engine cells after synthesis
+     - 33,583
+     - 36,730 (+9.4%)
+     - 33,678 (+0.28%)
+   * - clock at 1,250 ps by the synthesis layout estimate
+     - missed by 2 ps
+     - not recorded
+     - met with 4 ps to spare
+   * - ``clash_bytes_per_cycle`` (cluster bench, workload run)
+     - 12.371
+     - not recorded
+     - 16.000
+   * - cluster bench runs that pass
+     - 10 of 12
+     - 5 of 12
+     - 12 of 12
+
+The unit bench figures come from the run without reference gaps. In the run
+with 20% gaps the rebuild waits for reference words now and then (2, 4, 16
+and 5 cycles in four of the six steady passes), and those cycles are counted
+out as for the token bound. The lines from the cluster bench::
+
+  FIGURE clash_bytes_per_cycle 16.000
+  case clash_stream latency: 48 pages held to 2048 cycles, worst 1505 (page 1)
+  case silence latency: 11 pages held to 2048 cycles, worst 2045 (page 20)
+  engine: 33678 cells, 6557 of them registers; the clock of 1250 ps is met with 4 ps to spare
+
+The design meets every figure that the attempt was asked for, at the unit
+bench, the cluster bench and synthesis. The frozen design's worst estimated
+path ran through the parser, and the new worst paths (queue head pointer,
+slot length to the address stage, the rebuilt word to the reference compare)
+are all within 4 to 8 ps of the period, so the margin is thin.
+
 Not done
 --------
 
-No second or third design was tried in this release, so the clash stream's
-rate stays open (``decompressor_rate`` in the pending list) with the frozen
-design's figure. The next design should issue the window reads of copies
-several tokens ahead of the cut and schedule them over the four banks, so
-that a read never waits for the output word that it serves.
+No layout was run on the second design, so the engine's timing at SS rests on
+the synthesis estimate, and the clash stream's latency in the silence run
+(2,045 of 2,048 cycles) has little room. Gate-level simulation, coverage,
+mutants and equivalence were not run on it. The packer's assertion that the
+compressor never stalls on a full token queue was not seen to fail on a bad
+input.

@@ -24,3 +24,4 @@ boundary-clock,b256ffe,cluster,finish,0.0961,0.0,0.0124,0,0,,engine pins led by 
 boundary-clock,b256ffe,cluster,own flat timing,0.0416,0.0,0.0106,,,,FAIL: hold path skew across the engine pins 40.2 to 44.5 ps at FF (40.5 to 50.7 before); boundary hold slack 36.8 ps at FF at the least
 bench-clash,ca89225,cluster,bench,,,,,,,clash_bytes_per_cycle 12.371 (near-full 16.000; stored 16.000 with no idle cycle); 10 of 12 runs pass; workload and silence fail on the clash pages
 bench-decomp-attempt1,a2f8098,cluster,bench,,,,,,,first decompressor pace attempt: 5 of 12 runs pass (token-bound assertion); 0.99 to 1.0 copies a cycle in one bank and 0.9 across a pair in the unit bench; engine 36,730 cells; not taken
+bench-decomp-attempt2,ad2028e,cluster,bench,,,,,,,second decompressor pace attempt: clash_bytes_per_cycle 16.000; 12 of 12 runs pass; 1.00 copies a cycle in one bank and across a pair and 2 tokens a cycle dense in the unit bench; token bound 5; engine 33,678 cells (+0.28%); clock met by 4 ps by synthesis estimate; no layout
