@@ -309,6 +309,33 @@ matches at two tokens per cycle. The parser takes a token only when the
 tokens it already holds need three cuts or fewer (a token of ``n`` bytes
 needs ``ceil(n/8)``), which gives the 5-cycle bound.
 
+Two token sequences set the decompressor's worst case, and the compressor
+never stalls on a full token queue for either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Tokens a cycle
+     - Copies a cycle
+     - Window reads a bank and cycle
+   * - one-literal tokens and 4-byte matches, alternating
+     - 1.6
+     - 0.8
+     - at most 1
+   * - back-to-back 4-byte matches, every source in one bank (or one pair
+       of banks for copies that span two words)
+     - 1.0
+     - 1.0, with no idle cycle between copies
+     - 1 in that bank (or in each bank of the pair)
+
+The bound is counted from the parser, because a token behind a 259-byte match
+waits in the queue about 32 cycles while that match is rebuilt, whatever the
+queue does. The testbench checks in every run that every token's first bytes
+are in the output register at most 5 cycles after the parser takes it, and
+that the compressor never stalls on a full token queue, and each run prints
+the longest bound and queue wait.
+
 Engine ports
 ============
 
@@ -584,8 +611,12 @@ needs the engine's port registers and the cluster's clocked within 24 ps of
 each other (see Timing budget). The engine's own tree adds its insertion
 delay behind the engine's ``clk_core`` pin. The cluster's tree therefore
 reaches each engine's clock pin earlier than the cluster's own registers by
-that insertion delay, which the cluster's layout script reads from the
-engine's timing views (the clock tree path of ``clk_core``) at both corners.
+that insertion delay. The engine's timing views give it at each corner as
+the mean clock arrival at the engine's port registers, counted from its
+``clk_core`` pin at the pin's slew, in a clock view written beside each
+Liberty model. The cluster's layout script builds the tree, measures the
+skew at both corners, and builds it again with each engine's pin led so that
+the skew is of the same size at SS and FF.
 The script checks after the tree that each engine's port registers and the
 cluster's registers at that engine are clocked within 24 ps of each other at
 FF and at SS, and stops when they are not. Paths from the cluster into an
