@@ -151,6 +151,12 @@ Not done
 No layout was run on the second design, so the engine's timing at SS rests on
 the synthesis estimate, and the clash stream's latency in the silence run
 (2,045 of 2,048 cycles) has little room. Gate-level simulation, coverage,
-mutants and equivalence were not run on it. The packer's assertion that the
-compressor never stalls on a full token queue was not seen to fail on a bad
-input.
+mutants and equivalence were not run on it before it was taken. The
+packer's check that the compressor never stalls on a full token queue was
+seen to fail on the frozen design, where it counted 1,008 stall cycles on each
+engine in the clash stream and fired on the clash pages of the stalls and
+silence runs, and on nothing else.
+
+The second design is taken. Its layout, gate-level simulation, coverage,
+mutants and equivalence come from the ``make signoff`` run from a clean
+checkout of commit d37d8dc, which the record of that run gives.
