@@ -212,3 +212,59 @@ column names the testbench run or layout run that shows the fault is gone.
      - low
      - Figures updated in the plan.
      - none needed, since the straps are sized from IR runs
+
+Decompressor change after the freeze
+====================================
+
+The decompressor was changed after the RTL freeze for finding C1, so that it
+serves one copy every cycle. It now cuts an operation of up to 8 bytes from
+any rebuild position, with at most one copy from more than 16 bytes back, and
+its parser takes a token only while the tokens that it holds need three cuts
+or fewer. The change was reviewed by one reviewer who had no part in it, with
+the requirements, the plan, the RTL and the run record of the decompressor's
+pace. Token streams were worked through the RTL cycle by cycle and then run
+in the decompressor's unit bench and in the cluster bench. Finding D1 comes
+from that review.
+
+The rebuilt bytes, the verdict, the one read per bank and cycle and the token
+bound were found right for these streams: copies of distance 1 to 16 and
+length 259 from every start lane, copies at distances 17 to 33 whose source
+straddles two banks at every alignment, back-to-back 4-byte copies in one
+bank and across one bank pair, 16-byte literals between copies, a last token
+at byte 4095 and a token one byte past the page, error tokens (offset 0,
+offset beyond the bytes rebuilt, length past 4096) behind an operation that
+runs on, flushes inside passes of run-on operations, and a reference flipped
+at one of 192 byte positions. An operation never runs past the page end or
+into the next pass, because the parser rejects a token past byte 4096 and an
+end record is never cut together with a token. No repeating token sequence
+that was tried averages fewer than 4 bytes per operation, so back-to-back
+4-byte copies from far back are rebuilt at exactly the compressor's rate, and
+the literal bytes of a page are the only margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The rebuild waits for the reference word of every word that it
+       finishes, and the token bound is asserted with those cycles left out.
+       In the cluster bench's workload run the four decompressors wait 996
+       cycles for reference words, and 11 tokens reach the output register 6
+       or 7 cycles after their parse. In engine 2 a token parsed in engine
+       cycle 28,635 is loaded in cycle 28,642, because words 8 and 12 of its
+       page wait 3 cycles for their reference words. The stalls, inject and
+       framing runs each have such tokens too, and every run passes.
+     - high
+     - Open. The finished words should be compared with the reference
+       behind a short queue, so that only the verdict waits for a reference
+       word and the output register never does. The queue must cover the
+       reference stream's lag at the start of a pass. Otherwise the bound
+       must be stated as a deviation from the requirements.
+     - the token bound assertion with every cycle counted, in the cluster
+       bench's workload, stalls, inject and framing runs and the unit bench
+       with reference gaps
