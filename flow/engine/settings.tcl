@@ -19,7 +19,7 @@ set band_units {
 }
 set macro_side_halo 2.0
 set macro_end_halo 1.0
-set least_band_width 12.0
+set least_band_width 13.0
 set pin_access_layers {M3 M5}
 
 # Pins on the west edge, spread over the height of a spine macro group
