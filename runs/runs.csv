@@ -28,3 +28,5 @@ token-bound,7b3304f,cluster,bench,,,,,,,assertions on the frozen RTL: token boun
 boundary-clock,4384060,cluster,finish,0.1001,0.0,0.0129,0,0,,engine insertion from the port registers of its clock view; lead balanced between SS and FF over six tree builds (goal of 20 ps not met); boundary clocks -6.2 to -1.0 ps at SS and +10.9 to +13.4 ps at FF, widest 23.1 ps; 36859 cells against 38168
 boundary-clock,4384060,cluster,own flat timing,0.0416,0.0,0.0106,,,,PASS: largest path skew across the engine pins 17.5 ps at SS and 21.4 ps at FF (30.1 and 13.3 before); boundary hold slack 34.7 ps at FF at the least
 bench-decomp-attempt2,ad2028e,cluster,bench,,,,,,,second decompressor pace attempt: clash_bytes_per_cycle 16.000; 12 of 12 runs pass; 1.00 copies a cycle in one bank and across a pair and 2 tokens a cycle dense in the unit bench; token bound 5; engine 33,678 cells (+0.28%); clock met by 4 ps by synthesis estimate; no layout
+gr-band13,b1a026b,engine,global route,0.0309,0.0,0.0106,0,,,least band 13 um; 12 um left 2 edges one track over in the clean run of d37d8dc
+clean-d37d8dc,d37d8dc,engine,global route,,,,2 edges,,,make signoff from a clean checkout stopped: two vertical gcell edges one track over capacity in front of the compressor window column
