@@ -1,6 +1,6 @@
-==============================================
+====================================================
 Trial synthesis of the engine: candidates per bucket
-==============================================
+====================================================
 
 The engine was synthesized at the SS corner with the restricted libraries at
 CANDIDATES 1, 2 and 4, on the RTL of commit aa5ddec (compressor and

@@ -1,6 +1,6 @@
-=============================================
+================================================
 Throughput with pages that fill the staging ring
-=============================================
+================================================
 
 The second review's case S2 says that a page packing to nearly 4,096 bytes
 takes the whole 256-word ring, so the next pass of its engine waits for the
