@@ -144,6 +144,119 @@ hand-made page that starts with three one-literal tokens and a three-literal
 token (bytes ``00 a 00 b 00 c 02 d e f``), where lane 5 takes literal 7
 instead of literal 5.
 
+Draw on the second decompressor design
+======================================
+
+The cluster's mutant check (``signoff run signoff/cluster.toml --only
+mutants``) on the RTL of the second decompressor design caught 25 of 30, one
+below the 26 required. Mutants 13, 20 and 24 are the mutants of the same
+numbers above, at lines moved by the design change, and keep their answers.
+The two new survivors are both in the decompressor of engine 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Verdict
+   * - 3, ``eng_decomp.sv:228``, bit 2 of the sum in ``pair_room`` stuck at 0
+     - no port-visible effect in any run; argued equivalent at the ports, no
+       test
+   * - 5, ``eng_decomp_queue.sv:193``, the byte count term of ``tok_ready``
+       stuck at 1
+     - cycle-identical to the RTL in every run; argued unreachable from the
+       ports, no test
+   * - 13, 20, 24
+     - as above
+
+Both were applied by hand to scratch copies of the RTL under
+``build/mutants2`` and built with the cluster testbench in Verilator, with
+the labelled assertions removed as in the mutant runs. The mutation was
+applied to all four engines, not only engine 1. A copy of the testbench
+printed the core cycle of every input and output handshake and of every
+verdict of engine 1's decompressor, and the RTL copy printed the token
+queue's byte count whenever it reached a new high.
+
+Mutant 3
+--------
+
+The sum is ``max(slot_cuts, 1) + first_cuts``. The parser runs only when
+``slot_cuts`` is 3 or less, and a token needs 1 to 4 cuts, so the sum lies
+between 2 and 7, and with bit 2 cleared it is always 3 or less. The mutant
+therefore takes the second token of a pair whenever it fits in the head, in
+20 bytes and in 16 literals, whatever the slots ahead still need. The slots
+cannot overflow, since ``slot_cuts`` of 3 or less means that ``slot_count``
+is 3 or less, and two more fill the 5 slots. The token and its bytes are the same, and only
+the cycle in which it enters the slots changes.
+
+In the runs, that cycle was seen only by the token bound assertion, which
+failed 3.2 us into the injection run when the assertions were kept. With the
+assertions removed, all 12 runs pass, and the traces of the mutant and the
+RTL are identical in every run: every input beat, every output beat and
+every verdict of engine 1 in the same cycle (55 verdicts and 44,302 output
+beats in the workload run alone). The mutant does change the inside of the
+decompressor, for example the queue's highest byte count in the reset sweep
+run is 124 instead of 126.
+
+The held token is the second of a pair, and it is held only while the slots
+ahead need at least four cuts, counting this cycle's. It reaches the slots in
+the first cycle in which they need three or fewer, so the cut normally has
+that token by the time it gets there, and the pass ends when its last token
+arrives and is rebuilt, as in the RTL. Every timing check of the testbench is
+an upper bound, so a mutant that ends a pass no later than the RTL cannot
+fail one. This is an argument, not a proof. The count of cuts is an upper
+bound, so a cut can finish several short slots at once, and no case was found
+where that makes the mutant slower or faster at the ports.
+
+Mutant 5
+--------
+
+With the byte term stuck at 1, the queue stops the packer only for passes,
+never for bytes. The mutant differs from the RTL only in a cycle in which
+``count + write_count`` is above 160, and it corrupts a page only if the
+count goes above 200. In all 12 runs on the RTL, the queue's count never
+went above 140 (workload run), and ``tok_ready`` never fell while the count
+was 100 or more. The term was therefore true in every cycle of every run,
+and the mutant is cycle-identical to the RTL on the whole bench, which the
+traces confirmed.
+
+The count rises above the few tokens that the parser holds back only while
+the rebuild works through bytes whose token arrived whole. The longest is a
+259-byte match, which the packer sends when the match ends and which the
+rebuild finishes in 33 cycles at 8 bytes a cycle. Every other token sequence
+is rebuilt at least as fast as the compressor packs it, so no backlog builds
+from one token to the next, and the next long match cannot arrive within 65
+cycles. In 33 cycles the compressor delivers at most 4.25 token bytes a cycle
+(16 literals in a 17-byte token for every 4 input bytes a cycle), about
+140 bytes. This is the figure measured, and it is what the queue's size was
+planned for.
+
+The reference stream cannot stretch that time. The page buffer gives its
+macro to the fill first, but a pass starts only on a full buffer, so no fill
+touches a buffer under reference. The compress reads of the same buffer take
+one cycle in four, the emitter's raw reads yield to the reference reads, and
+the reader keeps two rows ahead. At a pass start the next pass's reader
+starts when the last row of the pass before is granted, two rows before that
+row is used.
+
+Six streams were tried to push the count higher, each run as the fourth
+stream of the workload run. Their pages hold 3,000 to 3,800 random bytes
+followed by a repeated pattern of 37, 20 or 1 bytes, so that every pass starts
+with literals at the highest token rate and ends in long matches. Two of them
+are split so that four 259-byte matches after the pattern's first period end
+exactly at the page end. None raised the count above 140. Reaching 201 needs
+47 cycles of literal tokens against a stopped rebuild, and no page or traffic
+pattern was found that gives more than the 33 cycles above. This is also an argument, not a proof.
+
+Not done
+--------
+
+No test kills mutant 3 or 5, so the cluster's count stays at 25 of 30, below
+the 26 required. The margin of ``tok_ready`` is 20 bytes above the highest
+count seen. Chunks arrive in steps of up to 20 bytes, so a page that ends in
+a 259-byte match aligned to the worst chunk step might reach 160 and stall
+the compressor for a cycle, which the no-stall assertion would report. No
+such page was found or ruled out.
+
 Figures
 =======
 
@@ -165,6 +278,10 @@ bench of the same top), so the unit tests do not move its figures.
      - 26 of 30 (86.7%)
      - 18 of 20 (90.0%)
      - 6 of 6: 1 killed, 2 equivalent, 3 analysed only
+   * - cluster, second decompressor
+     - 25 of 30 (83.3%)
+     - 20 of 20 (100%)
+     - 5 of 5: 1 killed, 2 equivalent, 2 argued only
 
 Not done: tests for mutants 22, 25 and 30, and formal proofs of mutants 24
 and 97, which rest on the arguments above. A proof of either would need the
