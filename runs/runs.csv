@@ -30,3 +30,5 @@ boundary-clock,4384060,cluster,own flat timing,0.0416,0.0,0.0106,,,,PASS: larges
 bench-decomp-attempt2,ad2028e,cluster,bench,,,,,,,second decompressor pace attempt: clash_bytes_per_cycle 16.000; 12 of 12 runs pass; 1.00 copies a cycle in one bank and across a pair and 2 tokens a cycle dense in the unit bench; token bound 5; engine 33,678 cells (+0.28%); clock met by 4 ps by synthesis estimate; no layout
 gr-band13,b1a026b,engine,global route,0.0309,0.0,0.0106,0,,,least band 13 um; 12 um left 2 edges one track over in the clean run of d37d8dc
 clean-d37d8dc,d37d8dc,engine,global route,,,,2 edges,,,make signoff from a clean checkout stopped: two vertical gcell edges one track over capacity in front of the compressor window column
+clean-4fd20d1,4fd20d1,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,make signoff from a clean checkout; FAIL on record alone (figures of the changed design not yet recorded); mutants open 25/30; IR 0.32%; power 101.5 mW
+clean-4fd20d1,4fd20d1,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,make signoff from a clean checkout; FAIL on record and levels (through the engine's record); mutants open 25/30; IR 0.97%; power 504.4 mW; own checks all pass (flat timing skew 10.2 ps SS, 9.9 ps FF)
