@@ -55,7 +55,7 @@ Cluster, the engines counted as four hardened blocks (``build/pnr/cluster/final.
   
   cell_report: PASS: 44564 instances, SLVT 0.35%, withdrawn 0
 
-The cluster's 18,358 buffers are mostly the repair of the long nets across
-the spine and into the engines, and hold buffers at the boundary and the
-macros. Across the whole cluster with its four engines, SLVT is 9,604 of
+The report does not split the cluster's 18,358 buffers by purpose (clock
+tree, hold, or repair of the long nets across the spine), and that split was
+not measured. Across the whole cluster with its four engines, SLVT is 9,604 of
 197,716 instances (4.9%).
