@@ -32,3 +32,5 @@ gr-band13,b1a026b,engine,global route,0.0309,0.0,0.0106,0,,,least band 13 um; 12
 clean-d37d8dc,d37d8dc,engine,global route,,,,2 edges,,,make signoff from a clean checkout stopped: two vertical gcell edges one track over capacity in front of the compressor window column
 clean-4fd20d1,4fd20d1,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,make signoff from a clean checkout; FAIL on record alone (figures of the changed design not yet recorded); mutants open 25/30; IR 0.32%; power 101.5 mW
 clean-4fd20d1,4fd20d1,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,make signoff from a clean checkout; FAIL on record and levels (through the engine's record); mutants open 25/30; IR 0.97%; power 504.4 mW; own checks all pass (flat timing skew 10.2 ps SS, 9.9 ps FF)
+record-4fd20d1,4fd20d1,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,signoff run with --record on the clean run's build: SIGNOFF OPEN (mutants 25/30 open); 17 figures written to runs/signoff.csv
+record-4fd20d1,4fd20d1,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,signoff run with --record on the clean run's build: SIGNOFF OPEN (mutants 25/30 and levels open); 18 figures written to runs/signoff.csv

@@ -1,30 +1,36 @@
 name,figure,value
-cluster,bench_cycles,22503
+cluster,bench_clash_bytes_per_cycle,16
+cluster,bench_cycles,22719
 cluster,bench_input_bytes_per_cycle,16
-cluster,cell_area_um2,5911.78
+cluster,bench_near_full_bytes_per_cycle,16
+cluster,bench_stored_bytes_per_cycle,16
+cluster,cell_area_um2,6659.88
 cluster,core_area_um2,54517.5
 cluster,die_area_um2,123077
-cluster,excepted_endpoints,1492
+cluster,excepted_endpoints,1672
 cluster,exceptions,14
-cluster,hold_slack_ns,0.012069
+cluster,hold_slack_ns,0.012198
 cluster,max_delays_ns,1.25
 cluster,period_ns,1.25
-cluster,power_mw,503.165
-cluster,setup_slack_ns,0.152481
-cluster,synth_cells,25148
-cluster,timed_endpoints,25189
-cluster,wire_length_um,538891
-engine,bench_cycles,22503
+cluster,power_mw,504.436
+cluster,setup_slack_ns,0.112239
+cluster,synth_cells,26188
+cluster,timed_endpoints,26732
+cluster,wire_length_um,576182
+engine,bench_clash_bytes_per_cycle,16
+engine,bench_cycles,22719
 engine,bench_input_bytes_per_cycle,16
-engine,cell_area_um2,5817.45
+engine,bench_near_full_bytes_per_cycle,16
+engine,bench_stored_bytes_per_cycle,16
+engine,cell_area_um2,5827.28
 engine,core_area_um2,15757.2
 engine,die_area_um2,16319.2
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.010266
+engine,hold_slack_ns,0.010162
 engine,period_ns,1.25
-engine,power_mw,101.551
-engine,setup_slack_ns,0.055923
-engine,synth_cells,33571
-engine,timed_endpoints,19560
-engine,wire_length_um,292602
+engine,power_mw,101.54
+engine,setup_slack_ns,0.04193
+engine,synth_cells,33666
+engine,timed_endpoints,19520
+engine,wire_length_um,292923
