@@ -34,3 +34,5 @@ clean-4fd20d1,4fd20d1,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,make signoff fr
 clean-4fd20d1,4fd20d1,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,make signoff from a clean checkout; FAIL on record and levels (through the engine's record); mutants open 25/30; IR 0.97%; power 504.4 mW; own checks all pass (flat timing skew 10.2 ps SS, 9.9 ps FF)
 record-4fd20d1,4fd20d1,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,signoff run with --record on the clean run's build: SIGNOFF OPEN (mutants 25/30 open); 17 figures written to runs/signoff.csv
 record-4fd20d1,4fd20d1,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,signoff run with --record on the clean run's build: SIGNOFF OPEN (mutants 25/30 and levels open); 18 figures written to runs/signoff.csv
+clean-e83b930,e83b930,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,second make signoff from a clean checkout: SIGNOFF OPEN (mutants 25/30 open); make exit 0
+clean-e83b930,e83b930,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,second make signoff from a clean checkout: SIGNOFF OPEN (mutants and levels open); own checks all pass; make exit 0
