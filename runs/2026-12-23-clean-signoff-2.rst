@@ -17,9 +17,8 @@ code 0 in 47 minutes::
 
 Every check passes at both levels except the mutant draw, open in
 ``signoff/pending`` at 25 of 30 caught (26 required), and the cluster's
-levels check, which is open because the engine's verdict is open. The
-layouts came out identical to those of the first clean run of 4fd20d1, and so
-did every figure: setup +41.9 ps (engine) and +112.2 ps (cluster) at SS, hold
+levels check, which is open because the engine's verdict is open. Every figure came out equal to
+that of the first clean run of 4fd20d1 (the layout files were not compared): setup +41.9 ps (engine) and +112.2 ps (cluster) at SS, hold
 +10.2 ps and +12.2 ps at FF, IR drop 0.32% and 0.97%, workload power 101.5 mW
 and 504.4 mW, 33,666 and 26,188 cells at synthesis, and 16.0 bytes a cycle in
 each of the four bench streams. The design is therefore not signed off, and
