@@ -76,3 +76,10 @@ signoff: handoff layout-pictures
 	$(MAKE) -k own-signoff; echo $$? > build/signoff/own.status
 	@echo "signoff: exit codes engine $$(cat build/signoff/engine.status), cluster $$(cat build/signoff/cluster.status), own checks $$(cat build/signoff/own.status)"
 	@test "$$(cat build/signoff/engine.status build/signoff/cluster.status build/signoff/own.status | tr -d '\n')" = "000"
+
+# Integration notes' figures from the build folder of a finished make signoff run and the commit it was made from
+BUILD ?= build
+.PHONY: integration-figures
+integration-figures:
+	@test -n "$(COMMIT)" || { echo "integration-figures: give COMMIT=hash of the build"; exit 1; }
+	python3 scripts/integration_figures.py --build $(BUILD) --commit $(COMMIT) --out doc/integration_figures.rst
