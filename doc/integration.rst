@@ -62,37 +62,42 @@ estimates.
 Where the figures come from
 ===========================
 
-The figures below come from the last full build, which is being rebuilt on
-changed RTL. Each table names its run with one of the short names below.
+Every measured figure below comes from one ``make signoff`` run from a clean
+clone of commit e83b930, which is recorded in the run record *Second clean
+sign-off run, commit e83b930*. The sign-off command gives SIGNOFF OPEN at
+both levels in that run, open only on the mutant draw (and at the cluster on
+the levels check, through the engine's verdict), so every check that these
+figures come from passes. The tables are written from that run's build folder by
+``scripts/integration_figures.py``, and you can write them again from any
+later build with ``make integration-figures BUILD=folder COMMIT=hash``. Each
+table names its part of the run with one of the short names below.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - What it is
-     - Record
    * - layout
-     - both levels routed by the layout flow of commit 73362cc from the
-       netlists of commit 861c67e (``build/pnr/cluster/final.def``,
+     - both levels placed, routed and abstracted by the layout flow
+       (``build/pnr/cluster/cmp_cluster.lef``,
        ``build/pnr/engine/scan_chains.txt``,
        ``build/pnr/cluster/scan_chains.txt``)
-     - run record *Cluster route: repair over the blocks and the spine*
    * - engine sign-off
-     - sign-off run ``build/signoff/engine-full`` on that layout, SIGNOFF PASS
-     - run record *First full engine sign-off*
+     - the sign-off command on the engine (``build/signoff/engine``)
    * - cluster sign-off
-     - sign-off run ``build/signoff/cluster-final`` on that layout, with the
-       configuration of commit f0320b0, SIGNOFF PASS
-     - run record *First full cluster sign-offs*
+     - the sign-off command on the cluster (``build/signoff/cluster``)
    * - own checks
-     - the project's own checks on the routed views of that layout
-     - run record *Own checks on the routed layouts*
+     - the project's own checks on the routed views (``build/own``)
 
 Placing the block
 =================
 
-The block's outline is 377.352 um by 326.160 um (layout). Its core is inset
-1.08 um from the die edge on every side.
+The block's outline is given below. Its core is inset 1.08 um from the die
+edge on every side.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: outline
+   :end-before: .. end of figures
 
 .. list-table::
    :header-rows: 1
@@ -128,80 +133,24 @@ The block's outline is 377.352 um by 326.160 um (layout). Its core is inset
 Pins
 ====
 
-The signal pins are taken from the routed cluster DEF of the layout run
-(``build/pnr/cluster/final.def``), since that build wrote no cluster
-abstract. Every signal pin is a 24 nm by 84 nm shape on M5 at the die edge,
-on every M5 track (0.096 um apart) over its span, so a pin can only leave
-the edge straight out on M5. Coordinates are x in um from the block's
-south-west corner in R0.
+The pins are taken from the cluster's abstract of the layout run
+(``build/pnr/cluster/cmp_cluster.lef``, the LEF of the hand-off), whose pins
+lie exactly where the routed DEF places them. Every signal pin is a 24 nm by
+84 nm shape on M5 at the die edge, on every M5 track (0.096 um apart) over its
+span, so a pin can only leave the edge straight out on M5. Coordinates are x
+in um from the block's south-west corner in R0.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. figures: signal pins
+   :end-before: .. end of figures
 
-   * - Group
-     - Edge
-     - Layer
-     - Inputs
-     - Outputs
-     - Span (x, um)
-   * - ``s_axis_*``
-     - south
-     - M5
-     - 130
-     - 1
-     - 127.308 to 139.788
-   * - ``clk_core``
-     - south
-     - M5
-     - 1
-     -
-     - 182.796
-   * - ``rst_core_n``
-     - south
-     - M5
-     - 1
-     -
-     - 182.892
-   * - ``m_axis_*``
-     - south
-     - M5
-     - 1
-     - 149
-     - 184.524 to 198.828
-   * - ``reg_*``
-     - north
-     - M5
-     - 42
-     - 33
-     - 185.388 to 192.492
-   * - ``clk_reg``
-     - north
-     - M5
-     - 1
-     -
-     - 212.076
-   * - ``rst_reg_n``
-     - north
-     - M5
-     - 1
-     -
-     - 213.516
-   * - ``scan_*`` (``scan_en``, ``scan_in``, ``scan_out``)
-     - north
-     - M5
-     - 21
-     - 20
-     - 215.052 to 218.892
-   * - ``VDD``, ``VSS``
-     - whole outline
-     - M9
-     -
-     -
-     - 52 and 53 straps
+Keep your own M5 wires and straps out of the area in front of the two pin
+spans on each edge, so that your router can turn the pins onto M4 and M6. The
+supply pins are the block's M9 straps:
 
-The south edge carries 283 signal pins and the north edge 118. The east and west edges have no pin. Keep
-your own M5 wires and straps out of the area in front of the two pin spans
-on each edge, so that your router can turn the pins onto M4 and M6.
+.. include:: integration_figures.rst
+   :start-after: .. figures: supply pins
+   :end-before: .. end of figures
 
 Routing layers
 ==============
@@ -232,69 +181,35 @@ Clocks
 ======
 
 The block builds its own clock trees, so you deliver each clock to its pin
-only. Your tree must treat each pin as a sink with the insertion delay
-below, which is the mean clock arrival at the block's port registers. The
-cluster's timing views were not written by the layout run, so the figures
-come from the routed database as sign-off times it (cluster sign-off,
-``clocks`` check). They rest on the engines' timing views and the buffers'
-typical-only views, and are estimates.
+only. Your tree must treat each pin as a sink with the ``func`` insertion
+delay below, which is the mean clock arrival at the block's port registers.
+The figures come from the routed database as sign-off times it (cluster
+sign-off, ``clocks`` check). They rest on the engines' timing views and the
+buffers' typical-only views, and are estimates.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. figures: insertion delay
+   :end-before: .. end of figures
 
-   * - Clock
-     - Corner
-     - Insertion delay
-     - Largest port register offset from the mean
-     - Port registers
-   * - ``clk_core``
-     - SS
-     - 386.7 ps
-     - 8.7 ps
-     - 448
-   * - ``clk_core``
-     - TT
-     - 291.9 ps
-     - 6.6 ps
-     - 448
-   * - ``clk_core``
-     - FF
-     - 238.5 ps
-     - 8.4 ps
-     - 448
-   * - ``clk_reg``
-     - SS
-     - 70.4 ps
-     - 0.7 ps
-     - 51
-   * - ``clk_reg``
-     - TT
-     - 50.8 ps
-     - 0.6 ps
-     - 51
-   * - ``clk_reg``
-     - FF
-     - 40.2 ps
-     - 0.7 ps
-     - 51
+The largest clock slew inside the block is as follows:
 
-The clock slew inside is at most 32.5 ps at TT (cluster sign-off). The two
-clocks are unrelated, and the block bounds every path between them itself.
-A change of the tree at the engine boundary that is under way (run record
-*Cluster clock at the engine boundary*) moves the register mean by a few
-picoseconds, and these figures will be refreshed after the next sign-off.
+.. include:: integration_figures.rst
+   :start-after: .. figures: clock slew
+   :end-before: .. end of figures
+
+The two clocks are unrelated, and the block bounds every path between them
+itself.
 
 Scan shift clocking
 -------------------
 
 In ``shift`` mode both ``clk_core`` and ``clk_reg`` run at 10 ns and
-``scan_en`` is held high, which also opens every clock gate. The shift
-insertion delay of ``clk_core`` is the same as in ``func`` within 1 ps, and
-its port registers lie within 9.4 ps of the mean at FF (cluster sign-off).
-Chains 0 to 18 shift on ``clk_core`` and chain 19 on ``clk_reg``, and no
-chain crosses between them, so the two shift clocks need no phase relation.
-No mode times a change of ``scan_en``, so change it only while both clocks
-are stopped.
+``scan_en`` is held high, which also opens every clock gate. The ``shift``
+rows of the insertion delay table give both clocks' arrival and port register
+offsets in this mode. Chains 0 to 18 shift on ``clk_core`` and chain 19 on
+``clk_reg``, and no chain crosses between them, so the two shift clocks need
+no phase relation. No mode times a change of ``scan_en``, so change it only
+while both clocks are stopped.
 
 Port timing
 ===========
@@ -359,12 +274,14 @@ on each output. Minimum delays are zero.
      - none beyond a clean edge
 
 The stream ports keep their ``func`` budgets in ``shift``, where the longer
-period only eases them. On these budgets the cluster sign-off reads 152.5 ps
-of setup slack at SS and 12.1 ps of hold slack at FF over the whole block,
-171.5 ps of setup slack at an output (``scan_out[11]``) at SS and 50.2 ps of
-hold slack at an output (``m_axis_tdata[50]``) at FF. Paths through the
-engines are timed on their timing views, and paths through the page and
-staging buffers on typical-only views, so these slacks are estimates.
+period only eases them. On these budgets the cluster sign-off reads the
+worst slacks below, setup at SS and hold at FF. Paths through the engines are
+timed on their timing views, and paths through the page and staging buffers
+on typical-only views, so these slacks are estimates.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: port slack
+   :end-before: .. end of figures
 
 Power
 =====
@@ -401,37 +318,23 @@ Workload power
 --------------
 
 The power below is sign-off's figure at TT on the activity of the
-testbench's workload run (``test=workload``, 28,129 ns, 16.0 input bytes a
-cycle). The macros have typical-only Liberty views, and sign-off adds the
-planned figure of each macro (3 mW for each 128x64 register file, 5 mW for
-each 256x128 buffer) to the power that those views give on the run's
+testbench's workload run (``test=workload``), whose length and input rate the
+table gives. The macros have typical-only Liberty views, and sign-off adds
+the planned figure of each macro (3 mW for each 128x64 register file, 5 mW
+for each 256x128 buffer) to the power that those views give on the run's
 activity. The cluster counts each engine with the figure of the engine's
 own run. Every figure is therefore an estimate.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. figures: workload power
+   :end-before: .. end of figures
 
-   * - Level
-     - Total
-     - Macros, from their views
-     - Macros, planned figure
-     - Other
-     - Run
-   * - engine
-     - 101.6 mW
-     - 53.3 mW (12 register files)
-     - 36.0 mW
-     - 12.2 mW of cells
-     - engine sign-off
-   * - cluster
-     - 503.2 mW
-     - 27.7 mW (12 buffers)
-     - 60.0 mW
-     - 406.2 mW of engines, 9.3 mW of cells
-     - cluster sign-off
+The supply current of one copy and of eight follows from the cluster's total
+at 0.7 V:
 
-Eight copies draw about 4.0 W, and one copy about 719 mA a rail at 0.7 V,
-on average about 13 mA for each of its 56 pads of a rail.
+.. include:: integration_figures.rst
+   :start-after: .. figures: supply current
+   :end-before: .. end of figures
 
 Static IR drop
 --------------
@@ -443,34 +346,9 @@ to its share with ideal supplies at its feed points (the cluster at the
 feed points above, the engine at its M6 pins). The drop in your bumps,
 package and supply comes on top, outside the block's 3%.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Rail
-     - Drop
-     - Limit
-     - Run
-   * - engine
-     - ``VDD``
-     - 0.32% (2.23 mV)
-     - 0.5%
-     - engine sign-off
-   * - engine
-     - ``VSS``
-     - 0.32% (2.24 mV)
-     - 0.5%
-     - engine sign-off
-   * - cluster
-     - ``VDD``
-     - 0.78% (5.48 mV)
-     - 2.5%
-     - cluster sign-off
-   * - cluster
-     - ``VSS``
-     - 0.97% (6.81 mV)
-     - 2.5%
-     - cluster sign-off
+.. include:: integration_figures.rst
+   :start-after: .. figures: IR drop
+   :end-before: .. end of figures
 
 The drops rest on the macros' planned power and typical-only views, and
 the cluster's on each engine drawn as a current at its pins, so they are
@@ -528,54 +406,19 @@ the chains. The lengths come from the scan stitch of the layout run
 mismatch in the project's scan shift simulation on the routed netlists (own
 checks).
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. figures: scan chains
+   :end-before: .. end of figures
 
-   * - Chain (``scan_in``, ``scan_out`` bit)
-     - Clock
-     - Flops
-     - Length
-     - Output
-   * - 0, 4, 8, 12
-     - ``clk_core``
-     - chain 0 of engines 0 to 3
-     - 1,641
-     - inverted
-   * - 1, 5, 9, 13
-     - ``clk_core``
-     - chain 1 of engines 0 to 3
-     - 1,642
-     - true
-   * - 2, 6, 10, 14
-     - ``clk_core``
-     - chain 2 of engines 0 to 3
-     - 1,642
-     - true
-   * - 3, 7, 11, 15
-     - ``clk_core``
-     - chain 3 of engines 0 to 3
-     - 1,642
-     - true
-   * - 16
-     - ``clk_core``
-     - the cluster's own core flops
-     - 2,828
-     - true
-   * - 17, 18
-     - ``clk_core``
-     - the cluster's own core flops
-     - 2,829
-     - inverted
-   * - 19
-     - ``clk_reg``
-     - the register port's flops
-     - 51
-     - inverted
+A full load takes as many shift cycles as the longest chain:
 
-A full load takes 2,829 shift cycles, 28.3 us at 10 ns. To shift, hold
-``scan_en`` high and run both clocks at 10 ns. In ``func`` mode, tie
-``scan_en`` low. The scan shift simulation ran with both clocks from one
-source and every other input low, both resets included.
+.. include:: integration_figures.rst
+   :start-after: .. figures: scan load
+   :end-before: .. end of figures
+
+To shift, hold ``scan_en`` high and run both clocks at 10 ns. In ``func``
+mode, tie ``scan_en`` low. The scan shift simulation ran with both clocks
+from one source and every other input low, both resets included.
 
 Output forms as firmware sees them
 ==================================
