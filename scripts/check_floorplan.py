@@ -160,7 +160,12 @@ def parse_section(design, section, lines):
 
 def read_settings(path):
     """Source the flow's settings in tclsh and return its variables."""
-    script = "source {%s}\nforeach name [lsort [info vars]] {if {[array exists $name]} continue; puts \"$name\\t[string map {\\n { }} [set $name]]\"}\n" % path
+    script = (
+        "source {%s}\n"
+        "foreach name [lsort [info vars]] {\n"
+        "  if {[array exists $name]} continue\n"
+        "  puts \"$name\\t[string map {\\n { }} [set $name]]\"\n"
+        "}\n" % path)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     settings = {}
     for line in result.stdout.splitlines():
@@ -327,8 +332,20 @@ def check_common(report, layout, settings, limits, level):
             misplaced.append(name + " (unplaced)")
             continue
         x, y = (value / layout.dbu for value in pin["location"])
-        edge = "W" if x <= left + 0.5 else "E" if x >= right - 0.5 else "S" if y <= bottom + 0.5 else "N" if y >= top - 0.5 else "inside"
-        wanted = [side for side, patterns in targets["pin_edges"].items() if any(glob_match(pattern, name) for pattern in patterns)]
+        if x <= left + 0.5:
+            edge = "W"
+        elif x >= right - 0.5:
+            edge = "E"
+        elif y <= bottom + 0.5:
+            edge = "S"
+        elif y >= top - 0.5:
+            edge = "N"
+        else:
+            edge = "inside"
+        wanted = []
+        for side, patterns in targets["pin_edges"].items():
+            if any(glob_match(pattern, name) for pattern in patterns):
+                wanted.append(side)
         if edge not in wanted:
             misplaced.append("%s on %s" % (name, edge))
     report.check(not misplaced, "every signal pin on its edge%s" % (", not " + ", ".join(misplaced[:5]) if misplaced else ""))
@@ -361,8 +378,11 @@ def check_common(report, layout, settings, limits, level):
     boxes = [(name, layout.box(name)) for name in blocks]
     outside = [name for name, box in boxes
                if box[0] < left or box[1] < bottom or box[2] > right or box[3] > top]
-    overlaps = ["%s and %s" % (first[0], second[0]) for index, first in enumerate(boxes) for second in boxes[index + 1:]
-                if first[1][0] < second[1][2] and second[1][0] < first[1][2] and first[1][1] < second[1][3] and second[1][1] < first[1][3]]
+    overlaps = []
+    for index, (first, a) in enumerate(boxes):
+        for second, b in boxes[index + 1:]:
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                overlaps.append("%s and %s" % (first, second))
     report.check(not outside and not overlaps, "%d macros inside the die, none overlapping%s" % (
         len(boxes), ", not " + ", ".join((outside + overlaps)[:3]) if outside or overlaps else ""))
 
@@ -479,9 +499,11 @@ def check_cluster_floorplan(report, layout, settings):
         if name not in engine_boxes:
             continue
         index = re.search(r"(\d+)$", name).group(1)
-        group = [ram for ram in rams
-                 if (re.search(settings["staging_regexp"], ram) or re.search(settings["page_buffer_regexp"], ram))
-                 and (re.search(settings["staging_regexp"], ram) or re.search(settings["page_buffer_regexp"], ram)).group(1) == index]
+        group = []
+        for ram in rams:
+            match = re.search(settings["staging_regexp"], ram) or re.search(settings["page_buffer_regexp"], ram)
+            if match and match.group(1) == index:
+                group.append(ram)
         report.check(len(group) == 3, "%s has %d macros in its group" % (name, len(group)))
         engine = engine_boxes[name]
         engine_middle = (engine[1] + engine[3]) / 2

@@ -53,8 +53,11 @@ def boundary_skew(check, path, corner, limit):
         target = clock_pin(entry.get("target_clock_path"))
         if source is None or target is None:
             continue
-        engines = {match.group(1) for match in (re.match(r"(u_engine\d+)/", pin) for pin, _ in (source, target))
-                   if match}
+        engines = set()
+        for pin, _ in (source, target):
+            match = re.match(r"(u_engine\d+)/", pin)
+            if match:
+                engines.add(match.group(1))
         if len(engines) != 1:
             continue
         engine = engines.pop()

@@ -78,11 +78,14 @@ def body(check):
         check.problem("%d outputs still unknown at the end: %s" % (len(never), ", ".join(never)))
     if unknown:
         check.problem("%d of %d samples after reset were unknown" % (unknown, samples))
-    latest = max((int(cycle), name) for name, cycle in known.items())
-    check.say("every output known from core cycle %d after the reset (last: %s)" % latest if not never
-              else "outputs known before the end: %d of %d" % (outputs - len(never), outputs))
+    if never:
+        check.say("outputs known before the end: %d of %d" % (outputs - len(never), outputs))
+    else:
+        latest = max((int(cycle), name) for name, cycle in known.items())
+        check.say("every output known from core cycle %d after the reset (last: %s)" % latest)
+    design = "netlist %s" % args.netlist[0] if args.netlist else "RTL"
     check.finish("%s, %d control outputs, %d samples after both resets at their minimum lengths" % (
-        "netlist %s" % args.netlist[0] if args.netlist else "RTL", outputs, samples))
+        design, outputs, samples))
 
 
 if __name__ == "__main__":

@@ -20,7 +20,10 @@ def areas(layout):
             blocks += area
         elif master["class"].startswith("CORE") and "SPACER" not in master["class"]:
             cells += area
-    rows = sum(int(words[7]) * float(words[11]) / layout.dbu * ROW_HEIGHT for words in layout.design["rows"])
+    rows = 0.0
+    for words in layout.design["rows"]:
+        width = int(words[7]) * float(words[11]) / layout.dbu
+        rows += width * ROW_HEIGHT
     x0, y0, x1, y1 = layout.die
     return cells, blocks, rows, (x1 - x0) * (y1 - y0)
 
