@@ -31,8 +31,10 @@ def file_digest(path):
         return DIGESTS[path]
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
+        block = handle.read(1 << 20)
+        while block:
             digest.update(block)
+            block = handle.read(1 << 20)
     DIGESTS[path] = digest.hexdigest()
     return DIGESTS[path]
 

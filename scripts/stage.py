@@ -12,8 +12,10 @@ from pathlib import Path
 def file_digest(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
+        block = handle.read(1 << 20)
+        while block:
             digest.update(block)
+            block = handle.read(1 << 20)
     return digest.hexdigest()
 
 
