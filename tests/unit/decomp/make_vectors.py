@@ -87,13 +87,13 @@ def clash_matches(rng, span):
     tokens.literals(random_bytes(rng, 1280 + rng.randrange(8)))
     bank = rng.randrange(4)
     while tokens.left() >= 4:
-        p = len(tokens.page)
+        end = len(tokens.page)
         while True:
-            word = 4 * rng.randrange((p - 48) // 32) + bank
-            q = 8 * word + (rng.randint(5, 7) if span else rng.randint(0, 4))
-            if q + 4 <= p - 40:
+            word = 4 * rng.randrange((end - 48) // 32) + bank
+            source = 8 * word + (rng.randint(5, 7) if span else rng.randint(0, 4))
+            if source + 4 <= end - 40:
                 break
-        tokens.match(4, p - q)
+        tokens.match(4, end - source)
     tokens.literals(random_bytes(rng, tokens.left()))
     return tokens
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Engine unit test vectors: pages, the packed words, verdicts and drop totals."""
+"""Engine unit test vectors."""
 
 import argparse
 import os
@@ -17,8 +17,10 @@ EXPANDED_WORDS = (PAGE - WORD) // WORD
 
 
 def text_page(rnd):
-    words = ["".join(rnd.choice("etaoinshrdlucmfwypvbgkjqxz") for _ in range(rnd.randint(1, 9)))
-             for _ in range(rnd.randint(20, 300))]
+    words = []
+    for _ in range(rnd.randint(20, 300)):
+        length = rnd.randint(1, 9)
+        words.append("".join(rnd.choice("etaoinshrdlucmfwypvbgkjqxz") for _ in range(length)))
     out = bytearray()
     while len(out) < PAGE:
         out += (rnd.choice(words) + rnd.choice([" ", " ", " ", ", ", ". ", "\n"])).encode()
