@@ -53,7 +53,7 @@ proc register_mean_arrival {clock corner} {
 }
 
 # Report how far the macros are clocked ahead of the registers' mean at each corner, and stop if
-# the least advance at the fast corner is under the plan's
+# the least advance at the fast corner is under the given least
 proc check_macro_advance {clock macro_pins least} {
   foreach corner {SS FF} {
     set mean [register_mean_arrival $clock $corner]

@@ -1039,7 +1039,7 @@ module cmp_cluster_tb;
     rst_reg_n = 1'b1;
   endtask
 
-  // Decoder self-test on the plan's zero page and on broken streams
+  // Decoder self-test on the 83-byte zero page and on broken streams
   task automatic decoder_self_test();
     page_bytes_t stream;
     page_bytes_t page;

@@ -11,7 +11,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance $upper_resistance
 set_layer_rc -layer M9 -resistance $upper_resistance
 
-# Charge the engines with their own run's power and the buffers with the planned figure
+# Charge the engines with their own run's power and the buffers with ram_power_mw
 set record [open $::env(ENGINE_POWER)]
 set engine_mw [string trim [read $record]]
 close $record

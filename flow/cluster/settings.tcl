@@ -18,8 +18,9 @@ set tap_distance 25
 # engine's views time nothing at that pin
 set unread_block_pins {u_engine*/cmp_last}
 
-# Spine: per engine a group of its staging buffer, next to the centre column where the partner's
-# staging buffer faces it, and its two page buffers, each with a logic band on its pin side
+# Spine
+# Each engine has a group of its staging buffer, at the centre column facing the partner's, and its
+# two page buffers. Every buffer has a logic band on its pin side.
 set ram_master fakeram_256x128
 set staging_regexp {u_stage\..*g_ram\[(\d+)\]}
 set page_buffer_regexp {g_pagebuf\[(\d+)\].*g_buf\[(\d+)\]}
@@ -29,13 +30,14 @@ set channel_width 8.0
 set macro_side_halo 2.0
 set macro_end_halo 1.0
 
-# Pins: streams, core clock and reset on the south edge, the rest on the north, within the spine
+# Pins on the south and north edges, within the spine
 set pin_layer M5
 set south_pins {s_axis_* clk_core rst_core_n m_axis_*}
 set north_pins {reg_* clk_reg rst_reg_n scan_*}
 
-# Power grid: rails and M5 and M6 straps in the spine, M7 over all to the engines' M6 pins,
-# and the main M8 and M9 mesh fed from the bumps
+# Power grid
+# Rails and M5 and M6 straps cover the spine, M7 runs over the whole die to the engines' M6 pins,
+# and the main M8 and M9 mesh is fed from the bumps.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
@@ -67,9 +69,9 @@ set layer_adjustments {M2-M4 0.25 M5-M7 0.10}
 set place_density 0.60
 set chain_ports {clk_core {16 17 18} clk_reg {19}}
 
-# Clock tree: LVT buffers and inverters, priced on M5, the page and staging buffers clocked ahead of
-# their flops as in the engine, and the engines' registers within 24 ps of the cluster's port registers
-# at both corners
+# Clock tree
+# The page and staging buffers are clocked ahead of their flops as in the engine. The engines' registers
+# must stay within 24 ps of the cluster's port registers at both corners.
 set clock_cells {BUFx*_ASAP7_75t_L INVx*_ASAP7_75t_L}
 set clock_wire_layer M5
 set macro_clock_pins {fakeram_256x128 clk}

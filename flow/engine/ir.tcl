@@ -7,7 +7,7 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Charge each register file with the specification's figure in place of its Liberty's
+# Charge each register file with macro_power_mw in place of its Liberty power
 set macro_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
@@ -17,7 +17,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 report_power
 
-# Record the block's power for the cluster's grid: its logic, and the register files at their planned figure
+# Record the block's power for the cluster's grid, with the register files at macro_power_mw
 set power [sta::design_power [sta::cmd_scene]]
 set logic_mw [expr {([lindex $power 3] - [lindex $power 19]) * 1e3}]
 set block_mw [expr {$logic_mw + $macro_count * $macro_power_mw}]

@@ -2,14 +2,16 @@
 
 set design cmp_engine
 
-# Floorplan: the core is held to the outline of the RTL freeze, which was sized for 56% utilization
-# at 1.6:1, so later cells raise the starting utilization instead of the area
+# Floorplan
+# The core is held to the outline of the RTL freeze, which was sized for 56% utilization at 1.6:1.
+# Cells added since then raise the starting utilization instead of the area.
 set frozen_core {99.252 158.760}
 set core_margin 1.08
 set tap_distance 25
 
-# Register file columns from west to east, each east of its own logic band; a band is as wide
-# as the cell area of the units that it holds, and cells outside the units go to the west band
+# Register file columns from west to east
+# Each column stands east of its own logic band, which is as wide as the cell area of its units.
+# Cells outside the units go to the west band.
 set macro_master fakeregfile_128x64
 set macro_columns {g_hash_bank g_cwin_bank g_dwin_bank}
 set band_units {
@@ -48,19 +50,20 @@ set layer_adjustments {M2-M4 0.25 M5-M6 0.10}
 set place_density 0.70
 set chain_ports {clk_core {0 1 2 3}}
 
-# Clock tree: LVT buffers and inverters, priced on M5
+# Clock tree cells and wire layer
 set clock_cells {BUFx*_ASAP7_75t_L INVx*_ASAP7_75t_L}
 set clock_wire_layer M5
 
 # Clock the register files ahead of their flops. The tree is asked for 85 ps at the slow corner,
-# which came out near 42 ps at the fast one, and the plan needs 35 ps there.
+# which came out near 42 ps at the fast one, where at least 35 ps is needed.
 set macro_clock_pins {fakeregfile_128x64 rclk fakeregfile_128x64 wclk}
 set macro_advance 85
 set least_macro_advance 35
 
-# Timing repair; hold keeps 10 ps for the cluster's flat timing
+# Timing repair margins
+# Hold keeps 10 ps in hand for the cluster's flat timing.
 set setup_margin 15
 set hold_margin 10
 
-# Finish: plain fillers of each threshold voltage's implant, which add no metal beside the routes
+# Fillers of each Vt implant, which add no metal beside the routes
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
