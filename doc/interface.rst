@@ -2,9 +2,12 @@
 Keelback-CMP interface specification
 ====================================
 
-This document gives what you see at the cluster's ports and registers. The
-compressed format, the engine's decisions and the page flow are in the
-Keelback-CMP design plan.
+The Keelback-CMP cluster takes pages on one 128-bit AXI4-Stream and returns
+them, compressed or stored, on another, both in the 800 MHz core clock domain.
+A 32-bit register port in its own 100 MHz clock domain sets the cluster up and
+reads its counters, and each domain has its own reset. The compressed format,
+the engine's decisions and the page flow are given in the Keelback-CMP design
+plan.
 
 Ports
 =====
