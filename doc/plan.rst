@@ -93,9 +93,9 @@ The engine's output is a function of the page's bytes alone. Every decision
 for group ``g`` depends only on the bytes of the page and on the decisions for
 groups before ``g``. Empty cycles between groups, stalls and the timing of
 the streams change nothing, so the reference model predicts the packed
-output, the verdict and the drop counts exactly. The pipeline stages are
-described in the Engine pipeline section below; this section gives the
-result that they must produce.
+output, the verdict and the drop counts exactly. This section gives the
+result that the pipeline must produce, and the Engine pipeline section below
+describes its stages.
 
 Hash
 ----
