@@ -23,7 +23,7 @@ KIT_FILES := $(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$
              $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib \
              $(foreach vt,L R SL,$(wildcard $(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_*.lef))
 
-# Synthesis folders; engine trials with other CANDIDATES go beside the planned one
+# Synthesis folders, with engine trials of other CANDIDATES beside the chosen one
 SYN_DIR := build/syn
 ENGINE_SYN := $(SYN_DIR)/engine$(if $(filter-out 1,$(CANDIDATES)),-c$(CANDIDATES))
 CLUSTER_SYN := $(SYN_DIR)/cluster
