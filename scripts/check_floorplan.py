@@ -379,9 +379,9 @@ def check_common(report, layout, settings, limits, level):
     outside = [name for name, box in boxes
                if box[0] < left or box[1] < bottom or box[2] > right or box[3] > top]
     overlaps = []
-    for index, (first, a) in enumerate(boxes):
-        for second, b in boxes[index + 1:]:
-            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+    for index, (first, box) in enumerate(boxes):
+        for second, other in boxes[index + 1:]:
+            if box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]:
                 overlaps.append("%s and %s" % (first, second))
     report.check(not outside and not overlaps, "%d macros inside the die, none overlapping%s" % (
         len(boxes), ", not " + ", ".join((outside + overlaps)[:3]) if outside or overlaps else ""))

@@ -38,10 +38,10 @@ def engine_channels(check, layout):
     names = sorted(engines)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
-            a, b = engines[first], engines[second]
-            if min(a[2], b[2]) - max(a[0], b[0]) <= 0:
+            box, other = engines[first], engines[second]
+            if min(box[2], other[2]) - max(box[0], other[0]) <= 0:
                 continue
-            lower, upper = (a, b) if a[1] < b[1] else (b, a)
+            lower, upper = (box, other) if box[1] < other[1] else (other, box)
             gaps.append((upper[1] - lower[3], first, second))
     if len(gaps) != 2:
         check.stop("found %d pairs of engines one above the other, expected 2" % len(gaps))
