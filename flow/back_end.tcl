@@ -170,9 +170,8 @@ proc block_port_registers {block_clock_pin} {
   return $pins
 }
 
-# Return the clocks on both sides of a block's boundary at one corner: the arrival at its clock pin, the
-# mean, earliest and latest arrival at its own port registers and at the registers across its boundary,
-# the skew between the two means, and the widest gap from a register on one side to one on the other
+# Return the clock arrivals at a block's pin and on both sides of its boundary at one corner, with the
+# skew between the two sides' means and the widest gap from a register on one side to one on the other
 proc block_clock_skew {pin registers corner} {
   set arrival [clock_arrival $pin $corner]
   set block [lmap time [block_port_clock $pin $corner] {expr {$arrival + $time}}]
@@ -227,7 +226,7 @@ proc global_route_overflow {args} {
   return 0
 }
 
-# Print the figures of a stage: slack at both corners, area and clock tree
+# Print a stage's slack at both corners, its area and its clock tree
 proc report_figures {} {
   report_worst_slack -max
   report_tns -max

@@ -51,7 +51,7 @@ proc abstract_signal_pins {name} {
   return [lsort $signal_pins]
 }
 
-# Stop where a timing model's pins differ from the abstract's; a bus counts by its bits
+# Stop where a timing model's pins differ from the abstract's, counting a bus by its bits
 proc check_model_pins {name corner abstract_pins} {
   set cell [get_lib_cells -quiet ${name}_$corner/$name]
   if {$cell eq ""} {

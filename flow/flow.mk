@@ -93,7 +93,7 @@ finish-engine: eco-engine
 	  $(ENGINE_PNR)/final.odb $(ENGINE_PNR)/final.def $(ENGINE_PNR)/final.v $(ENGINE_PNR)/final.spef)
 	@$(CELL_REPORT) $(ENGINE_PNR)/final.v --level engine --report $(ENGINE_PNR)/final_cells.txt
 
-# Stream the layout with the kit's cells; the register files have no layout of their own
+# Stream the layout with the kit's cells, since the register files have no layout of their own
 gds-engine: finish-engine
 	@$(STAGE) $(ENGINE_PNR)/.gds.json --log $(ENGINE_PNR)/gds.log \
 	  --inputs flow/merge_gds.py $(ENGINE_PNR)/final.def $(TECH_LEF) $(CELL_LEFS) $(ENGINE_MACRO_LEFS) $(KIT_GDS) \
@@ -198,14 +198,14 @@ finish-cluster: eco-cluster
 	  $(CLUSTER_PNR)/final.odb $(CLUSTER_PNR)/final.def $(CLUSTER_PNR)/final.v $(CLUSTER_PNR)/final.spef)
 	@$(CELL_REPORT) $(CLUSTER_PNR)/final.v --level cluster --report $(CLUSTER_PNR)/final_cells.txt
 
-# Stream the layout with the kit's cells and the engine's own stream; the buffers have no layout
+# Stream the layout with the kit's cells and the engine's own stream, since the buffers have no layout
 gds-cluster: finish-cluster gds-engine
 	@$(STAGE) $(CLUSTER_PNR)/.gds.json --log $(CLUSTER_PNR)/gds.log \
 	  --inputs flow/merge_gds.py $(CLUSTER_PNR)/final.def $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS) $(ENGINE_PNR)/final.gds $(KIT_GDS) \
 	  --outputs $(CLUSTER_PNR)/final.gds --settings "$(KLAYOUT_VERSION)" \
 	  -- $(call merge_gds,$(CLUSTER_PNR)/final.def,$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS),$(ENGINE_PNR)/final.gds $(KIT_GDS),fake.*,$(CLUSTER_PNR)/final.gds)
 
-# Cluster views for the chip: abstract, and a timing view a corner, each in a session of its own
+# Cluster abstract and one timing view a corner for the chip, each in a session of its own
 CLUSTER_VIEW_SDC := $(CLUSTER_PNR)/cmp_cluster_func_views.sdc
 cluster_model = $(call layout_stage,$(CLUSTER_PNR),timing_model_$(1),flow/timing_model.tcl,\
 	  $(call layout_env,cluster,$(CLUSTER_PNR),$(CLUSTER_SYN)/cmp_cluster.v,$(CLUSTER_VIEW_SDC),$(CLUSTER_MACRO_LEFS),$(LIBS_$(1)) $(ENGINE_PNR)/cmp_engine_$(1).lib) CORNER=$(1) TOP=cmp_cluster,\
@@ -271,7 +271,7 @@ ir-cluster: place-cluster ir-engine
 	  flow/cluster/settings.tcl constraints/cluster_func.sdc $(CLUSTER_PNR)/4_place.odb $(ENGINE_PNR)/power_mw.txt,\
 	  $(CLUSTER_PNR)/power_sources.toml)
 
-# Pictures of both placements, drawn by the open tools; narrower ones leave the cluster's cells out
+# Pictures of both placements, drawn by the open tools, where narrower ones leave the cluster's cells out
 
 pictures: place-engine place-cluster
 	env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(ENGINE_MACRO_LEFS)" PICTURE_WIDTH=1800 \

@@ -20,8 +20,8 @@ read_tree_constraints $::env(SDC)
 report_figures
 
 # Repair timing over the routed wires, then route the changed nets again. Slew and load are left to the
-# ECO on extracted wires: repair_design here buffered 7,194 nets of the cluster that run into or over
-# its blocks, for a coupling that sign-off does not judge, and overfilled the spine.
+# ECO on extracted wires, because repair_design here buffered 7,194 nets of the cluster that run into or
+# over its blocks, for a coupling that sign-off does not judge, and overfilled the spine.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

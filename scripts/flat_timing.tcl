@@ -17,7 +17,7 @@ foreach engine $engines {
   read_spef -path $engine $::env(ENGINE_SPEF)
 }
 
-# Constrain the mode; port budgets follow the tree only when clocks are propagated
+# Constrain the mode, with port budgets behind the tree only when clocks are propagated
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
 read_sdc $::env(SDC)

@@ -47,7 +47,7 @@ def read_netlist(path):
         if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
             pins = {}
             for pin, nets in CONNECTION.findall(match.group(3)):
-                # A bus pin of a block takes a list of nets; name each bit apart
+                # Name each bit of a block's bus pin apart, since the pin takes a list of nets
                 for index, net in enumerate(nets.strip("{} ").split(",")):
                     pins[pin if index == 0 else "%s:%d" % (pin, index)] = net.strip()
             instances[match.group(2).lstrip("\\")] = (match.group(1), pins)

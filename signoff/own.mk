@@ -3,9 +3,10 @@
 OWN_DIR := build/own
 OWN_THREADS ?= 2
 
-# Views of both levels: the routed database's netlist, parasitics and DEF, or, with OWN_STAGE=4_place,
-# a netlist and a placement estimate written from the placed database. The routed views are no
-# prerequisites, so that a missing one fails in its check with the check's own message.
+# Views of both levels
+# These are the routed database's netlist, parasitics and DEF, or with OWN_STAGE=4_place a netlist and
+# a placement estimate written from the placed database. The routed views are no prerequisites, so that
+# a missing one fails in its check with the check's own message.
 OWN_STAGE ?= final
 ifeq ($(OWN_STAGE),final)
 ENGINE_FINAL_NETLIST ?= $(ENGINE_PNR)/final.v
@@ -37,7 +38,7 @@ OWN_CHECKS := own-scan-shift-engine own-scan-shift-cluster own-four-state-rtl ow
               own-cells-cluster
 .PHONY: own-signoff $(OWN_CHECKS) test-own-checks
 
-# Run every check; make -k own-signoff goes on past a failing one
+# Run every check, going on past a failing one with make -k own-signoff
 own-signoff: $(OWN_CHECKS)
 
 $(OWN_CHECKS) test-own-checks: private THREADS = $(OWN_THREADS)

@@ -71,8 +71,8 @@ foreach {name place} $engine_places {
   }
   place_macro -macro_name $name -location [list $x $y] -orientation [expr {$side eq "west" ? "MY" : "R0"}] -exact
 
-  # Stand the engine's group beside its pins: staging buffer at the centre column, then the page buffers,
-  # all pin edges facing the centre column
+  # Stand the engine's group beside its pins, the staging buffer at the centre column and then the page
+  # buffers, with every pin edge facing the centre column
   regexp {(\d+)$} $name -> index
   set group_y [snap [expr {$y + ($engine_height - $ram_height) / 2}] $track_pitch]
   set offset [expr {$centre_width / 2}]

@@ -12,8 +12,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Run an M9 strap through the centre of every bump and one more on either side under its pad:
-# at a seventh of the bump pitch the VSS straps fall half way between the VDD straps, and on the VSS bumps
+# Run an M9 strap through the centre of every bump and one more on either side under its pad. At a
+# seventh of the bump pitch the VSS straps fall half way between the VDD straps, and on the VSS bumps.
 set m9_pitch [expr {$bump_pitch / 7}]
 set core_left [um [[$block getCoreArea] xMin]]
 set m9_offset [expr {fmod([lindex [first_bump VDD $bump_pitch] 0] - $core_left - $m9_width / 2, $m9_pitch)}]

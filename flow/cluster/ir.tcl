@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "IR: engines and buffers %.1f mW" $macro_mw]
 
-# Charge the cells by their estimated activity once they are placed; before that they draw nothing
+# Charge the cells by their estimated activity once they are placed, and with nothing before that
 if {[[lindex [$block getInsts] 0] isPlaced]} {
   estimate_parasitics -placement
 } else {

@@ -11,8 +11,8 @@ link_design $design
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Label each cell with the unit that it serves: a register or macro by the unit in its name, and any
-# other cell by the first register or macro that its output reaches
+# Label each cell with the unit that it serves. A register or macro takes the unit in its name, and
+# any other cell that of the first register or macro that its output reaches.
 proc unit_of {inst} {
   if {[regexp {^(u_[a-z]+)\.} [$inst getName] -> unit]} {
     return $unit

@@ -6,8 +6,8 @@ source $::env(FLOW_DIR)/back_end.tcl
 read_db $::env(RESULTS)/final.odb
 read_spef $::env(RESULTS)/final.spef
 
-# Leave out the input drivers, which the cluster's own cells replace; a driver's delay would
-# otherwise count in every arc from the clock pin
+# Leave out the input drivers, which the cluster's own cells replace, because a driver's delay
+# would otherwise count in every arc from the clock pin
 set source [open $::env(SDC)]
 set constraints [open $::env(RESULTS)/timing_model_$::env(CORNER).sdc w]
 foreach line [split [read $source] "\n"] {

@@ -17,7 +17,7 @@ SOURCES := $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
 # Every run checks each packed word, verdict and drop total against the model
 # Equal bucket and tag imply equal bytes at one candidate per bucket, where the
 # tag holds every hash bit, so the compare of a candidate's first four bytes
-# cannot fail there; at two candidates the tag is shorter and the proof must fail
+# cannot fail there. At two candidates the tag is shorter and the proof must fail.
 HASH_PROOF = yosys -p "read_slang $(ROOT)/rtl/engine/eng_hash.sv $(ROOT)/rtl/common/clock_gate.sv \
   $(HERE)/hash_unique.sv --top hash_unique -G CANDIDATES=$(1); prep -top hash_unique; flatten; \
   sat -seq 2 -prove-skip 1 -prove unique_hash 1 -set-init-zero -show-inputs -verify"
