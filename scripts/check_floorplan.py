@@ -9,7 +9,7 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
-# The specification's floorplan and scan targets for each level
+# Floorplan and scan targets of each level
 TARGETS = {
     "engine": {
         "utilization": 0.56,

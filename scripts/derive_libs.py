@@ -143,7 +143,7 @@ def describe(text, cell):
             kind = "inverter"
         else:
             kind = "logic"
-    elif not inputs and functions and all(f.strip() in ("0", "1") for f in functions):
+    elif not inputs and functions and all(function.strip() in ("0", "1") for function in functions):
         kind = "tie"
     else:
         kind = "logic"
@@ -218,6 +218,12 @@ def select_kit_files(kit):
     return selected
 
 
+def file_order(key):
+    """Sort kit files by corner, then Vt, then family."""
+    family, vt, corner = key
+    return CORNERS.index(corner), VT_ORDER.index(vt), family
+
+
 def physical_cells(lef_dir):
     names = set()
     for path in sorted(Path(lef_dir).glob("asap7sc7p5t_28_*_1x_*.lef")):
@@ -246,7 +252,7 @@ def main():
     # Restrict every kit file
     selected = select_kit_files(args.kit)
     jobs = []
-    for family, vt, corner in sorted(selected, key=lambda k: (CORNERS.index(k[2]), VT_ORDER.index(k[1]), k[0])):
+    for family, vt, corner in sorted(selected, key=file_order):
         target = out / ("asap7sc7p5t_%s_%s_%s.lib.gz" % (family, vt, corner))
         jobs.append((str(selected[family, vt, corner]), str(target)))
     print("derive_libs: restricting %d kit files with %d jobs" % (len(jobs), args.jobs), flush=True)
