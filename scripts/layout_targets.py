@@ -20,7 +20,10 @@ def areas(layout):
             blocks += area
         elif master["class"].startswith("CORE") and "SPACER" not in master["class"]:
             cells += area
-    rows = sum(int(words[7]) * float(words[11]) / layout.dbu * ROW_HEIGHT for words in layout.design["rows"])
+    rows = 0.0
+    for words in layout.design["rows"]:
+        width = int(words[7]) * float(words[11]) / layout.dbu
+        rows += width * ROW_HEIGHT
     x0, y0, x1, y1 = layout.die
     return cells, blocks, rows, (x1 - x0) * (y1 - y0)
 
@@ -35,10 +38,10 @@ def engine_channels(check, layout):
     names = sorted(engines)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
-            a, b = engines[first], engines[second]
-            if min(a[2], b[2]) - max(a[0], b[0]) <= 0:
+            box, other = engines[first], engines[second]
+            if min(box[2], other[2]) - max(box[0], other[0]) <= 0:
                 continue
-            lower, upper = (a, b) if a[1] < b[1] else (b, a)
+            lower, upper = (box, other) if box[1] < other[1] else (other, box)
             gaps.append((upper[1] - lower[3], first, second))
     if len(gaps) != 2:
         check.stop("found %d pairs of engines one above the other, expected 2" % len(gaps))

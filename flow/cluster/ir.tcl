@@ -11,7 +11,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance $upper_resistance
 set_layer_rc -layer M9 -resistance $upper_resistance
 
-# Charge the engines with their own run's power and the buffers with the planned figure
+# Charge the engines with their own run's power and the buffers with ram_power_mw
 set record [open $::env(ENGINE_POWER)]
 set engine_mw [string trim [read $record]]
 close $record
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "IR: engines and buffers %.1f mW" $macro_mw]
 
-# Charge the cells by their estimated activity once they are placed; before that they draw nothing
+# Charge the cells by their estimated activity once they are placed, and with nothing before that
 if {[[lindex [$block getInsts] 0] isPlaced]} {
   estimate_parasitics -placement
 } else {
