@@ -19,9 +19,12 @@ SYNTH_INPUTS := $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl
 # $(call synthesize,LEVEL,FOLDER,LIBRARY LIST,NAME=VALUE ..)
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4)
 
+# Hooks that hold the router's own commands and messages, which the layout scripts call by plain names
+ROUTER_HOOKS := tools/router_hooks.tcl
+
 # Run a place-and-route Tcl script without a prompt, on THREADS threads, with a log
 # $(call pnr_script,SCRIPT,LOG)
-pnr_script = $(PNR) -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1)
+pnr_script = env ROUTER_HOOKS=$(ROUTER_HOOKS) $(PNR) -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1)
 
 # Simulate: compile and run at once
 # $(call simulate,FILE LIST,TOP,OPTIONS)
