@@ -220,10 +220,7 @@ proc global_route_overflow {args} {
   if {$failed} {
     error $message
   }
-  if {[regexp {GRT-9010\] (\d+) gcell edges exceed} $text -> edges]} {
-    return $edges
-  }
-  return 0
+  return [overflow_edges $text]
 }
 
 # Print a stage's slack at both corners, its area and its clock tree

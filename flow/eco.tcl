@@ -3,28 +3,27 @@
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/check_constraints.tcl
 source $::env(FLOW_DIR)/back_end.tcl
+source $::env(ROUTER_HOOKS)
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 read_db $::env(RESULTS)/7_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 read_tree_constraints $::env(SDC)
 report_figures
 
 # Repair what extraction shows, route the changed nets again and extract anew, keeping only rounds that gain
 lassign [split $signal_layers -] bottom top
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+repair_timing_after_route $setup_margin $hold_margin $rules $bottom $top
 
 # Count what the router's checker finds after the edits
-detailed_route -check_only -output_drc $::env(RESULTS)/8_eco_drc.rpt
+check_detailed_routes $::env(RESULTS)/8_eco_drc.rpt
 set markers [regexp -all -line {^\s*violation type} [read_file_or_empty $::env(RESULTS)/8_eco_drc.rpt]]
 puts "ECO: $markers markers"
 write_db $::env(RESULTS)/8_eco.odb
 
 # Time the result
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 read_tree_constraints $::env(SDC)
 report_figures
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $::env(RESULTS)/8_eco_paths.rpt

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/check_constraints.tcl
 source $::env(FLOW_DIR)/back_end.tcl
+source $::env(ROUTER_HOOKS)
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 read_db $::env(RESULTS)/8_eco.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -21,7 +22,7 @@ write_verilog -remove_cells $filler_cells $::env(RESULTS)/final.v
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS)/final.spef
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 read_tree_constraints $::env(SDC)
 report_figures
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $::env(RESULTS)/final_paths.rpt

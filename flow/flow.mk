@@ -14,7 +14,7 @@ CLUSTER_MACRO_LEFS := $(KIT_LEF_DIR)/fakeram_256x128.lef $(ENGINE_PNR)/cmp_engin
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT ?= klayout
 KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>/dev/null)
-FLOW_COMMON := flow/read_libraries.tcl flow/check_constraints.tcl flow/floorplan_queries.tcl flow/scan_flops.tcl \
+FLOW_COMMON := $(ROUTER_HOOKS) flow/read_libraries.tcl flow/check_constraints.tcl flow/floorplan_queries.tcl flow/scan_flops.tcl \
                $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
 
 # Stream a layout from its DEF, filling each cell from the layouts given

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/check_constraints.tcl
 source $::env(FLOW_DIR)/back_end.tcl
+source $::env(ROUTER_HOOKS)
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 read_db $::env(RESULTS)/5_cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/read_libraries.tcl
 source $::env(FLOW_DIR)/check_constraints.tcl
 source $::env(FLOW_DIR)/back_end.tcl
+source $::env(ROUTER_HOOKS)
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 read_db $::env(RESULTS)/6_global_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -16,12 +17,12 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 write_db $::env(RESULTS)/7_route.odb
 
 # Count what the router's checker still finds
-detailed_route -check_only -output_drc $::env(RESULTS)/7_route_drc.rpt
+check_detailed_routes $::env(RESULTS)/7_route_drc.rpt
 set markers [regexp -all -line {^\s*violation type} [read_file_or_empty $::env(RESULTS)/7_route_drc.rpt]]
 puts "Route: $markers markers"
 
 # Time the routes by extraction with the kit's rules
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_tree_constraints $::env(SDC)
 report_figures
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $::env(RESULTS)/7_route_paths.rpt
