@@ -24,11 +24,9 @@ Global route over the blocks
 ----------------------------
 
 The first global route ended with one edge over capacity, and the repair at
-global route took it to 19::
-
-  [INFO RSZ-9972] Found 7617 net(s) into or over blocks that need sharper edges.
-  [INFO RSZ-0038] Inserted 8142 buffers in 7194 nets.
-  [INFO GRT-9010] 19 gcell edges exceed the adjusted capacity by 19 tracks; all have free tracks.
+global route took it to 19. It found 7,617 nets into or over the blocks and
+inserted 8,142 buffers in 7,194 nets (the log lines are in the tools
+folder's log excerpts).
 
 The router's design repair sharpens the edges of nets that run into or over
 the engines and buffers against coupling, which no limit of sign-off asks
