@@ -27,6 +27,7 @@ module eng_decomp (
   localparam int SLOTS  = 5;
   localparam int PIECES = 4;
   localparam int PAGE   = 4096;
+  localparam int WORDS  = 5;
 
   localparam logic [1:0] KIND_LITERAL = 2'd0;
   localparam logic [1:0] KIND_COPY    = 2'd1;
@@ -185,6 +186,7 @@ module eng_decomp (
   logic [4:0]   pair_literals;
 
   logic         parse_go;
+  logic         drain_wait;
   logic [2:0]   slot_cuts;
   logic [2:0]   first_cuts;
   logic         pair_room;
@@ -224,9 +226,12 @@ module eng_decomp (
   // Tokens further back wait in the queue, where no bound applies. This
   // cycle's cut serves only the slots, so a pair parsed into empty slots
   // counts one cut more.
+  // Behind a failed pass's end record the parser waits for that pass's
+  // verdict, because the verdict waits for the rest of the pass's reference
+  // words, and the word queue cannot hold the next pass's words for so long.
   assign first_cuts = cut_count(first_length);
   assign pair_room  = ({1'b0, (slot_cuts == 3'd0) ? 3'd1 : slot_cuts} + {1'b0, first_cuts}) <= 4'd3;
-  assign parse_go   = (slot_cuts <= 3'd3) && literal_room;
+  assign parse_go   = (slot_cuts <= 3'd3) && literal_room && !drain_wait;
 
   always_comb begin
     push_first  = 1'b0;
@@ -726,18 +731,11 @@ module eng_decomp (
   logic [63:0] rebuilt;
   logic [7:0]  first_lanes;
   logic [63:0] finished;
-  logic [7:0]  differ;
 
   logic        x_go;
-  logic        x_done;
   logic        x_step;
-  logic        x_finish;
-  logic        x_mismatch;
-  logic        x_frame;
-  logic        ref_seen;
-  logic        ref_drain;
-  logic        x_marker;
-  logic        pass_bad;
+  logic        x_leaves;
+  logic        word_room;
 
   clock_gate u_x_gate (
     .clk         (clk),
@@ -780,27 +778,21 @@ module eng_decomp (
     end
   end
 
-  // Compare the first word with the reference once the operation finishes it
   // Lanes below the operation's first lane belong to the next word when the
   // operation runs on, and keep their earlier bytes in the finished word.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       first_lanes[i]     = x_mask[i] && (3'(i) >= x_from);
       finished[8*i +: 8] = first_lanes[i] ? rebuilt[8*i +: 8] : history[2][8*i +: 8];
-      differ[i]          = (finished[8*i +: 8] != ref_head_data[8*i +: 8]);
     end
   end
 
-  // Wait for a reference word where one is compared, unless the pass has seen its last one
-  assign x_go       = x_valid && (ref_seen || ref_head_valid || (!x_end && !x_complete));
-  assign x_step     = x_go && !x_end;
-  assign x_marker   = x_valid && x_end && x_result[3];
-  assign x_finish   = x_go && x_end && !x_result[3] && (ref_seen || ref_head_last);
-  assign x_done     = x_step || x_marker || x_finish;
-  assign x_ready    = !x_valid || x_done;
-  assign ref_pop    = ref_head_valid && !ref_seen && (ref_drain || (x_go && ((x_end && !x_result[3]) || x_complete)));
-  assign x_mismatch = x_step && x_complete && (differ != 8'd0);
-  assign x_frame    = x_step && ref_pop && (ref_head_last != (x_word == 9'd511));
+  // Hand finished words and end records to the word queue
+  // The rebuild waits only for room in that queue, never for the reference.
+  assign x_leaves = x_complete || x_end;
+  assign x_go     = x_valid && (word_room || !x_leaves);
+  assign x_step   = x_go && !x_end;
+  assign x_ready  = !x_valid || x_go;
 
   clock_gate u_history_gate (
     .clk         (clk),
@@ -824,7 +816,95 @@ module eng_decomp (
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      x_valid     <= 1'b0;
+      x_valid <= 1'b0;
+    end else if (x_ready) begin
+      x_valid <= addr_go;
+    end
+  end
+
+  // Word queue between the rebuild and the reference compare
+  // A finished word is taken from the history one cycle after its rebuild, so
+  // that the queue entries load no net of the overlap loop. A word that an
+  // operation ran past sits in history[1], any other in history[2]. An end
+  // record keeps its result bits in the note, and a word keeps its last-word
+  // flag there.
+
+  logic        arrive_valid;
+  logic        arrive_end;
+  logic        arrive_cross;
+  logic [3:0]  arrive_note;
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_end;
+  logic [3:0]  head_note;
+  logic        head_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= x_go && x_leaves;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_go && x_leaves) begin
+      arrive_end    <= x_end;
+      arrive_cross  <= x_cross;
+      arrive_note   <= x_end ? x_result : {3'd0, (x_word == 9'd511)};
+    end
+  end
+
+  eng_decomp_words #(
+    .DEPTH (WORDS)
+  ) u_words (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .flush      (flush),
+    .room       (word_room),
+    .push       (arrive_valid),
+    .push_data  (arrive_cross ? history[1] : history[2]),
+    .push_end   (arrive_end),
+    .push_note  (arrive_note),
+    .head_valid (head_valid),
+    .head_data  (head_data),
+    .head_end   (head_end),
+    .head_note  (head_note),
+    .pop        (head_pop)
+  );
+
+  // Compare the head word with the reference, and close the pass at its end record
+
+  logic [7:0]  differ;
+  logic        check_go;
+  logic        check_word;
+  logic        check_marker;
+  logic        check_finish;
+  logic        check_mismatch;
+  logic        check_frame;
+  logic        ref_seen;
+  logic        ref_drain;
+  logic        pass_bad;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      differ[i] = (head_data[8*i +: 8] != ref_head_data[8*i +: 8]);
+    end
+  end
+
+  // Wait for a reference word, unless the pass has seen its last one
+  assign check_go       = head_valid && (ref_seen || ref_head_valid);
+  assign check_word     = check_go && !head_end;
+  assign check_marker   = head_valid && head_end && head_note[3];
+  assign check_finish   = check_go && head_end && !head_note[3] && (ref_seen || ref_head_last);
+  assign head_pop       = check_word || check_marker || check_finish;
+  assign ref_pop        = ref_head_valid && !ref_seen && (ref_drain || (check_go && !check_marker));
+  assign check_mismatch = check_word && (differ != 8'd0);
+  assign check_frame    = check_word && ref_pop && (ref_head_last != head_note[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
       ref_seen    <= 1'b0;
       ref_drain   <= 1'b0;
       pass_bad    <= 1'b0;
@@ -832,31 +912,38 @@ module eng_decomp (
       check_pass  <= 2'd0;
       check_match <= 1'b0;
     end else begin
-      if (x_ready) begin
-        x_valid <= addr_go;
-      end
-
-      if (x_finish) begin
+      if (check_finish) begin
         ref_seen  <= 1'b0;
         ref_drain <= 1'b0;
         pass_bad  <= 1'b0;
       end else begin
-        if (x_marker) begin
+        if (check_marker) begin
           ref_drain <= 1'b1;
         end
         if (ref_pop && ref_head_last) begin
           ref_seen <= 1'b1;
         end
-        if (x_mismatch || x_frame) begin
+        if (check_mismatch || check_frame) begin
           pass_bad <= 1'b1;
         end
       end
 
-      check_done <= x_finish;
-      if (x_finish) begin
-        check_pass  <= x_result[1:0];
-        check_match <= !x_result[2] && !pass_bad;
+      check_done <= check_finish;
+      if (check_finish) begin
+        check_pass  <= head_note[1:0];
+        check_match <= !head_note[2] && !pass_bad;
       end
+    end
+  end
+
+  // Hold the parser from a failed pass's end record to its verdict
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      drain_wait <= 1'b0;
+    end else if (push_end && end_error) begin
+      drain_wait <= 1'b1;
+    end else if (check_finish && head_note[2]) begin
+      drain_wait <= 1'b0;
     end
   end
 
@@ -918,13 +1005,10 @@ module eng_decomp (
   // Token timing for the assertions alone
   // Each token is stamped with the cycle in which the parser takes it, and the
   // stamp follows its first byte through the slots, the cut and the address
-  // stage. A queue byte is stamped with its arrival cycle. The cycles in which
-  // the rebuild waits for a reference word do not count, because the
-  // reference stream is paced by the top.
+  // stage. A queue byte is stamped with its arrival cycle. Every cycle counts.
   localparam int TOKEN_BOUND = 5;
 
   logic [31:0] trace_cycle;
-  logic [31:0] trace_time;
   logic [31:0] trace_in_total;
   logic [31:0] trace_out_total;
   logic [31:0] trace_arrival [256];
@@ -944,6 +1028,8 @@ module eng_decomp (
   int          bound_max;
   int          wait_max;
   int          wait_count;
+  int          words_held;
+  int          words_max;
 
   // Count cycles and queue bytes in and out
   always_ff @(posedge clk) begin
@@ -951,11 +1037,6 @@ module eng_decomp (
       trace_cycle <= 32'd0;
     end else begin
       trace_cycle <= trace_cycle + 32'd1;
-    end
-    if (!rst_n) begin
-      trace_time <= 32'd0;
-    end else if (!(x_valid && !x_done)) begin
-      trace_time <= trace_time + 32'd1;
     end
     if (!rst_n || flush) begin
       trace_in_total  <= 32'd0;
@@ -965,7 +1046,7 @@ module eng_decomp (
         trace_in_total <= trace_in_total + 32'(tok_count);
         for (int k = 0; k < 20; k++) begin
           if (5'(k) < tok_count) begin
-            trace_arrival[8'(trace_in_total + 32'(k))] <= trace_time;
+            trace_arrival[8'(trace_in_total + 32'(k))] <= trace_cycle;
           end
         end
       end
@@ -974,8 +1055,8 @@ module eng_decomp (
   end
 
   // Wait of each parsed token from its last byte's arrival
-  assign first_wait  = trace_time - trace_arrival[8'(trace_out_total + 32'(first_size) - 32'd1)];
-  assign second_wait = trace_time - trace_arrival[8'(trace_out_total + 32'(pair_size) - 32'd1)];
+  assign first_wait  = trace_cycle - trace_arrival[8'(trace_out_total + 32'(first_size) - 32'd1)];
+  assign second_wait = trace_cycle - trace_arrival[8'(trace_out_total + 32'(pair_size) - 32'd1)];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -989,6 +1070,20 @@ module eng_decomp (
         wait_max <= int'(second_wait);
       end
       wait_count <= wait_count + int'(push_first) + int'(push_second);
+    end
+  end
+
+  // Count the entries of the word queue, with the one on its way
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      words_held <= 0;
+    end else begin
+      words_held <= words_held + int'(x_go && x_leaves) - int'(head_pop);
+    end
+    if (!rst_n) begin
+      words_max <= 0;
+    end else if (words_held > words_max) begin
+      words_max <= words_held;
     end
   end
 
@@ -1013,7 +1108,7 @@ module eng_decomp (
           slot_stamp[s]   <= ahead_stamp[s];
           slot_started[s] <= ahead_started[s] || ((s == 0) && (partial_take != 4'd0));
         end else begin
-          slot_stamp[s]   <= trace_time;
+          slot_stamp[s]   <= trace_cycle;
           slot_started[s] <= 1'b0;
         end
       end
@@ -1048,7 +1143,7 @@ module eng_decomp (
   // Count to the cycle whose edge loads the first byte into the output register
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      bound_now[i] = trace_time - x_stamp[i];
+      bound_now[i] = trace_cycle - x_stamp[i];
     end
   end
 

@@ -6,7 +6,8 @@ include $(ROOT)/tools/tools.mk
 
 BUILD := $(ROOT)/build/unit/decomp
 SEED ?= 1
-REF_GAP ?= 20
+REF_GAP ?= 0
+REF_LAG ?= 7
 
 SOURCES := $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
            $(ROOT)/rtl/macros/fakeregfile_128x64.sv \
@@ -15,12 +16,12 @@ SOURCES := $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
            $(sort $(wildcard $(ROOT)/rtl/engine/eng_decomp*.sv)) \
            $(HERE)/tb_eng_decomp.sv
 
-# Run once with gaps in the reference stream, and once without, where the
-# packer-paced passes must never stall the packer
+# Run once with each pass's reference stream starting late, and once without,
+# and check in both that the packer-paced passes never stall the packer
 .PHONY: test
 test:
 	mkdir -p $(BUILD)
 	python3 $(HERE)/make_vectors.py $(BUILD)/vectors --seed $(SEED)
 	printf '%s\n' $(SOURCES) > $(BUILD)/files.f
-	$(call simulate,$(BUILD)/files.f,tb_eng_decomp,--seed $(SEED) +vectors=$(BUILD)/vectors +ref_gap=$(REF_GAP))
-	$(call simulate,$(BUILD)/files.f,tb_eng_decomp,--seed $(SEED) +vectors=$(BUILD)/vectors +ref_gap=0)
+	$(call simulate,$(BUILD)/files.f,tb_eng_decomp,--seed $(SEED) +vectors=$(BUILD)/vectors +ref_gap=$(REF_GAP) +ref_lag=$(REF_LAG))
+	$(call simulate,$(BUILD)/files.f,tb_eng_decomp,--seed $(SEED) +vectors=$(BUILD)/vectors +ref_gap=0 +ref_lag=0)

@@ -67,6 +67,7 @@ module tb_eng_decomp;
 
   string folder;
   int    ref_gap_percent;
+  int    ref_lag_most;
   int    cycle;
   int    passed;
   int    failed;
@@ -79,7 +80,10 @@ module tb_eng_decomp;
       folder = ".";
     end
     if (!$value$plusargs("ref_gap=%d", ref_gap_percent)) begin
-      ref_gap_percent = 20;
+      ref_gap_percent = 0;
+    end
+    if (!$value$plusargs("ref_lag=%d", ref_lag_most)) begin
+      ref_lag_most = 0;
     end
     $readmemh({folder, "/stream.hex"}, stream_memory);
     $readmemh({folder, "/ref.hex"}, ref_memory);
@@ -98,7 +102,8 @@ module tb_eng_decomp;
       end
     end
     $fclose(handle);
-    $display("tb_eng_decomp: %0d passes from %s, reference gaps %0d%%", pass_count, folder, ref_gap_percent);
+    $display("tb_eng_decomp: %0d passes from %s, reference gaps %0d%%, reference lag up to %0d cycles a pass",
+             pass_count, folder, ref_gap_percent, ref_lag_most);
   end
 
   initial begin
@@ -129,6 +134,7 @@ module tb_eng_decomp;
   bit  send_open;
   int  tag;
   int  pass_tag [PASSES];
+  int  ref_from [PASSES];
   int  last_chunk_cycle [PASSES];
   bit  flush_pending;
   int  flush_wait;
@@ -198,6 +204,7 @@ module tb_eng_decomp;
           current_paced  <= is_paced(send_pass);
           tag       <= (tag + 1) % 4;
           pass_tag[send_pass] = (tag + 1) % 4;
+          ref_from[send_pass] = cycle + int'($urandom % (ref_lag_most + 1));
           expected.push_back(send_pass);
           opened_upto <= send_pass;
         end else if ((flush_chunk[send_pass] >= 0) && (send_chunk == flush_chunk[send_pass] % (chunk_total[send_pass] + 1))
@@ -246,6 +253,8 @@ module tb_eng_decomp;
 
   // Reference side: ready passes two registers to the sender, and each
   // word two registers back, as between the cluster and the engine
+  // A pass's stream starts no earlier than a random lag after the pass opens,
+  // and may leave random gaps between its words.
   int          ref_pass;
   int          ref_word;
   bit          ready_delay1;
@@ -278,7 +287,7 @@ module tb_eng_decomp;
           ref_pass <= send_pass + 1;
           ref_word <= 0;
         end
-      end else if ((ref_pass < pass_count) && (ref_pass <= opened_upto) && ready_delay2
+      end else if ((ref_pass < pass_count) && (ref_pass <= opened_upto) && (cycle >= ref_from[ref_pass]) && ready_delay2
                    && (($urandom % 100) >= ref_gap_percent)) begin
         word_valid <= 1'b1;
         word_data  <= ref_memory[ref_start[ref_pass] + ref_word];
@@ -295,6 +304,7 @@ module tb_eng_decomp;
 
   // Verdicts in pass order; a flush abandons every pass not yet reported
   int most_queued;
+  int room_waits;
   int latency_max;
   int latency_sum;
   int latency_count;
@@ -305,6 +315,9 @@ module tb_eng_decomp;
     if (rst_n) begin
       if (dut.u_queue.count > most_queued) begin
         most_queued = dut.u_queue.count;
+      end
+      if (dut.x_valid && !dut.x_go) begin
+        room_waits++;
       end
       if (check_done) begin
         if (expected.size() == 0) begin
@@ -339,10 +352,8 @@ module tb_eng_decomp;
   end
 
   // Measure the token rate of the steady passes while the sender still feeds them
-  // A clash pass must take one token every cycle, and a dense pass 1.6. With
-  // gaps in the reference stream the cycles in which the rebuild waits for a
-  // reference word do not count, as for the token bound, because the top sets
-  // that stream's pace; without gaps every cycle counts.
+  // A clash pass must take one token every cycle, and a dense pass 1.6, with
+  // every cycle counted. The rebuild waits only for room in its word queue.
   int  rate_pass;
   int  rate_tokens;
   int  rate_window;
@@ -381,8 +392,8 @@ module tb_eng_decomp;
     end else if (dut.pass_done) begin
       need = (rate_pass < pass_count) ? steady_rate(rate_pass) : 0;
       if (need > 0) begin
-        rate_counted = (ref_gap_percent == 0) ? rate_end - rate_start : rate_end - rate_start - rate_waits;
-        $display("tb_eng_decomp: pass %0d (%s) takes %0d tokens in %0d cycles in steady state, %0d of them waits for the reference",
+        rate_counted = rate_end - rate_start;
+        $display("tb_eng_decomp: pass %0d (%s) takes %0d tokens in %0d cycles in steady state, %0d of them waits for word queue room",
                  rate_pass, pass_name[rate_pass], rate_window, rate_end - rate_start, rate_waits);
         if ((rate_window < 200) || (100 * rate_window < need * rate_counted)) begin
           $error("tb_eng_decomp: pass %0d (%s) falls below %0d tokens per 100 cycles", rate_pass, pass_name[rate_pass], need);
@@ -396,8 +407,8 @@ module tb_eng_decomp;
       rate_waits   = 0;
       rate_open    = 1'b0;
     end else begin
-      // Count the cycles in which the rebuild waits for a reference word
-      if (rate_open && dut.x_valid && !dut.x_done) begin
+      // Count the cycles in which the rebuild waits for room in the word queue
+      if (rate_open && dut.x_valid && !dut.x_go) begin
         rate_waiting = rate_waiting + 1;
       end
       if (dut.push_first && !dut.push_end) begin
@@ -435,6 +446,8 @@ module tb_eng_decomp;
              cycle, most_queued, stall_cycles, paced_stall_cycles);
     $display("tb_eng_decomp: token bound %0d cycles at most from parse to output register, queue wait %0d cycles at most",
              dut.bound_max, dut.wait_max);
+    $display("tb_eng_decomp: at most %0d entries in the word queue, %0d cycles in which the rebuild waited for room",
+             dut.words_max, room_waits);
     if (latency_count > 0) begin
       $display("tb_eng_decomp: last chunk to check_done %0d cycles on average, %0d at most",
                latency_sum / latency_count, latency_max);
@@ -442,6 +455,11 @@ module tb_eng_decomp;
     // The packer's own pace never stalls it while the reference stream keeps up
     if ((ref_gap_percent == 0) && (paced_stall_cycles != 0)) begin
       $error("tb_eng_decomp: %0d cycles of packer stall in packer-paced passes", paced_stall_cycles);
+      failed++;
+    end
+    // The word queue covers the reference stream's lag, so the rebuild never waits
+    if (room_waits != 0) begin
+      $error("tb_eng_decomp: the rebuild waited %0d cycles for room in the word queue", room_waits);
       failed++;
     end
     if (passed == 0) begin
