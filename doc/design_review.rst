@@ -260,11 +260,12 @@ the literal bytes of a page are the only margin.
        page wait 3 cycles for their reference words. The stalls, inject and
        framing runs each have such tokens too, and every run passes.
      - high
-     - Open. The finished words should be compared with the reference
-       behind a short queue, so that only the verdict waits for a reference
-       word and the output register never does. The queue must cover the
-       reference stream's lag at the start of a pass. Otherwise the bound
-       must be stated as a deviation from the requirements.
-     - the token bound assertion with every cycle counted, in the cluster
-       bench's workload, stalls, inject and framing runs and the unit bench
-       with reference gaps
+     - Fixed. Finished words and end records wait for their reference words
+       in a queue of 5 entries behind the rebuild, so only the verdict waits
+       for the reference stream. Behind a failed pass's end record the
+       parser waits for that pass's verdict. The token bound is asserted with
+       every cycle counted.
+     - the token bound assertion in all 12 cluster bench runs, and the unit
+       bench's run in which each pass's reference stream starts up to 7
+       cycles late, which also fails if the rebuild ever waits for room in
+       the word queue

@@ -331,13 +331,37 @@ never stalls on a full token queue for either:
 
 The bound is counted from the parser, because a token behind a 259-byte match
 waits in the queue about 32 cycles while that match is rebuilt, whatever the
-queue does. The testbench checks in every run that every token's first bytes
-are in the output register at most 5 cycles after the parser takes it, and
-that the compressor never stalls on a full token queue, and each run prints
-the longest bound and queue wait. The check leaves out the cycles in which a
-finished output word waits for its reference word, which the cluster paces.
-Counted with those cycles, a few tokens take 6 or 7 cycles (design review
-finding D1), which stays open.
+queue does. It holds with every cycle counted, because the rebuild does not
+wait for the reference stream. Each finished word and each end record goes
+into a word queue of 5 entries, and only the compare at the queue's head
+waits for a reference word, so the verdict waits and the output register and
+the window writes do not. The rebuild waits only while that queue is full,
+counting the entry that the compare frees in the same cycle.
+
+A word enters the queue from the history register one cycle after its rebuild
+and is compared one cycle later at the earliest, so a reference stream that
+keeps pace holds 2 entries and the other 3 cover a lag of 3 words. The page
+buffer gives that lag. Its reference reads share the page's macro with the
+compress reads, which take it one cycle in four, and it then delivers about 4
+words in 5 cycles while the rebuild runs on behind a long match. In every
+cluster bench run the queue reaches all 5 entries and the rebuild never waits
+for room, so the size is set by measurement and has no entry to spare. The
+unit bench starts each pass's reference stream up to 7 cycles late, and a lag
+of 8 cycles makes the rebuild wait one cycle.
+
+A failed pass is the exception, because its verdict waits for all of its
+remaining reference words, up to 512. The parser therefore takes no token
+from the end record of a failed pass until that pass's verdict, so the next
+pass's tokens wait in the token queue, where no bound applies. In the cluster
+the reference words of a failed pass drain at up to one word a cycle while
+the compressor still sends the rest of the pass at 4 bytes a cycle, so the
+wait is over before the next pass's tokens arrive.
+
+The testbench checks in every run that every token's first bytes are in the
+output register at most 5 cycles after the parser takes it, and that the
+compressor never stalls on a full token queue. The decompressor's unit bench
+also fails if the rebuild waits for room in the word queue, and prints the
+longest bound, queue wait and word queue use of each run.
 
 Engine ports
 ============

@@ -160,3 +160,99 @@ silence runs, and on nothing else.
 The second design is taken. Its layout, gate-level simulation, coverage,
 mutants and equivalence come from the ``make signoff`` run from a clean
 checkout of commit d37d8dc, which the record of that run gives.
+
+Reference waits
+---------------
+
+Design review finding D1 showed that the second design still stalled its
+rebuild whenever a finished word reached the compare before its reference
+word. The token bound assertion left those cycles out. Counted with them, 10
+tokens of the workload run reached the output register 6 or 7 cycles after
+their parse (11 by the review's count), and the stalls, inject and framing runs had 1, 3 and 1 such
+tokens. The reference stream lags the rebuild because the page buffer's
+reference reads share the page's macro with the compress reads. In the
+traces it then delivers about 4 words in 5 cycles, while the rebuild runs on
+at up to one word a cycle behind a long match.
+
+The finished words now go into a word queue of 5 entries
+(``eng_decomp_words``), together with the end records, and the reference
+compare, the frame check and the verdict work from the queue's head. A word
+is written from the history register one cycle after its rebuild, so no entry
+loads a net of the overlap loop, and the rebuild waits only while the queue
+is full. A first version also let the next pass's words in behind the end
+record of a failed pass. The unit bench then broke the bound, because that
+end record waits for all of the pass's remaining reference words. The parser
+now takes no token behind a failed pass's end record until that pass's
+verdict. The token bound assertion counts every cycle.
+
+The unit bench has a new run in which each pass's reference stream starts up
+to 7 cycles after the pass opens (``REF_LAG``, 7 by default), and the bench
+fails if the rebuild waits for room in the word queue. The run with 20%
+random gaps is gone, because a reference stream slower than the rebuild fills
+any finite queue on a flood-paced page. The figures come from
+``signoff run signoff/cluster.toml --only design,bench`` (the after column
+from ``build/so-bench-3``) and from ``make -C tests/unit/decomp test``. The
+per-run bounds come from a copy of the engine RTL with a print of its trace
+counters at the end of the run, built as the sign-off bench is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second design
+     - Word queue
+   * - longest token bound, every cycle counted, workload run
+     - 7 cycles (10 tokens over 5)
+     - 5 cycles
+   * - longest token bound, stalls, inject and framing runs
+     - 6 cycles (1, 3 and 1 tokens over 5)
+     - 5 cycles
+   * - longest token bound, the other 8 runs
+     - 5 cycles
+     - 5 cycles
+   * - rebuild cycles waiting, workload run (four engines)
+     - 996, for reference words
+     - 0, for room in the word queue
+   * - word queue entries at most, every run
+     - none
+     - 5 of 5
+   * - unit bench, reference stream up to 7 cycles late
+     - bound 1,028 cycles, 598 assertion failures, 846 waits
+     - bound 5 cycles, 0 waits, 4 entries at most
+   * - engine cells after synthesis (worst estimated slack at 1,250 ps)
+     - 33,678 (3.7 ps)
+     - 33,973, +0.88% (1.0 ps)
+   * - worst page latency, workload and clash stream (cycles)
+     - 1,600 and 1,505
+     - 1,602 and 1,507
+   * - cluster bench runs that pass
+     - 12 of 12
+     - 12 of 12
+
+The second design's unit bench figures were taken with its own assertion
+changed to count every cycle. Most of its 1,028-cycle bound comes from the
+tokens behind a failed pass, which now wait in the token queue. The lines
+from the workload run::
+
+  FIGURE input_bytes_per_cycle 16.000
+  FIGURE cycles 22719
+  FIGURE near_full_bytes_per_cycle 16.000
+  FIGURE stored_bytes_per_cycle 16.000
+  FIGURE clash_bytes_per_cycle 16.000
+
+The verdict comes 2 cycles later than before, which moves every page's
+latency by 2 cycles. The silence run's clash probe still ends at 2,045 of its
+2,048 cycles, and its longest second pass at 2,628 of 3,172 (2,624 before).
+
+The queue size rests on measurement. The queue is full at some point in every
+cluster bench run and the rebuild never waits, so there is no entry to spare,
+and no bound on the page buffer's lag has been derived from its RTL. In the
+unit bench a start lag of 8 cycles makes the rebuild wait one cycle, and one
+of 12 cycles breaks the token bound. Six entries would give one in hand, but
+synthesis gave 34,643 cells for them, beyond the engine's room. The cell
+count of the engine moves by about 100 cells from one small RTL change to the
+next (34,075 and 33,973 for two forms of the same 5-entry queue), so the
++0.88% is one synthesis result, not a margin. The synthesis estimate meets
+1,250 ps with 1.0 ps to spare, on a path through the fetch and select stages
+that the change does not touch. No layout, gate-level simulation, coverage,
+mutant draw or equivalence was run on this design.

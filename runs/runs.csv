@@ -36,3 +36,4 @@ record-4fd20d1,4fd20d1,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,signoff run wi
 record-4fd20d1,4fd20d1,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,signoff run with --record on the clean run's build: SIGNOFF OPEN (mutants 25/30 and levels open); 18 figures written to runs/signoff.csv
 clean-e83b930,e83b930,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,second make signoff from a clean checkout: SIGNOFF OPEN (mutants 25/30 open); make exit 0
 clean-e83b930,e83b930,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,second make signoff from a clean checkout: SIGNOFF OPEN (mutants and levels open); own checks all pass; make exit 0
+bench-word-queue,74045da,cluster,bench,,,,,,,word queue of 5 for the reference compare (review finding D1): 12 of 12 runs pass with the token bound at 5 counted every cycle (7 before); queue full in every run with no room wait; engine 33973 cells (+0.88%); clock met by 1.0 ps by synthesis estimate; no layout
