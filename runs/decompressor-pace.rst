@@ -246,7 +246,9 @@ latency by 2 cycles. The silence run's clash probe still ends at 2,045 of its
 
 The queue size rests on measurement. The queue is full at some point in every
 cluster bench run and the rebuild never waits, so there is no entry to spare,
-and no bound on the page buffer's lag has been derived from its RTL. In the
+and no bound on the page buffer's lag has been derived from its RTL. Seeds 21
+to 24 of the workload, stalls and inject runs, run on the same copy of the
+RTL, give the same figures: a bound of 5 cycles, a full queue and no wait. In the
 unit bench a start lag of 8 cycles makes the rebuild wait one cycle, and one
 of 12 cycles breaks the token bound. Six entries would give one in hand, but
 synthesis gave 34,643 cells for them, beyond the engine's room. The cell
