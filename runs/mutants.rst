@@ -257,6 +257,121 @@ a 259-byte match aligned to the worst chunk step might reach 160 and stall
 the compressor for a cycle, which the no-stall assertion would report. No
 such page was found or ruled out.
 
+Engine draw
+===========
+
+The engine's mutant check of the second clean sign-off run, with mutants only
+in engine 0 of the cluster bench, caught 25 of 30, one below the 26 required.
+The control draw caught 18 of 20, which passes. The survivors are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Verdict
+   * - 21, ``eng_decomp_queue.sv:104``, ``offset[0]`` of queue lane 5, row 2
+       stuck at 0
+     - mutant 22 of the earlier engine draw; writes only lanes beyond the
+       tail, unreachable from the ports, no test
+   * - 25, ``eng_decomp_queue.sv:104``, bit 1 of ``lane - tail_lane`` of
+       queue lane 11, row 0 stuck at 0
+     - mutant 25 of the earlier engine draw, the same answer
+   * - 26, ``eng_select.sv:138``, output of the ``previous_distance[1]``
+       flip-flop inverted
+     - reached by the new stalls pages, but hidden by the flip-flop's hold
+       path in every run; not killed
+   * - 27, ``eng_packer.sv:306``, bit 328 of the ``keep_mask`` constant
+       inverted
+     - mutant 27 above, proved equivalent
+   * - 31, ``eng_decomp.sv:897``, the bank test of ``write_row`` inverted for
+       bank 1
+     - equivalent (proof below)
+   * - 90 and 98 (control)
+     - mutants 90 and 97 above
+
+Mutants 21 and 25 write queue lanes beyond the new tail, which hold data only
+when the queue holds 199 bytes or more. The highest count in any run is 140
+(mutant 5 of the second decompressor design), so neither can change a byte.
+
+Mutant 26
+---------
+
+The fetch takes ``previous_distance`` only when its own stage is empty and
+the request stage holds a group of a running match. Bit 1 matters only for
+offsets 1 to 3, because an offset of 4 or more stays at 4 or more with bit 1
+inverted, and the second-word test and the sorting of the extension bytes
+into window and register bytes change only below 4.
+
+The compress stream from the page buffer has no gap inside a pass. The fill
+never writes the buffer under compression, because a pass starts only from a
+full buffer and each buffer has its own macro, and the compress reads go
+ahead of the reference and raw reads. A probe of the page buffer saw gaps
+only in the first two rows of a pass, before group 0 is sent. Empty groups
+inside a pass come from the intake after an engine stall. The skid buffer
+raises ``cmp_ready`` again only at 3 words or fewer, and the next word
+arrives 4 cycles later, so after every stall of one cycle or more the intake
+sends four empty groups, 6 to 9 cycles after the stall ends. The engine
+stalls only for ring credit, because a stall on the token queue fails the
+assertion in the packer. A ring stall needs a word to pack, and a run of
+259-byte matches packs one word for about 1,400 page bytes, so the stall
+must come at that word with the engine's ring full.
+
+A probe in the fetch found 43 runs of empty groups inside a pass in the 12
+runs. Five were followed by a group of a running match, at offsets 4 and 764,
+and none at offsets 1 to 3. Pages 37 to 52 were added to the stalls case:
+pages of 255 words, except for two pages of a repeated 3-byte pattern on
+engine 0 (pages 44 and 52). On both, the ring is still full of the pages
+before when the first word is ready, the engine stalls inside a 259-byte
+match at offset 3, and the fetch of group 534 follows the four empty groups.
+The hit is the same for ``+seed`` 1 to 10. The stalls run now takes 56 us of
+simulated time (44,800 cycles of its 60,000-cycle limit) and about 4 s.
+
+A scratch copy of the RTL in which the fetch takes ``previous_distance`` with
+bit 1 inverted fails the bench in the stalls run (14 of 15 items, ``BENCH
+FAIL: 8 faults in run stalls``, first at page 44 beat 2), and the RTL passes
+(15 of 15). A copy that always takes the latest match state, against the
+design plan's rule for empty groups, fails on pages 44, 48 and 52. On the
+cases before this change it failed only in the workload run, on page 31 of
+engine 3, which the probe saw fetch behind empty groups only in matches at
+offset 4.
+
+The sign-off's mutant inverts the flip-flop's output, and the flip-flop's
+hold path feeds that output back, so the stored bit toggles in every cycle
+without a load. The fetch sees the inverted bit only an even number of cycles
+after the load, which happens as the group before the empty groups leaves the
+fetch stage. With four empty groups the fetch reads the offset 3 cycles
+after the load, where the bit is right again. The mutant check after this
+change (``signoff run signoff/engine.toml --only mutants``) still caught 25
+of 30 with 26 among the survivors, and a scratch copy that models the toggle
+also passes the stalls run. In all 12 runs, every late fetch after empty
+groups came 3 cycles after the load, except one at 1 cycle, where a second
+stall began 8 cycles after the first ended and cut the empty groups to two.
+
+The mutant can only be seen where a second stall cuts the empty groups to one
+or three, which needs it to begin 7 or 9 cycles after the first ends, or
+where a stall of odd length falls between the load and the fetch, which
+needs one of the two groups ahead of the empty groups to pack a word without
+credit. Either needs the ring to return exactly one credit and then none for
+some cycles, while the emitter returns credit at nearly every beat of the
+engine's page in the bench's ready patterns. This is an argument, not a
+proof, and no case was found that does it.
+
+Mutant 31
+---------
+
+At bank 1 the mutant writes row ``write_next[8:2]`` when ``write_word``
+lies in bank 1, and ``write_word[8:2]`` otherwise. When ``write_word[1:0]``
+is 1, adding 1 does not carry into bit 2, so both rows are equal. Bank 1 is
+written otherwise only when ``write_next`` lies in it, which means
+``write_word[1:0]`` is 0, again without a carry. In every other cycle only the
+write address of an idle bank changes, which the macro ignores. A miter of
+the window write stage (the write registers, their bank logic and the four
+macro models, copied from ``eng_decomp`` with the mutation as a parameter and
+the write data as a free input) was proved equal from a start of zeros by
+ABC's ``dprove`` in 250 s (``Networks are equivalent``). The same miter
+with the inversion at bank 3, where ``write_word[1:0]`` of 3 does carry,
+fails in frame 3.
+
 Figures
 =======
 
@@ -282,8 +397,13 @@ bench of the same top), so the unit tests do not move its figures.
      - 25 of 30 (83.3%)
      - 20 of 20 (100%)
      - 5 of 5: 1 killed, 2 equivalent, 2 argued only
+   * - engine, second clean run, and again with the new stalls pages
+     - 25 of 30 (83.3%)
+     - 18 of 20 (90.0%)
+     - 5 of 5: 2 equivalent, 2 argued only, 1 reached but not killed
 
-Not done: tests for mutants 22, 25 and 30, and formal proofs of mutants 24
+Not done: tests for mutants 22, 25 and 30 (21 and 25 of the engine draw), a
+test that kills mutant 26 of the engine draw, and formal proofs of mutants 24
 and 97, which rest on the arguments above. A proof of either would need the
 window macros' models inside the unit (four 128x64 banks), and mutant 97 also
 the bucket stage's rule that every candidate lies below its group.
