@@ -334,8 +334,12 @@ waits in the queue about 32 cycles while that match is rebuilt, whatever the
 queue does. The testbench checks in every run that every token's first bytes
 are in the output register at most 5 cycles after the parser takes it, and
 that the compressor never stalls on a full token queue, and each run prints
-the longest bound and queue wait. The check leaves out the cycles in which a
-finished output word waits for its reference word, which the cluster paces.
+the longest bound and queue wait. The stall check leaves out the stalls of an
+injected pass, from its first bytes in the queue to its last, because a
+flipped byte can turn its tokens into a stream that the compressor never
+produces and that the decompressor rebuilds far slower than it arrives. The
+bound leaves out the cycles in which a finished output word waits for its
+reference word, which the cluster paces.
 Counted with those cycles, a few tokens take 6 or 7 cycles (design review
 finding D1), which stays open.
 

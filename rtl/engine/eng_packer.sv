@@ -421,24 +421,47 @@ module eng_packer (
     tok_ready_known <= rst_n && !flush;
   end
 
+  // Follow an injected pass from its first chunk in the queue to its last
+  // The flipped bytes can make the decompressor read a stream that the packer
+  // never produces, whose parse falls behind the pass, so the queue may stop
+  // the packer for it. Stalls on such a pass's own chunks are counted apart.
+  logic inject_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      inject_open <= 1'b0;
+    end else if (advance && chunk_valid) begin
+      inject_open <= (chunk_inject != 2'd0) && !chunk_end;
+    end
+  end
+
   // Count the cycles stalled on a full token queue outside a flush
-  // A stall is reported at the end of the run and fails it there, so that the
-  // run still gives its throughput figures.
+  // A group that waits without a chunk to send is stalled as well. A stall is
+  // reported at the end of the run and fails it there, so that the run still
+  // gives its throughput figures.
   int stall_cycles = 0;
   int first_stall = 0;
+  int inject_stall_cycles = 0;
 
   always_ff @(posedge clk) begin
     if (rst_n === 1'b1 && reset_signature === RESET_SIGNATURE && !flush) begin
-      if (tok_ready_known && room && chunk_valid && !tok_ready) begin
-        if (stall_cycles == 0) begin
-          first_stall <= int'($time);
+      if (tok_ready_known && room && (select_valid || chunk_valid) && !tok_ready) begin
+        if (inject_open) begin
+          inject_stall_cycles <= inject_stall_cycles + 1;
+        end else begin
+          if (stall_cycles == 0) begin
+            first_stall <= int'($time);
+          end
+          stall_cycles <= stall_cycles + 1;
         end
-        stall_cycles <= stall_cycles + 1;
       end
     end
   end
 
   final begin
+    if (inject_stall_cycles != 0) begin
+      $display("%m: the compressor stalled %0d cycles on a full token queue inside injected passes", inject_stall_cycles);
+    end
     token_queue_stall: assert (stall_cycles == 0)
       else $error("%m: the compressor stalled %0d cycles on a full token queue, the first at %0t", stall_cycles, first_stall);
   end
