@@ -12,6 +12,10 @@ PAGE = keelback.PAGE_BYTES
 SOURCE_BYTES = 1280
 TRIES = 80
 REPEAT_FROM = 3800
+QUEUE_BYTES = 200
+DESYNC_LAPS = 3
+DESYNC_MATCHES = 6
+DESYNC_LITERALS = 1024
 
 
 # Split a packed stream into its tokens by page position
@@ -182,14 +186,113 @@ def build_repeat(seed):
     return page
 
 
+# Place long-match tokens in the literal bytes, where a flip of packed byte 0 makes the decompressor read them
+# The flip turns the first literal header 0x0F into 0x0E, so the parse
+# continues at packed byte 16 inside the literal tokens. Each 200-byte step
+# through the stream holds the same token layout, so a parse that reads any
+# of them still finds long matches. A short match moves the layout on by one
+# byte where a real literal header (every 17th packed byte) would otherwise
+# fall on a token header.
+def desync_layout():
+    blocked = {(-QUEUE_BYTES * lap) % 17 for lap in range(DESYNC_LAPS)}
+    layout = []
+    start = 16
+    matches = 0
+    while matches < DESYNC_MATCHES:
+        if (start + 3) % 17 not in blocked or matches == DESYNC_MATCHES - 1:
+            layout.append((start, 3))
+            start += 3
+            matches += 1
+        else:
+            layout.append((start, 2))
+            start += 2
+    return layout, start
+
+
+# Parse a packed stream as the decompressor does, up to the first bad token
+def parse_until_bad(stream):
+    found = []
+    index = 0
+    position = 0
+    while index + 2 < len(stream):
+        header = stream[index]
+        if header & 0x80 == 0:
+            if header & 0x70:
+                found.append((index, "bad", 0))
+                return found
+            length = (header & 15) + 1
+            found.append((index, "literal", length))
+            index += 1 + length
+        else:
+            code = (header >> 4) & 7
+            offset = ((header & 15) << 8) | stream[index + 1]
+            length = stream[index + 2] + 11 if code == 7 else code + 4
+            if offset == 0 or offset > position or position + length > PAGE or length > keelback.MAX_MATCH:
+                found.append((index, "bad", 0))
+                return found
+            found.append((index, "match", length))
+            index += 3 if code == 7 else 2
+        position += length
+    return found
+
+
+# Build random literals that hide long matches behind an injected flip, then a 3-byte pattern
+def build_desync(seed):
+    generator = random.Random(seed)
+    layout, end = desync_layout()
+    page = bytearray(generator.randbytes(DESYNC_LITERALS))
+
+    # Write the tokens of each step over the literal bytes
+    for lap in range(DESYNC_LAPS):
+        shift = QUEUE_BYTES * lap
+        for start, size in layout:
+            if size == 3:
+                values = [0xF0, generator.randint(1, 15), generator.randint(200, 248)]
+            else:
+                values = [0xE0, generator.randint(1, 15)]
+            for k, value in enumerate(values):
+                index = start + shift + k
+                if index % 17:
+                    page[index - index // 17 - 1] = value
+        index = end + shift
+        page[index - index // 17 - 1] = generator.randint(0x10, 0x7F)
+    fill = generator.randbytes(3)
+    page += (fill * PAGE)[:PAGE - len(page)]
+
+    # Check the literal tokens and the parse of every step after the flip
+    result = keelback.compress_page(bytes(page), 1)
+    packed = result.packed
+    headers = all(packed[17 * k] == 0x0F for k in range(DESYNC_LITERALS // 16))
+    flipped = bytearray(packed)
+    flipped[0] ^= 1
+    expected = [size for start, size in layout]
+    for lap in range(DESYNC_LAPS):
+        view = flipped[:16] + flipped[16 + QUEUE_BYTES * lap:]
+        found = parse_until_bad(view)
+        sizes = [3 if entry[2] > 10 else 2 for entry in found[1:-1]]
+        long_total = sum(entry[2] for entry in found[1:-1] if entry[2] > 10)
+        print("crafted_pages: desync seed %d, step %d: %d tokens before a bad header at packed byte %d, "
+              "%d bytes in long matches" % (seed, lap, len(found) - 2, found[-1][0], long_total), file=sys.stderr)
+        if found[0] != (0, "literal", 15) or sizes != expected or found[-1][1] != "bad":
+            raise SystemExit("crafted_pages: step %d does not parse as placed" % lap)
+    verdict = keelback.verdict(packed, page, 1)
+    print("crafted_pages: desync seed %d, packed length %d, verdict with the flip: %s"
+          % (seed, result.packed_length, verdict), file=sys.stderr)
+    if not headers or result.expanded or result.packed_length > keelback.LIMIT_RESET or verdict != "mismatch":
+        raise SystemExit("crafted_pages: the page does not pack to literal tokens within the limit")
+    return bytes(page)
+
+
 def main(argv):
-    if len(argv) != 3 or argv[1] not in ("clash", "spread", "late", "repeat"):
-        print("usage: crafted_pages.py clash|spread|late|repeat SEED", file=sys.stderr)
+    if len(argv) != 3 or argv[1] not in ("clash", "spread", "late", "repeat", "desync"):
+        print("usage: crafted_pages.py clash|spread|late|repeat|desync SEED", file=sys.stderr)
         return 2
     if argv[1] == "late":
         page = build_late(int(argv[2]))
     elif argv[1] == "repeat":
         page = build_repeat(int(argv[2]))
+    elif argv[1] == "desync":
+        page = build_desync(int(argv[2]))
     else:
         page = build_matches(argv[1], int(argv[2]))
     print(page.hex())
