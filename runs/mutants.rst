@@ -257,6 +257,123 @@ a 259-byte match aligned to the worst chunk step might reach 160 and stall
 the compressor for a cycle, which the no-stall assertion would report. No
 such page was found or ruled out.
 
+Injected desync page for mutant 5
+=================================
+
+The argument for mutant 5 above holds for the streams that the packer
+produces. An injected pass is not one of them, and the decompressor treats
+its two kinds of failure differently. After a reference mismatch it only
+marks the pass bad and goes on rebuilding at its normal rate. After a bad
+token it drops the rest of the pass at 20 bytes a cycle, as far as the queue's
+byte count reaches. A flipped byte that sends the parse into long matches with
+valid offsets therefore keeps the rebuild busy for about 33 cycles per 3 token
+bytes, while literal tokens keep arriving at 4.25 bytes a cycle.
+
+The new ``desync`` page of ``crafted_pages.py`` (seed 1) is built that way.
+Its first 1,024 bytes pack to full literal tokens. Once bit 0 of packed byte 0
+is flipped, the header 0x0F reads as 0x0E and the parse continues at packed
+byte 16, inside the literals, where the page holds six long matches (221 to
+250 bytes, offsets of 15 or less) and one short match, then a bad header. The
+same layout is repeated 200 and 400 bytes further on, so that a queue which
+has run over its 200 bytes still hands the parser long matches. The page is
+page 33 of the inject case, on engine 1, with ``INJECT`` set to 0x19 (engine
+1, two passes, byte 0). The model stores it after its second mismatch, and
+page 37, the next page of engine 1, must leave as form 0.
+
+On the RTL the queue's count rose to 177 bytes in a scratch copy that printed
+it, its ready fell, and the compressor of engine 1 waited 278 cycles over the
+two injected passes. Both passes ended in the bad header, which drained the
+queue at 20 bytes a cycle, and page 37 left as form 0. The worst latency of
+the run stayed at 3,590 cycles (page 19).
+
+On a scratch copy with the mutation (the byte term of ``tok_ready`` set to 1 in
+all four engines, assertions off at run time), the queue took every chunk and
+held up to 664 bytes. Its 8-bit byte count wrapped, so the parser saw 256
+bytes fewer than were there, and each injected pass closed with 515 bytes
+still in the queue. The flush after the first mismatch cleared that. The
+second mismatch stores the page without a flush, so page 37 was parsed from
+512 bytes before its start, failed its check and ran a second pass::
+
+   ERROR output beat 7099 (page 37 beat 0) differs: tlast 0/0 tuser 1/0 ...
+   PAGES_RECOMPRESSED = 3 (expected 2)
+   MISMATCHES = 11 (expected 10)
+   BENCH FAIL: 185 faults in run inject
+
+This is why the page takes an injection of two passes. With one, the flush
+would hide the fault.
+
+No-stall check
+--------------
+
+The packer's check that the compressor never stalls on a full token queue
+counted only the cycles in which a chunk waited. In a stream of literal
+tokens a group completes a chunk only every fourth cycle, and the queue's
+ready falls only after a write, so the stalled group never held a chunk. The
+check passed the 278 stall cycles above without a count. It now counts every
+cycle in which the packer holds a group or a chunk while the queue's ready is
+low, and counts apart the cycles in which that group belongs to an injected
+pass whose first bytes are already in the queue. The run prints the latter::
+
+   cmp_cluster_tb.dut.u_engine1.u_packer: the compressor stalled 278 cycles on a
+   full token queue inside injected passes
+
+The check was seen to fail on the two inputs it must reject, each on a scratch
+copy of the RTL in the inject run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch copy
+     - Result
+   * - injected passes not left out
+     - ``token_queue_stall`` fails: 278 cycles, the first at 14,067 ns
+   * - queue ready at 80 bytes instead of 160
+     - ``token_queue_stall`` fails in engines 1 and 3 (7 and 5 cycles) on
+       passes without injection, and 318 and 13 cycles in engines 1 and 2
+       are counted apart inside injected passes
+
+All 12 runs pass with the new check (``signoff run signoff/cluster.toml
+--only design,bench --out build/so-bench-1``: 16 of 16 items, about 20 s of
+simulation together, the inject run 1.5 s). The exemption is narrower than
+the rule allows. A stall of the next pass behind an injected pass that is
+still in the queue would be counted, because the packer cannot see the
+queue's reads. None occurred, since both passes of the page end in a fast
+drain.
+
+Result
+------
+
+The cluster's mutant check on this RTL (``signoff run signoff/cluster.toml
+--only mutants --out build/so-mut``, 870 s, the same draw) catches mutant 5
+in the inject run and passes its bar::
+
+   5,all,caught,"test=inject,seed=3","rtl/engine/eng_decomp_queue.sv:193: ...
+   all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster mutant check
+     - Caught
+     - Survivors
+   * - before the desync page
+     - 25 of 30 (83.3%)
+     - 3, 5, 13, 20, 24
+   * - with the desync page
+     - 26 of 30 (86.7%)
+     - 3, 13, 20, 24
+
+Only the pending row of the mutant draw failed in that run, because nothing
+fails under it at the cluster any more. The row now names the engine alone,
+whose own draw (``--out build/so-mut-engine``, 659 s) still catches 25 of 30
+with the same survivors as before (21, 25, 26, 27 and 31). With the row
+narrowed, the cluster's mutant check passes (``--out build/so-mut-2``, 955 s,
+``PASS mutants 2 of 2 items passed``), and the engine's stays open under the
+row (``--out build/so-mut-engine-2``, ``OPEN mutants``). Mutant 3 still has
+no test, and the exemption above is narrower than the rule that the plan
+states.
+
 Figures
 =======
 
@@ -282,6 +399,10 @@ bench of the same top), so the unit tests do not move its figures.
      - 25 of 30 (83.3%)
      - 20 of 20 (100%)
      - 5 of 5: 1 killed, 2 equivalent, 2 argued only
+   * - cluster, second decompressor with the desync page
+     - 26 of 30 (86.7%)
+     - 20 of 20 (100%)
+     - 4 of 4: 1 killed, 2 equivalent, 1 argued only
 
 Not done: tests for mutants 22, 25 and 30, and formal proofs of mutants 24
 and 97, which rest on the arguments above. A proof of either would need the
