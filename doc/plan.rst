@@ -359,7 +359,11 @@ wait is over before the next pass's tokens arrive.
 
 The testbench checks in every run that every token's first bytes are in the
 output register at most 5 cycles after the parser takes it, and that the
-compressor never stalls on a full token queue. The decompressor's unit bench
+compressor never stalls on a full token queue. The stall check leaves out
+the stalls of an injected pass, from its first bytes in the queue to its last
+chunk, because a flipped byte can turn its tokens into a stream that the
+compressor never produces and that the decompressor rebuilds far slower than
+it arrives. The decompressor's unit bench
 also fails if the rebuild waits for room in the word queue, and prints the
 longest bound, queue wait and word queue use of each run.
 
