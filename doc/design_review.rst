@@ -269,3 +269,78 @@ the literal bytes of a page are the only margin.
        bench's run in which each pass's reference stream starts up to 7
        cycles late, which also fails if the rebuild ever waits for room in
        the word queue
+
+Review of the reference word queue
+==================================
+
+The change for D1 was reviewed by one reviewer who had no part in it, with
+the requirements, the plan, the RTL of the decompressor and the page buffer,
+and the run record of the decompressor's pace. Cases were worked through the
+RTL cycle by cycle and then run in the decompressor's unit bench and in the
+cluster bench, with the cluster bench driven by crafted page streams as well
+as its own cases.
+
+These cases were found right, for the rebuilt bytes, the compare, the
+verdict and the token bound: each pass's reference stream starting 1 to 7
+cycles late (8 makes the rebuild wait one cycle, as the plan states), the
+next pass's words queued behind the previous pass's end record, a mismatch
+in the first word, in the last word and in a word still queued when the end
+record arrives, the frame check with words queued and with reference streams
+one word short and one word long, a flush with the queue full or holding an
+end record, error tokens (offset 0, offset beyond the bytes produced, length
+past 4096) ahead of the end record, and the queue full with a compare in the
+same cycle. The room test counts the entry on its way and the entry that the
+compare frees, so no entry is lost. Every failed pass's end
+record carries its error flag to the compare and releases the parser hold,
+and a flush clears the hold. The word queue delays a good pass's verdict by
+at most a few cycles, and the workload run's near-full stream still meets
+the 100-cycle emission bound on every page. The hold cannot deadlock against
+a full token queue or a compressor waiting for credit, because the reference
+stream does not depend on either.
+
+In 28 cluster bench runs (the workload run and 27 runs of crafted streams
+with zero runs near page ends and literal pages behind them) the token bound
+never exceeded 5 cycles and the rebuild never waited for room, but the queue
+was full with a word waiting in 35,511 engine cycles, each time saved by a
+compare in the same cycle. The page buffer's RTL gives no bound on the
+reference lag. The lag seen comes from two sources. At the start of a burst
+the reference skid buffer, whose ready returns at 3 of its 8 entries through
+a 5-cycle loop, runs dry for 2 cycles. Then every reference row read that a
+compress read of the same macro takes costs one word, because the reference
+reader keeps only two rows ahead and needs a grant every second cycle. After
+one such loss the two readers interleave, so the traces show a lag of exactly
+3 words. A second loss in one burst needs the compress reads to change phase
+(a pause of the compress stream) or the reference reader to move to the next
+page's macro during the burst. No run showed it, so the 5 entries are a
+measured size without margin, as the plan says, and not a derived one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D2
+     - A page of zeros with 21 scattered bytes of value 1 to 15 is
+       injected with byte mask 1. Its packed stream with bit 0 of the first
+       header flipped parses into valid tokens to its end and rebuilds only
+       3,158 bytes, so the error shows only at the end record, and the
+       verdict then waits for the other 118 reference words. The parser is
+       held all that time. With packer-paced passes of random bytes behind
+       it the unit bench counts 102 cycles of packer stall (93 before the
+       change), and in the cluster bench the next pass's tokens wait up to
+       142 cycles in the token queue, against 32 without the injection. The
+       plan's statement that the wait is over before the next pass's tokens
+       arrive is wrong for such a pass.
+     - medium
+     - Open. Only injection gives a token error, and no byte is corrupted.
+       Either the engine tells the page buffer to drop the rest of a failed
+       pass's reference stream, or the plan states a hold of up to 512
+       cycles after a token error, during which the compressor may stall,
+       and the no-stall check leaves out the pass behind it.
+     - a unit bench pass of that page with byte mask 1 followed by
+       packer-paced random pages, not yet among the unit bench's vectors,
+       which fails the no-stall check
