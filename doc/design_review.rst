@@ -341,6 +341,7 @@ measured size without margin, as the plan says, and not a derived one.
        pass's reference stream, or the plan states a hold of up to 512
        cycles after a token error, during which the compressor may stall,
        and the no-stall check leaves out the pass behind it.
-     - a unit bench pass of that page with byte mask 1 followed by
-       packer-paced random pages, not yet among the unit bench's vectors,
-       which fails the no-stall check
+     - ``make -C tests/unit/decomp known-miss``, a pass of that page with
+       byte mask 1 followed by packer-paced random pages, which fails the
+       no-stall check with 102 cycles of packer stall and is kept as a
+       listed miss outside the unit bench's passing runs

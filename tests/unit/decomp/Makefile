@@ -25,3 +25,12 @@ test:
 	printf '%s\n' $(SOURCES) > $(BUILD)/files.f
 	$(call simulate,$(BUILD)/files.f,tb_eng_decomp,--seed $(SEED) +vectors=$(BUILD)/vectors +ref_gap=$(REF_GAP) +ref_lag=$(REF_LAG))
 	$(call simulate,$(BUILD)/files.f,tb_eng_decomp,--seed $(SEED) +vectors=$(BUILD)/vectors +ref_gap=0 +ref_lag=0)
+
+# Known miss: a token error that shows only at a pass's end holds the parser until that
+# pass's verdict, and the packer-paced passes behind it stall the packer (design review D2)
+.PHONY: known-miss
+known-miss:
+	mkdir -p $(BUILD)/hold
+	python3 $(HERE)/make_hold_vectors.py $(BUILD)/hold/vectors
+	printf '%s\n' $(SOURCES) > $(BUILD)/hold/files.f
+	$(call simulate,$(BUILD)/hold/files.f,tb_eng_decomp,--seed 1 +vectors=$(BUILD)/hold/vectors +ref_gap=0 +ref_lag=0)
