@@ -355,7 +355,11 @@ from the end record of a failed pass until that pass's verdict, so the next
 pass's tokens wait in the token queue, where no bound applies. In the cluster
 the reference words of a failed pass drain at up to one word a cycle while
 the compressor still sends the rest of the pass at 4 bytes a cycle, so the
-wait is over before the next pass's tokens arrive.
+wait is over before the next pass's tokens arrive when the error shows early
+in the pass. An injected pass whose flipped header still parses to its end
+shows the error only at its end record, and the next pass then waits for the
+failed pass's remaining reference words, which can stall the compressor
+(design review finding D2, open).
 
 The testbench checks in every run that every token's first bytes are in the
 output register at most 5 cycles after the parser takes it, and that the
