@@ -23,15 +23,15 @@ signoff-full,39b05bb,engine,sign-off,0.0559,0.0,0.0103,0,0,5817,SIGNOFF PASS wit
 boundary-clock,b256ffe,cluster,finish,0.0961,0.0,0.0124,0,0,,engine pins led by the first tree's skew at SS; boundary clocks -4.6 to +5.6 ps at SS and +8.1 to +16.9 ps at FF (+8.9 to +23.8 before); placement and engine views of the last full build
 boundary-clock,b256ffe,cluster,own flat timing,0.0416,0.0,0.0106,,,,FAIL: hold path skew across the engine pins 40.2 to 44.5 ps at FF (40.5 to 50.7 before); boundary hold slack 36.8 ps at FF at the least
 bench-clash,ca89225,cluster,bench,,,,,,,clash_bytes_per_cycle 12.371 (near-full 16.000; stored 16.000 with no idle cycle); 10 of 12 runs pass; workload and silence fail on the clash pages
-bench-decomp-attempt1,a2f8098,cluster,bench,,,,,,,first decompressor pace attempt: 5 of 12 runs pass (token-bound assertion); 0.99 to 1.0 copies a cycle in one bank and 0.9 across a pair in the unit bench; engine 36,730 cells; not taken
+bench-decomp-attempt1,a2f8098,cluster,bench,,,,,,,"first decompressor pace attempt: 5 of 12 runs pass (token-bound assertion); 0.99 to 1.0 copies a cycle in one bank and 0.9 across a pair in the unit bench; engine 36,730 cells; not taken"
 token-bound,7b3304f,cluster,bench,,,,,,,assertions on the frozen RTL: token bound from the parser 34 to 39 cycles in every run (2 to 4 from the cut); queue stalls only on clash pages (workload 4032 cycles; stalls 268; silence 350); engine netlist byte-identical
-boundary-clock,4384060,cluster,finish,0.1001,0.0,0.0129,0,0,,engine insertion from the port registers of its clock view; lead balanced between SS and FF over six tree builds (goal of 20 ps not met); boundary clocks -6.2 to -1.0 ps at SS and +10.9 to +13.4 ps at FF, widest 23.1 ps; 36859 cells against 38168
+boundary-clock,4384060,cluster,finish,0.1001,0.0,0.0129,0,0,,"engine insertion from the port registers of its clock view; lead balanced between SS and FF over six tree builds (goal of 20 ps not met); boundary clocks -6.2 to -1.0 ps at SS and +10.9 to +13.4 ps at FF, widest 23.1 ps; 36859 cells against 38168"
 boundary-clock,4384060,cluster,own flat timing,0.0416,0.0,0.0106,,,,PASS: largest path skew across the engine pins 17.5 ps at SS and 21.4 ps at FF (30.1 and 13.3 before); boundary hold slack 34.7 ps at FF at the least
-bench-decomp-attempt2,ad2028e,cluster,bench,,,,,,,second decompressor pace attempt: clash_bytes_per_cycle 16.000; 12 of 12 runs pass; 1.00 copies a cycle in one bank and across a pair and 2 tokens a cycle dense in the unit bench; token bound 5; engine 33,678 cells (+0.28%); clock met by 4 ps by synthesis estimate; no layout
+bench-decomp-attempt2,ad2028e,cluster,bench,,,,,,,"second decompressor pace attempt: clash_bytes_per_cycle 16.000; 12 of 12 runs pass; 1.00 copies a cycle in one bank and across a pair and 2 tokens a cycle dense in the unit bench; token bound 5; engine 33,678 cells (+0.28%); clock met by 4 ps by synthesis estimate; no layout"
 gr-band13,b1a026b,engine,global route,0.0309,0.0,0.0106,0,,,least band 13 um; 12 um left 2 edges one track over in the clean run of d37d8dc
 clean-d37d8dc,d37d8dc,engine,global route,,,,2 edges,,,make signoff from a clean checkout stopped: two vertical gcell edges one track over capacity in front of the compressor window column
 clean-4fd20d1,4fd20d1,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,make signoff from a clean checkout; FAIL on record alone (figures of the changed design not yet recorded); mutants open 25/30; IR 0.32%; power 101.5 mW
-clean-4fd20d1,4fd20d1,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,make signoff from a clean checkout; FAIL on record and levels (through the engine's record); mutants open 25/30; IR 0.97%; power 504.4 mW; own checks all pass (flat timing skew 10.2 ps SS, 9.9 ps FF)
+clean-4fd20d1,4fd20d1,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,"make signoff from a clean checkout; FAIL on record and levels (through the engine's record); mutants open 25/30; IR 0.97%; power 504.4 mW; own checks all pass (flat timing skew 10.2 ps SS, 9.9 ps FF)"
 record-4fd20d1,4fd20d1,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,signoff run with --record on the clean run's build: SIGNOFF OPEN (mutants 25/30 open); 17 figures written to runs/signoff.csv
 record-4fd20d1,4fd20d1,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,signoff run with --record on the clean run's build: SIGNOFF OPEN (mutants 25/30 and levels open); 18 figures written to runs/signoff.csv
 clean-e83b930,e83b930,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,second make signoff from a clean checkout: SIGNOFF OPEN (mutants 25/30 open); make exit 0
