@@ -356,6 +356,111 @@ some cycles, while the emitter returns credit at nearly every beat of the
 engine's page in the bench's ready patterns. This is an argument, not a
 proof, and no case was found that does it.
 
+Ring credits one at a time
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flip-flop is mutant 27 of the current draw (below). The engine stalls
+only when the packer's ``room`` is low, and ``room`` can
+only fall in the cycle after a chunk is appended. Without an append the byte
+count of the next cycle is the count left after this cycle's word, which
+``room`` already held to 28 bytes or fewer, so ``room`` stays high however
+the credits arrive. A group inside a running match appends nothing, because
+the match token is sent only when the match ends, so credit timing alone
+cannot put a stall between the load and the fetch. A kill needs one of the
+two groups just ahead of the four empty groups to append a token while the
+packer holds a waiting word and no credit, so that the count passes 28
+bytes, and a match at offset 1 to 3 to run on behind that token, so that
+the fetch after the empty groups uses its offset. In a run of 259-byte
+matches such a token comes every 65 groups, and its place against the
+intake's empty groups is set by the page, not by the ready pattern.
+
+This was tried in the bench. A trial copy of the testbench gave single
+beats at odd spacings (3 to 13 cycles, rotating) for the first 40 to 250
+cycles of every high period of the stalls pattern, or of every second one, with the
+spacing and length read from plusargs for the trial only. It was built with
+the sign-off's own mutant build command and mutated netlist, and run with
+``+test=stalls +seed=2 +signoff_mutant=27``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trickle
+     - Settings tried
+     - Mutant 27
+     - Stalls run
+   * - none (the bench as it stands)
+     - 1
+     - survives
+     - 56 us of its 75 us limit
+   * - every second high period, 40 to 250 cycles, widest spacing 5 to 31
+     - 24
+     - survives in every one
+     - 63 to 71 us
+   * - every high period, 60 or 120 cycles
+     - 2
+     - survives
+     - 68 to 71 us
+   * - every high period, 250 cycles
+     - 1
+     - survives
+     - over the 60,000-cycle limit
+
+The pattern slows the run and kills nothing, so it was not added to the
+bench. A kill would need pages built for the intake's refill timing, with a
+match ending at offset 1 to 3 in exactly the group before the empty groups
+and the packer a word behind, and the earlier search over pages of short
+runs and literals did not find one either. Nine more cases of that search,
+each the stalls case with twelve added pages of short runs and literals, run
+with the trial trickle (90 cycles, widest spacing 5 to 13), showed no output
+difference under the mutant. Each ran past the cycle limit with every input
+beat taken and 2 to 6% of the output still to come, so their last pages went
+unchecked. Mutant 27 of the current draw is therefore left as reached but
+not killed.
+
+Draw of the current design
+--------------------------
+
+With the decompressor's reference word queue, the engine's mutant check
+(``signoff run signoff/engine.toml --only mutants``, 646 s on three cores)
+draws the same mutants under new numbers and passes both bars:
+
+.. code-block:: text
+
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+   pending/all: nothing fails under the pending row *:mutants:all: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Earlier number
+     - Verdict
+   * - 22, ``eng_decomp_queue.sv:104``, ``offset[0]`` of lane 5, row 2
+     - 21
+     - unreachable, as above
+   * - 26, ``eng_decomp_queue.sv:104``, bit 1 of ``lane - tail_lane``
+     - 25
+     - unreachable, as above
+   * - 27, ``eng_select.sv:138``, ``previous_distance[1]`` output inverted
+     - 26
+     - reached, not killed (above)
+   * - 28, ``eng_packer.sv:306``, bit 328 of the ``keep_mask`` constant
+     - 27
+     - proved equivalent
+   * - 90 and 99 (control)
+     - 90 and 98
+     - as before
+   * - 110 (control), ``eng_decomp.sv:898``, ``head_end`` of the word queue
+       stuck at 0 in ``check_word``
+     - none
+     - new with the word queue, not yet answered
+
+The bench is unchanged, and ``signoff run signoff/engine.toml --only
+design,bench`` passes on this design (design 14 of 14, bench 15 of 15 in
+191 s). The engine row of the pending list still covers a failing draw, and the
+check now fails on that row alone, because nothing under it fails.
+
 Mutant 31
 ---------
 
@@ -401,9 +506,15 @@ bench of the same top), so the unit tests do not move its figures.
      - 25 of 30 (83.3%)
      - 18 of 20 (90.0%)
      - 5 of 5: 2 equivalent, 2 argued only, 1 reached but not killed
+   * - engine, with the decompressor's word queue
+     - 26 of 30 (86.7%)
+     - 17 of 20 (85.0%)
+     - 4 of 4: 1 equivalent, 2 argued only, 1 reached but not killed;
+       control 110 not answered
 
 Not done: tests for mutants 22, 25 and 30 (21 and 25 of the engine draw), a
-test that kills mutant 26 of the engine draw, and formal proofs of mutants 24
-and 97, which rest on the arguments above. A proof of either would need the
+test that kills mutant 26 of the engine draw (27 of the current draw), an
+answer to control mutant 110 of the current draw, and formal proofs of
+mutants 24 and 97, which rest on the arguments above. A proof of either would need the
 window macros' models inside the unit (four 128x64 banks), and mutant 97 also
 the bucket stage's rule that every candidate lies below its group.
