@@ -68,11 +68,13 @@ test-scripts: libs
 -include signoff/own.mk
 
 # Every level to GDS and its hand-off views, then the sign-off command on each level and the project's own checks
+# A release run passes SIGNOFF_ARGS="--release --record", which applies the release bars and records the figures
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: handoff layout-pictures
 	mkdir -p build/signoff
-	signoff run signoff/engine.toml --out build/signoff/engine; echo $$? > build/signoff/engine.status
-	signoff run signoff/cluster.toml --out build/signoff/cluster; echo $$? > build/signoff/cluster.status
+	signoff run signoff/engine.toml $(SIGNOFF_ARGS) --out build/signoff/engine; echo $$? > build/signoff/engine.status
+	signoff run signoff/cluster.toml $(SIGNOFF_ARGS) --out build/signoff/cluster; echo $$? > build/signoff/cluster.status
 	$(MAKE) -k own-signoff; echo $$? > build/signoff/own.status
 	@echo "signoff: exit codes engine $$(cat build/signoff/engine.status), cluster $$(cat build/signoff/cluster.status), own checks $$(cat build/signoff/own.status)"
 	@test "$$(cat build/signoff/engine.status build/signoff/cluster.status build/signoff/own.status | tr -d '\n')" = "000"
