@@ -347,7 +347,12 @@ words in 5 cycles while the rebuild runs on behind a long match. In every
 cluster bench run the queue reaches all 5 entries and the rebuild never waits
 for room, so the size is set by measurement and has no entry to spare. The
 unit bench starts each pass's reference stream up to 7 cycles late, and a lag
-of 8 cycles makes the rebuild wait one cycle.
+of 8 cycles makes the rebuild wait one cycle. The bound therefore holds
+only while the reference stream keeps the cluster's pace. An engine whose
+reference stream has random gaps, as in the engine's unit test with gaps in
+both streams, still rebuilds and checks every word, but its rebuild waits for
+room and the bound fails (``make -f tests/unit/engine/Makefile known-miss``,
+a listed miss).
 
 A failed pass is the exception, because its verdict waits for all of its
 remaining reference words, up to 512. The parser therefore takes no token

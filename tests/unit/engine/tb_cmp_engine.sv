@@ -85,6 +85,7 @@ module tb_cmp_engine #(
   // Settings
   string vectors;
   int    gap;
+  int    ref_gap;
   int    credit_rate;
   int    page_gap;
   int    flush_page;
@@ -138,6 +139,7 @@ module tb_cmp_engine #(
       $fatal(1, "tb_cmp_engine: +vectors=DIR is required");
     end
     if (!$value$plusargs("gap=%d", gap)) gap = 0;
+    if (!$value$plusargs("ref_gap=%d", ref_gap)) ref_gap = gap;
     if (!$value$plusargs("credit=%d", credit_rate)) credit_rate = 1000;
     if (!$value$plusargs("page_gap=%d", page_gap)) page_gap = 0;
     if (!$value$plusargs("flush=%d", flush_page)) flush_page = -1;
@@ -161,8 +163,8 @@ module tb_cmp_engine #(
     if (corrupt != 0) begin
       word_line[first_word[pages - 1]][8] = ~word_line[first_word[pages - 1]][8];
     end
-    $display("tb_cmp_engine: %0d pages, %0d words, CANDIDATES %0d, gap %0d, credit %0d, flush page %0d, inject page %0d",
-             pages, totals[1], CANDIDATES, gap, credit_rate, flush_page, inject_page);
+    $display("tb_cmp_engine: %0d pages, %0d words, CANDIDATES %0d, gap %0d, reference gap %0d, credit %0d, flush page %0d, inject page %0d",
+             pages, totals[1], CANDIDATES, gap, ref_gap, credit_rate, flush_page, inject_page);
   end
 
   // Reset
@@ -238,7 +240,7 @@ module tb_cmp_engine #(
       end
 
       // Reference stream, never ahead of its pass's start
-      if (ref_pass < passes && ref_ready_copy && !flushing && ($urandom % 1000) >= gap) begin
+      if (ref_pass < passes && ref_ready_copy && !flushing && ($urandom % 1000) >= ref_gap) begin
         ref_valid <= 1'b1;
         ref_data <= {page_word[pass_page[ref_pass] * 1024 + 2 * ref_word + 1],
                      page_word[pass_page[ref_pass] * 1024 + 2 * ref_word]};
