@@ -62,12 +62,11 @@ estimates.
 Where the figures come from
 ===========================
 
-Every measured figure below comes from one ``make signoff`` run from a clean
-clone of commit e83b930, which is recorded in the run record *Second clean
-sign-off run, commit e83b930*. The sign-off command gives SIGNOFF OPEN at
-both levels in that run, open only on the mutant draw (and at the cluster on
-the levels check, through the engine's verdict), so every check that these
-figures come from passes. The tables are written from that run's build folder by
+Every measured figure below comes from the release sign-off run of release
+1.0, one ``make signoff`` run from a clean clone of commit 907c695 with the
+release bars, which is recorded in the run record *Release sign-off run,
+commit 907c695*. The sign-off command gives SIGNOFF PASS at both levels in
+that run. The tables are written from that run's build folder by
 ``scripts/integration_figures.py``, and you can write them again from any
 later build with ``make integration-figures BUILD=folder COMMIT=hash``. Each
 table names its part of the run with one of the short names below.

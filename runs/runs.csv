@@ -37,3 +37,12 @@ record-4fd20d1,4fd20d1,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,signoff run w
 clean-e83b930,e83b930,engine,sign-off,0.0419,0.0,0.0102,0,0,5827,second make signoff from a clean checkout: SIGNOFF OPEN (mutants 25/30 open); make exit 0
 clean-e83b930,e83b930,cluster,sign-off,0.1122,0.0,0.0122,0,0,6660,second make signoff from a clean checkout: SIGNOFF OPEN (mutants and levels open); own checks all pass; make exit 0
 bench-word-queue,74045da,cluster,bench,,,,,,,word queue of 5 for the reference compare (review finding D1): 12 of 12 runs pass with the token bound at 5 counted every cycle (7 before); queue full in every run with no room wait; engine 33973 cells (+0.88%); clock met by 1.0 ps by synthesis estimate; no layout
+hooks-96b5b36,96b5b36,both,finish,,,,0,0,,make handoff after the flow calls the router hooks: both final DEFs byte-equal to the clean run of e83b930; 6 minutes for both levels on 8 threads
+layout-word-queue,f2c8022,engine,finish,0.0401,0.0,0.0106,0,0,,layout with the decompressor's word queue (review finding D1); flow figures at the final stage
+layout-word-queue,f2c8022,cluster,finish,0.0540,0.0,0.0125,0,0,,layout with the decompressor's word queue; flow figures at the final stage
+engine-d1,f2c8022,engine,sign-off,0.0549,0.0,0.0106,0,0,6006,full engine sign-off: SIGNOFF FAIL on mutants (pending row then still needed) and record (figures moved); every other check passes
+clean-18d597f,18d597f,both,sign-off,,,,0,0,,make signoff with --release --record: SIGNOFF ERROR at both levels (a release run cannot record); own checks all pass
+record-18d597f,18d597f,engine,sign-off,0.0549,0.0,0.0106,0,0,6006,"signoff run --record on the clean build of 18d597f: SIGNOFF PASS, mutants 26/30 and 17/20; 17 figures written"
+record-18d597f,18d597f,cluster,sign-off,0.0708,0.0,0.0122,0,0,6674,"signoff run --record on the clean build of 18d597f: SIGNOFF PASS, mutants 26/30 and 20/20; 18 figures written"
+ci-18d597f,18d597f,both,ci,,,,,,,CI 16 of 17: the engine unit test's gapped runs broke the token bound with gaps in the reference stream; split into passing runs and a listed miss
+ci-907c695,907c695,both,ci,,,,,,,"CI 17 of 17 passed, empty HOME, fresh clone"
