@@ -1,7 +1,7 @@
 # Synthesis of the engine and the cluster
 
-lassign $argv level out library_list
-set parameters [lrange $argv 3 end]
+lassign $argv level out library_list constraints
+set parameters [lrange $argv 4 end]
 set top [dict get {engine cmp_engine cluster cmp_cluster} $level]
 set resets [dict get {engine rst_n cluster {rst_core_n rst_reg_n}} $level]
 file mkdir $out
@@ -54,7 +54,7 @@ if {[llength $clock_gates]} {
 puts "synth: $top with [llength $clock_gates] instantiated clock gates"
 
 # Constraints of the functional mode
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+read_sdc -read_dir /opt/signoff $constraints
 
 synthesize -stages $out/stages
 

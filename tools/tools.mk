@@ -16,8 +16,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_INPUTS := $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl
 
 # Synthesize a level on THREADS threads, which the netlist does not depend on
-# $(call synthesize,LEVEL,FOLDER,LIBRARY LIST,NAME=VALUE ..)
-synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4)
+# $(call synthesize,LEVEL,FOLDER,LIBRARY LIST,SDC,NAME=VALUE ..)
+synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5)
 
 # Hooks that hold the router's own commands and messages, which the layout scripts call by plain names
 ROUTER_HOOKS := tools/router_hooks.tcl
