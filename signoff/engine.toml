@@ -1,32 +1,7 @@
-include = "signoff/engine.limits.toml"
+# Keelback-CMP engine, 800 MHz grade
+include = ["signoff/engine.limits.toml", "signoff/engine_layout.toml"]
 design = "designs/engine.json"
 patience = 3
-
-[files]
-synth = "build/syn/engine/cmp_engine.v"
-def = "build/pnr/engine/final.def"
-gds = "build/pnr/engine/final.gds"
-
-[[corner]]
-name = "SS"
-lib = ["build/lib/asap7sc7p5t_*_SS.lib.gz"]
-
-[[corner]]
-name = "TT"
-lib = ["build/lib/asap7sc7p5t_*_TT.lib.gz"]
-
-[[corner]]
-name = "FF"
-lib = ["build/lib/asap7sc7p5t_*_FF.lib.gz"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.sv"]
-
-# The bench runs the engine inside the cluster, whose page and staging buffers need their model
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"
@@ -36,13 +11,7 @@ sdc = ["constraints/engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/engine_shift.sdc"]
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after placement"
-
-# Engine ports are registered on both sides of the boundary; 60% of the period is left for the cluster's side
+# Engine ports are registered on both sides of the boundary; 60% of the period (750 ps) is left for the cluster's side
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -50,22 +19,3 @@ input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# The compress stream of every pass is exactly 1,024 groups, which the intake counts
-[[allow]]
-what = "unread_input"
-names = ["cmp_last"]
-reason = "the intake frames each pass by counting its 1,024 groups; cmp_last stays in the stream interface that the plan fixes and is registered at the boundary but not read"
-
-# Synthesis names the bits of these unpacked arrays by element, the RTL by flat bit
-[[retimed]]
-registers = ["u_decomp.addr_byte", "u_decomp.addr_root", "u_decomp.x_byte", "u_decomp.x_select", "u_decomp.x_source", "u_decomp.x_turn"]
-reason = "the netlist names these unpacked array registers by element and bit, so they have no partner by name; make equiv-engine proves the placed engine equal to the RTL"

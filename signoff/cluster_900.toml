@@ -1,0 +1,20 @@
+# Keelback-CMP cluster, 900 MHz grade
+include = ["signoff/cluster_900.limits.toml", "signoff/cluster_layout.toml"]
+design = "designs/cluster_900.json"
+patience = 4
+
+[[macro]]
+name = "cmp_engine"
+lef = "build/pnr/engine/cmp_engine.lef"
+gds = "build/pnr/engine/final.gds"
+lib = { slow = "build/pnr/engine/cmp_engine_SS.lib", typical = "build/pnr/engine/cmp_engine_TT.lib", fast = "build/pnr/engine/cmp_engine_FF.lib" }
+# The levels check reads the engine's sign-off run of the same grade
+report = "build/signoff/engine_900/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster_func_900.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster_shift.sdc"]
