@@ -23,6 +23,11 @@ KIT_FILES := $(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$
              $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib \
              $(foreach vt,L R SL,$(wildcard $(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_*.lef))
 
+# Functional constraints that synthesis and layout close against, those of the 900 MHz grade.
+# The 800 MHz constraints (constraints/*_func.sdc) serve that grade's sign-off on the same layout.
+ENGINE_SDC := constraints/engine_func_900.sdc
+CLUSTER_SDC := constraints/cluster_func_900.sdc
+
 # Synthesis folders, with engine trials of other CANDIDATES beside the chosen one
 SYN_DIR := build/syn
 ENGINE_SYN := $(SYN_DIR)/engine$(if $(filter-out 1,$(CANDIDATES)),-c$(CANDIDATES))
@@ -43,17 +48,17 @@ libs:
 
 synth-engine: libs
 	@$(STAGE) $(ENGINE_SYN)/.stage.json --log $(ENGINE_SYN)/synth.log \
-	  --inputs $(SYNTH_INPUTS) $(RTL_COMMON) $(RTL_ENGINE) constraints/engine_func.sdc $(LIB_DIR)/SS.libs $(LIBS_SS) \
+	  --inputs $(SYNTH_INPUTS) $(RTL_COMMON) $(RTL_ENGINE) $(ENGINE_SDC) $(LIB_DIR)/SS.libs $(LIBS_SS) \
 	  --outputs $(ENGINE_SYN)/cmp_engine.v \
 	  --settings "$(SYNTH_VERSION)" \
-	  -- $(call synthesize,engine,$(ENGINE_SYN),$(LIB_DIR)/SS.libs,CANDIDATES=$(CANDIDATES))
+	  -- $(call synthesize,engine,$(ENGINE_SYN),$(LIB_DIR)/SS.libs,$(ENGINE_SDC),CANDIDATES=$(CANDIDATES))
 
 synth-cluster: libs
 	@$(STAGE) $(CLUSTER_SYN)/.stage.json --log $(CLUSTER_SYN)/synth.log \
-	  --inputs $(SYNTH_INPUTS) $(RTL_COMMON) $(RTL_ENGINE) $(RTL_CLUSTER) constraints/cluster_func.sdc $(LIB_DIR)/SS.libs $(LIBS_SS) \
+	  --inputs $(SYNTH_INPUTS) $(RTL_COMMON) $(RTL_ENGINE) $(RTL_CLUSTER) $(CLUSTER_SDC) $(LIB_DIR)/SS.libs $(LIBS_SS) \
 	  --outputs $(CLUSTER_SYN)/cmp_cluster.v \
 	  --settings "$(SYNTH_VERSION)" \
-	  -- $(call synthesize,cluster,$(CLUSTER_SYN),$(LIB_DIR)/SS.libs)
+	  -- $(call synthesize,cluster,$(CLUSTER_SYN),$(LIB_DIR)/SS.libs,$(CLUSTER_SDC))
 
 cell-report: synth-engine synth-cluster
 	@$(CELL_REPORT) $(ENGINE_SYN)/cmp_engine.v --level engine \
@@ -67,17 +72,19 @@ test-scripts: libs
 -include flow/flow.mk
 -include signoff/own.mk
 
-# Every level to GDS and its hand-off views, then the sign-off command on each level and the project's own checks
+# Every level to GDS and its hand-off views, then the sign-off command on each level at both speed grades and the
+# project's own checks
 # A release run passes SIGNOFF_ARGS="--release --record", which applies the release bars and records the figures
 SIGNOFF_ARGS ?=
+# Both levels at the 800 MHz grade, then at the 900 MHz grade, each cluster after its own grade's engine
+SIGNOFF_CONFIGS := engine cluster engine_900 cluster_900
 .PHONY: signoff
 signoff: handoff layout-pictures
 	mkdir -p build/signoff
-	signoff run signoff/engine.toml $(SIGNOFF_ARGS) --out build/signoff/engine; echo $$? > build/signoff/engine.status
-	signoff run signoff/cluster.toml $(SIGNOFF_ARGS) --out build/signoff/cluster; echo $$? > build/signoff/cluster.status
+	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml $(SIGNOFF_ARGS) --out build/signoff/$(config); echo $$? > build/signoff/$(config).status;)
 	$(MAKE) -k own-signoff; echo $$? > build/signoff/own.status
-	@echo "signoff: exit codes engine $$(cat build/signoff/engine.status), cluster $$(cat build/signoff/cluster.status), own checks $$(cat build/signoff/own.status)"
-	@test "$$(cat build/signoff/engine.status build/signoff/cluster.status build/signoff/own.status | tr -d '\n')" = "000"
+	@echo "signoff: exit codes $(foreach config,$(SIGNOFF_CONFIGS),$(config) $$(cat build/signoff/$(config).status),) own checks $$(cat build/signoff/own.status)"
+	@test "$$(cat $(foreach config,$(SIGNOFF_CONFIGS) own,build/signoff/$(config).status) | tr -d '\n')" = "$(foreach config,$(SIGNOFF_CONFIGS) own,0)"
 
 # Integration notes' figures from the build folder of a finished make signoff run and the commit it was made from
 BUILD ?= build

@@ -26,8 +26,8 @@ merge_gds = $(KLAYOUT) -zz -r flow/merge_gds.py -rd design=$(1) -rd lyt=$(PLATFO
 # $(call layout_env,LEVEL,RESULTS,NETLIST,SDC,MACRO LEFS,LIBERTY FILES)
 layout_env = env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) \
              TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(5)" LIBS="$(6)"
-engine_env = $(call layout_env,engine,$(ENGINE_PNR),$(ENGINE_SYN)/cmp_engine.v,constraints/engine_func.sdc,$(ENGINE_MACRO_LEFS),$(1))
-cluster_env = $(call layout_env,cluster,$(CLUSTER_PNR),$(CLUSTER_SYN)/cmp_cluster.v,constraints/cluster_func.sdc,$(CLUSTER_MACRO_LEFS),$(1))
+engine_env = $(call layout_env,engine,$(ENGINE_PNR),$(ENGINE_SYN)/cmp_engine.v,$(ENGINE_SDC),$(ENGINE_MACRO_LEFS),$(1))
+cluster_env = $(call layout_env,cluster,$(CLUSTER_PNR),$(CLUSTER_SYN)/cmp_cluster.v,$(CLUSTER_SDC),$(CLUSTER_MACRO_LEFS),$(1))
 
 # Run one layout script as a stage that is redone when the content of its inputs changes
 # $(call layout_stage,FOLDER,NAME,SCRIPT,ENVIRONMENT,INPUTS,OUTPUTS)
@@ -60,12 +60,12 @@ floorplan-engine: synth-engine
 
 place-engine: floorplan-engine
 	$(call layout_stage,$(ENGINE_PNR),4_place,flow/place.tcl,$(call engine_env,$(LIBS_SS)),\
-	  flow/engine/settings.tcl flow/scan_stitch.tcl constraints/engine_func.sdc /opt/signoff/sdc.tcl $(ENGINE_PNR)/3_scan.odb,\
+	  flow/engine/settings.tcl flow/scan_stitch.tcl $(ENGINE_SDC) /opt/signoff/sdc.tcl $(ENGINE_PNR)/3_scan.odb,\
 	  $(ENGINE_PNR)/4_place.odb $(ENGINE_PNR)/4_place.def $(ENGINE_PNR)/scan_chains.txt)
 
 # Clock tree, routes, ECO and the finished layout, each stage timed at both corners
 engine_back_env = $(call engine_env,$(LIBS_SS)) LIBS_FAST="$(LIBS_FF)"
-ENGINE_BACK_INPUTS := flow/back_end.tcl flow/engine/settings.tcl constraints/engine_func.sdc /opt/signoff/sdc.tcl $(LIBS_SS) $(LIBS_FF)
+ENGINE_BACK_INPUTS := flow/back_end.tcl flow/engine/settings.tcl $(ENGINE_SDC) /opt/signoff/sdc.tcl $(LIBS_SS) $(LIBS_FF)
 
 cts-engine: place-engine
 	$(call layout_stage,$(ENGINE_PNR),5_cts,flow/cts.tcl,$(engine_back_env),\
@@ -102,12 +102,12 @@ gds-engine: finish-engine
 
 route-check-engine: place-engine
 	$(call layout_stage,$(ENGINE_PNR),5_route_check,flow/route_check.tcl,$(call engine_env,$(LIBS_SS)),\
-	  flow/engine/settings.tcl constraints/engine_func.sdc $(ENGINE_PNR)/4_place.odb,\
+	  flow/engine/settings.tcl $(ENGINE_SDC) $(ENGINE_PNR)/4_place.odb,\
 	  $(ENGINE_PNR)/5_route_check.odb)
 
 ir-engine: place-engine
 	$(call layout_stage,$(ENGINE_PNR),ir,flow/engine/ir.tcl,$(call engine_env,$(LIBS_SS)),\
-	  flow/engine/settings.tcl constraints/engine_func.sdc $(ENGINE_PNR)/4_place.odb,\
+	  flow/engine/settings.tcl $(ENGINE_SDC) $(ENGINE_PNR)/4_place.odb,\
 	  $(ENGINE_PNR)/power_mw.txt)
 
 # Write the timing views from the functional constraints without their driving cells, because
@@ -121,14 +121,14 @@ ENGINE_VIEW_SDC := $(ENGINE_PNR)/cmp_engine_func_views.sdc
 # mixes their clock-to-output times, and beside it the clock arrival at the port registers, which the
 # cluster's tree balances against its own
 engine_model = $(call layout_stage,$(ENGINE_PNR),timing_model_$(1),flow/engine/timing_model.tcl,$(call engine_env,$(LIBS_$(1))) CORNER=$(1),\
-	  flow/back_end.tcl constraints/engine_func.sdc /opt/signoff/sdc.tcl $(ENGINE_PNR)/final.odb $(ENGINE_PNR)/final.spef $(LIBS_$(1)),\
+	  flow/back_end.tcl $(ENGINE_SDC) /opt/signoff/sdc.tcl $(ENGINE_PNR)/final.odb $(ENGINE_PNR)/final.spef $(LIBS_$(1)),\
 	  $(ENGINE_PNR)/cmp_engine_$(1).lib $(ENGINE_PNR)/cmp_engine_$(1).clock)
 
 abstract-engine: finish-engine
 	$(call layout_stage,$(ENGINE_PNR),abstract,flow/engine/abstract.tcl,$(call engine_env,$(LIBS_SS)),\
 	  $(ENGINE_PNR)/final.odb,\
 	  $(ENGINE_PNR)/cmp_engine.lef)
-	@$(call view_sdc,$(ENGINE_PNR),constraints/engine_func.sdc,$(ENGINE_VIEW_SDC))
+	@$(call view_sdc,$(ENGINE_PNR),$(ENGINE_SDC),$(ENGINE_VIEW_SDC))
 	$(call engine_model,SS)
 	$(call engine_model,TT)
 	$(call engine_model,FF)
@@ -158,17 +158,17 @@ floorplan-cluster: synth-cluster abstract-engine
 # Size the M8 and M9 straps from the drop of the first floorplan, where the engines and buffers draw alone
 ir-floorplan-cluster: floorplan-cluster ir-engine
 	$(call layout_stage,$(CLUSTER_PNR),ir_floorplan,flow/cluster/ir.tcl,$(call cluster_env,$(LIBS_SS) $(ENGINE_PNR)/cmp_engine_SS.lib) IR_STAGE=2_grid ENGINE_POWER=$(ENGINE_PNR)/power_mw.txt,\
-	  flow/cluster/settings.tcl constraints/cluster_func.sdc $(CLUSTER_PNR)/2_grid.odb $(ENGINE_PNR)/power_mw.txt,\
+	  flow/cluster/settings.tcl $(CLUSTER_SDC) $(CLUSTER_PNR)/2_grid.odb $(ENGINE_PNR)/power_mw.txt,\
 	  $(CLUSTER_PNR)/power_sources.toml)
 
 place-cluster: floorplan-cluster
 	$(call layout_stage,$(CLUSTER_PNR),4_place,flow/place.tcl,$(call cluster_env,$(LIBS_SS) $(ENGINE_PNR)/cmp_engine_SS.lib),\
-	  flow/cluster/settings.tcl flow/scan_stitch.tcl constraints/cluster_func.sdc /opt/signoff/sdc.tcl $(CLUSTER_PNR)/3_scan.odb,\
+	  flow/cluster/settings.tcl flow/scan_stitch.tcl $(CLUSTER_SDC) /opt/signoff/sdc.tcl $(CLUSTER_PNR)/3_scan.odb,\
 	  $(CLUSTER_PNR)/4_place.odb $(CLUSTER_PNR)/4_place.def $(CLUSTER_PNR)/scan_chains.txt)
 
 # Clock tree, routes, ECO and the finished layout, with the finished engine's views at both corners
 cluster_back_env = $(call cluster_env,$(LIBS_SS) $(ENGINE_PNR)/cmp_engine_SS.lib) LIBS_FAST="$(LIBS_FF) $(ENGINE_PNR)/cmp_engine_FF.lib"
-CLUSTER_BACK_INPUTS := flow/back_end.tcl flow/cluster/settings.tcl constraints/cluster_func.sdc /opt/signoff/sdc.tcl \
+CLUSTER_BACK_INPUTS := flow/back_end.tcl flow/cluster/settings.tcl $(CLUSTER_SDC) /opt/signoff/sdc.tcl \
                        $(LIBS_SS) $(LIBS_FF) $(ENGINE_PNR)/cmp_engine_SS.lib $(ENGINE_PNR)/cmp_engine_FF.lib
 ENGINE_CLOCK_VIEWS := $(ENGINE_PNR)/cmp_engine_SS.clock $(ENGINE_PNR)/cmp_engine_FF.clock
 
@@ -216,7 +216,7 @@ abstract-cluster: finish-cluster abstract-engine
 	$(call layout_stage,$(CLUSTER_PNR),abstract,flow/cluster/abstract.tcl,$(call cluster_env,$(LIBS_SS) $(ENGINE_PNR)/cmp_engine_SS.lib),\
 	  $(CLUSTER_PNR)/final.odb,\
 	  $(CLUSTER_PNR)/cmp_cluster.lef)
-	@$(call view_sdc,$(CLUSTER_PNR),constraints/cluster_func.sdc,$(CLUSTER_VIEW_SDC))
+	@$(call view_sdc,$(CLUSTER_PNR),$(CLUSTER_SDC),$(CLUSTER_VIEW_SDC))
 	$(call cluster_model,SS)
 	$(call cluster_model,TT)
 	$(call cluster_model,FF)
@@ -235,11 +235,14 @@ level_views = --view $(1)/$(2).gds $(3)/final.gds $(3)/.gds.json \
 	--view $(1)/$(2).spef $(3)/final.spef $(3)/.final.json \
 	--view $(1)/$(2).def $(3)/final.def $(3)/.final.json \
 	--view $(1)/$(2)_func.sdc constraints/$(1)_func.sdc - \
+	--view $(1)/$(2)_func_900.sdc constraints/$(1)_func_900.sdc - \
 	--view $(1)/$(2)_shift.sdc constraints/$(1)_shift.sdc - \
 	--view $(1)/$(2)_func_views.sdc $(3)/$(2)_func_views.sdc $(3)/.view_sdc.json \
 	--note "$(1)/$(2).v" "Without the cells that have no signal pin (taps, fillers, decaps)" \
 	--note "$(1)/$(2)_physical.v" "Every cell, taps, fillers and decaps included, with supply pins" \
-	--note "$(1)/$(2)_func_views.sdc" "Functional constraints without set_driving_cell, from which the timing models are written"
+	--note "$(1)/$(2)_func.sdc" "Functional constraints of the 800 MHz grade" \
+	--note "$(1)/$(2)_func_900.sdc" "Functional constraints of the 900 MHz grade, which the layout is closed against" \
+	--note "$(1)/$(2)_func_views.sdc" "Functional constraints of the 900 MHz grade without set_driving_cell, from which the timing models are written"
 
 # The macros' Liberty is typical only, and the derived libraries list the same file at every corner
 TYPICAL_NOTE = Estimate at every corner: rests on the typical-only Liberty of $(1), which serves SS, TT and FF alike
@@ -263,12 +266,12 @@ handoff: gds-engine abstract-engine netlists-engine gds-cluster abstract-cluster
 
 route-check-cluster: place-cluster
 	$(call layout_stage,$(CLUSTER_PNR),5_route_check,flow/route_check.tcl,$(call cluster_env,$(LIBS_SS) $(ENGINE_PNR)/cmp_engine_SS.lib),\
-	  flow/cluster/settings.tcl constraints/cluster_func.sdc $(CLUSTER_PNR)/4_place.odb,\
+	  flow/cluster/settings.tcl $(CLUSTER_SDC) $(CLUSTER_PNR)/4_place.odb,\
 	  $(CLUSTER_PNR)/5_route_check.odb)
 
 ir-cluster: place-cluster ir-engine
 	$(call layout_stage,$(CLUSTER_PNR),ir,flow/cluster/ir.tcl,$(call cluster_env,$(LIBS_SS) $(ENGINE_PNR)/cmp_engine_SS.lib) IR_STAGE=4_place ENGINE_POWER=$(ENGINE_PNR)/power_mw.txt,\
-	  flow/cluster/settings.tcl constraints/cluster_func.sdc $(CLUSTER_PNR)/4_place.odb $(ENGINE_PNR)/power_mw.txt,\
+	  flow/cluster/settings.tcl $(CLUSTER_SDC) $(CLUSTER_PNR)/4_place.odb $(ENGINE_PNR)/power_mw.txt,\
 	  $(CLUSTER_PNR)/power_sources.toml)
 
 # Pictures of both placements, drawn by the open tools, where narrower ones leave the cluster's cells out
