@@ -140,6 +140,8 @@ def body(check):
                         help="largest skew in ps between engine and cluster port registers, at SS and FF")
     parser.add_argument("--constraints", default=str(ROOT / "constraints"),
                         help="folder of cluster_MODE.sdc and engine_MODE.sdc")
+    parser.add_argument("--grade", default="",
+                        help="speed grade suffix of the func constraints, such as _900 for cluster_func_900.sdc")
     parser.add_argument("--out", required=True, help="build folder of this check")
     parser.add_argument("--command", required=True,
                         help="timer command that runs scripts/flat_timing.tcl, with {log} for its log")
@@ -161,14 +163,15 @@ def body(check):
     check.say("cluster %s and engine %s, clocks %s" % (args.cluster_netlist, args.engine_netlist, args.clocks))
 
     # Time each mode at each corner in a session of its own
+    grade = {"func": args.grade, "shift": ""}
     results = {}
     for mode in MODES:
         for corner in CORNERS:
             label = "%s at %s" % (mode, corner)
             boundary = out / ("boundary_%s_%s.json" % (mode, corner)) if mode == "func" else ""
             environment = dict(inputs, LIBS=" ".join(libraries[corner]), CLOCKS=args.clocks,
-                               SDC=str(Path(args.constraints) / ("cluster_%s.sdc" % mode)),
-                               ENGINE_SDC=str(Path(args.constraints) / ("engine_%s.sdc" % mode)),
+                               SDC=str(Path(args.constraints) / ("cluster_%s%s.sdc" % (mode, grade[mode]))),
+                               ENGINE_SDC=str(Path(args.constraints) / ("engine_%s%s.sdc" % (mode, grade[mode]))),
                                REPORT=str(out / ("paths_%s_%s.rpt" % (mode, corner))), BOUNDARY=str(boundary))
             for name in ("SDC", "ENGINE_SDC"):
                 check.need_file(environment[name])

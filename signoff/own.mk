@@ -34,7 +34,7 @@ OWN_CLUSTER_DEF := $(CLUSTER_PNR)/$(OWN_STAGE).def
 OWN_STAGE_DIR := $(OWN_DIR)/$(OWN_STAGE)
 
 OWN_CHECKS := own-scan-shift-engine own-scan-shift-cluster own-four-state-rtl own-four-state-synth \
-              own-four-state-netlist own-flat-timing own-layout-engine own-layout-cluster own-cells-engine \
+              own-four-state-netlist own-flat-timing own-flat-timing-900 own-layout-engine own-layout-cluster own-cells-engine \
               own-cells-cluster
 .PHONY: own-signoff $(OWN_CHECKS) test-own-checks
 
@@ -78,12 +78,19 @@ own-four-state-netlist: $(OWN_ENGINE_VIEWS) $(OWN_CLUSTER_VIEWS)
 	  --out $(OWN_STAGE_DIR)/four_state \
 	  --simulate '$(call simulate,{files},four_state_tb,$(SIM_GATE_OPTIONS) $(SIM_THREAD_OPTIONS))'
 
-# Setup at SS and hold at FF across the hierarchy in both modes, and the skew at the engine boundary
+# Setup at SS and hold at FF across the hierarchy in both modes, and the skew at the engine boundary,
+# with the functional constraints of each speed grade
 own-flat-timing: $(OWN_ENGINE_VIEWS) $(OWN_CLUSTER_VIEWS)
 	python3 scripts/flat_timing.py --engine-netlist $(OWN_ENGINE_NETLIST) --cluster-netlist $(OWN_CLUSTER_NETLIST) \
 	  --engine-spef $(OWN_ENGINE_SPEF) --cluster-spef $(OWN_CLUSTER_SPEF) \
 	  --libs-SS "$(LIBS_SS)" --libs-FF "$(LIBS_FF)" --clocks $(OWN_CLOCKS) --out $(OWN_STAGE_DIR)/flat_timing \
 	  --command '$(call pnr_script,scripts/flat_timing.tcl,{log})'
+
+own-flat-timing-900: $(OWN_ENGINE_VIEWS) $(OWN_CLUSTER_VIEWS)
+	python3 scripts/flat_timing.py --engine-netlist $(OWN_ENGINE_NETLIST) --cluster-netlist $(OWN_CLUSTER_NETLIST) \
+	  --engine-spef $(OWN_ENGINE_SPEF) --cluster-spef $(OWN_CLUSTER_SPEF) \
+	  --libs-SS "$(LIBS_SS)" --libs-FF "$(LIBS_FF)" --clocks $(OWN_CLOCKS) --out $(OWN_STAGE_DIR)/flat_timing_900 \
+	  --grade _900 --core-period 1111 --command '$(call pnr_script,scripts/flat_timing.tcl,{log})'
 
 # Utilization of each level and the channels between the engines
 own-layout-engine:
