@@ -10,6 +10,13 @@ stop_on_unconstrained Placement
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Pad the cells of crowded units, so that their wires find room in the gcells around them
+if {[info exists padded_cells]} {
+  foreach {pattern sites} $padded_cells {
+    set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+  }
+}
+
 # Spread the cells once without timing, to find where the flops lie
 global_placement -density $place_density
 source $::env(FLOW_DIR)/scan_stitch.tcl

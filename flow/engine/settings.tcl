@@ -48,6 +48,9 @@ set clock_layers M4-M6
 # one track short.
 set layer_adjustments {M2-M4 0.25 M5-M6 0.10}
 set place_density 0.70
+# Pad the decompressor's token queue, whose stored flops, read multiplexers and the hold buffers on their
+# scan links left eight gcell edges one track over near the top of its band when closed at 1.111 ns
+set padded_cells {u_decomp.u_queue.* 2}
 set chain_ports {clk_core {0 1 2 3}}
 
 # Clock tree cells and wire layer
