@@ -308,3 +308,24 @@ check-floorplan-cluster: place-cluster
 	$(call check_floorplan,cluster,$(CLUSTER_PNR)/4_place.def,placed,$(ENGINE_PNR)/cmp_engine.lef)
 
 check-floorplan: check-floorplan-engine check-floorplan-cluster
+
+# Worst setup paths by class at SS, on a level's finished layout or on the database and parasitics given
+# as PATH_DATABASE and PATH_SPEF, such as a sign-off run's, against PATH_SDC
+PATH_SLACK_LIMIT ?= 400
+ENGINE_THROUGH := {candidate from the window macros} *g_cwin_bank*/rdata_out* {decompressor window read} *g_dwin_bank*/rdata_out* \
+                  {bucket read} *g_hash_bank*/rdata_out*
+CLUSTER_THROUGH := {page buffer read} *g_pagebuf*/rd_out* {staging buffer read} *u_stage*/rd_out*
+.PHONY: path-classes-engine path-classes-cluster
+path-classes-engine: private THREADS = $(PNR_THREADS)
+path-classes-engine:
+	$(call engine_env,$(LIBS_SS)) DATABASE=$(or $(PATH_DATABASE),$(ENGINE_PNR)/final.odb) SPEF=$(or $(PATH_SPEF),$(ENGINE_PNR)/final.spef) \
+	  SDC=$(or $(PATH_SDC),$(ENGINE_SDC)) PATHS=$(ENGINE_PNR)/path_classes.tsv SLACK_LIMIT=$(PATH_SLACK_LIMIT) THROUGH="$(ENGINE_THROUGH)" \
+	  $(call pnr_script,flow/path_paths.tcl,$(ENGINE_PNR)/path_classes.log)
+	python3 scripts/path_classes.py --level engine $(ENGINE_PNR)/path_classes.tsv --title "engine, $(or $(PATH_SDC),$(ENGINE_SDC)), SS"
+
+path-classes-cluster: private THREADS = $(PNR_THREADS)
+path-classes-cluster:
+	$(call cluster_env,$(LIBS_SS) $(ENGINE_PNR)/cmp_engine_SS.lib) DATABASE=$(or $(PATH_DATABASE),$(CLUSTER_PNR)/final.odb) \
+	  SPEF=$(or $(PATH_SPEF),$(CLUSTER_PNR)/final.spef) SDC=$(or $(PATH_SDC),$(CLUSTER_SDC)) PATHS=$(CLUSTER_PNR)/path_classes.tsv \
+	  SLACK_LIMIT=$(PATH_SLACK_LIMIT) THROUGH="$(CLUSTER_THROUGH)" $(call pnr_script,flow/path_paths.tcl,$(CLUSTER_PNR)/path_classes.log)
+	python3 scripts/path_classes.py --level cluster $(CLUSTER_PNR)/path_classes.tsv --title "cluster, $(or $(PATH_SDC),$(CLUSTER_SDC)), SS"
