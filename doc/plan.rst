@@ -4,9 +4,10 @@ Keelback-CMP design plan
 
 Keelback-CMP compresses 4 KB pages in line and proves every compressed page by
 decompressing it again before it leaves. Pages arrive on a 128-bit AXI4-Stream
-at one beat per cycle of the 800 MHz core clock. The cluster spreads them
-round-robin over four LZ engines and emits them in arrival order on a second
-128-bit stream, each page marked as compressed, recompressed or stored. The
+at one beat per cycle of the core clock, 800 MHz or, in the second speed
+grade, 900 MHz. The cluster spreads them round-robin over four LZ engines and
+emits them in arrival order on a second 128-bit stream, each page marked as
+compressed, recompressed or stored. The
 block is built on ASAP7 with the restricted cell list and is hardened in two
 levels: the engine (``cmp_engine``, placed four times) and the cluster top
 (``cmp_cluster``), which holds the page buffers, the staging buffers and the
@@ -25,11 +26,11 @@ Names
    * - Item
      - Name
    * - Top level
-     - ``cmp_cluster``, configuration ``signoff/cluster.toml``
+     - ``cmp_cluster``, configurations ``signoff/cluster.toml`` (800 MHz) and ``signoff/cluster_900.toml`` (900 MHz)
    * - Partition
-     - ``cmp_engine``, instances ``u_engine0`` to ``u_engine3``, configuration ``signoff/engine.toml``
+     - ``cmp_engine``, instances ``u_engine0`` to ``u_engine3``, configurations ``signoff/engine.toml`` and ``signoff/engine_900.toml``
    * - Core clock
-     - ``clk_core``, 1.25 ns
+     - ``clk_core``, 1.25 ns, or 1.111 ns in the 900 MHz grade
    * - Register clock
      - ``clk_reg``, 10 ns, asynchronous to ``clk_core``
    * - Resets
@@ -942,6 +943,79 @@ uncertainty take about 14 ps, so an engine's port registers and the cluster's
 must be clocked within about 24 ps of each other. At an input port the data
 can arrive with the mean clock edge, so the input registers must be clocked
 no later than the mean arrival, or they carry hold buffers.
+
+Speed grade at 900 MHz
+----------------------
+
+The same RTL and the same layout of each level also serve a second speed
+grade at 900 MHz (1.111 ns, one eighth of DDR5-7200). The layout is closed
+against the grade's constraints (``constraints/engine_func_900.sdc`` and
+``constraints/cluster_func_900.sdc``) and signed off under both grades'
+limits. Only the core clock's period differs: the uncertainty, the OCV and
+macro derates, the scan shift mode and the register port stay as they are.
+After the setup uncertainty 1,071 ps remain. The AXI budgets stay at 550 ps
+in and 600 ps out, because they are the DMA's wire across the die, so the
+cluster's own share of a stream path shrinks by the whole 139 ps, to 521 ps
+at an input and 471 ps at an output. The engine boundary keeps its split:
+60% of the period (667 ps) for the cluster's half, and 404 ps after
+uncertainty for the engine's half, which a port buffer and a boundary flop
+use about 100 ps of. The 24 ps skew budget at the boundary is unchanged.
+The cluster's functional-mode budget on the scan ports stays 500 ps, which
+leaves 167 ps for the wire from the north edge to an engine's scan pins.
+
+Timed at 1.111 ns, the release 1.0 layouts missed by 84 ps in the engine
+(728 endpoints) and 68 ps in the cluster (24 endpoints), as the run record
+*Release 1.0 layouts timed at 1.111 ns* gives by path class. The classes,
+their cause and the fix planned for each are below, in the order in which
+fixes are tried: Vt (SLVT up to 28% of each level's instances), sizing, the
+macros' clock lead, placement of the logic bands, and RTL retiming only for
+a class that cannot close physically.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 at 1.111 ns
+     - Cause
+     - Fix
+   * - decompressor address and slot
+     - -89.6 ps, 38 cells, 20 SLVT
+     - copy length and distance arithmetic from the slot registers into the
+       window address, mapped as a carry chain for 1.25 ns
+     - synthesis against 1.111 ns (SLVT and a faster adder structure), then
+       sizing
+   * - decompressor parser
+     - -84.1 ps, 39 cells, 34 SLVT
+     - lane select of the token queue's head and the parse of that token,
+       already almost all SLVT
+     - synthesis against 1.111 ns, which widens the head's read
+       multiplexers, with room for their wires at placement; the parse is
+       split in the RTL if that falls short
+   * - select and packer
+     - -59.8 ps and -56.2 ps, 26 and 32 cells
+     - match extension and the packer's room test behind the select
+     - synthesis against 1.111 ns, then sizing
+   * - fetch address and bucket flags into the window macros
+     - -44.6 ps, 16 cells
+     - the address pins lose the macros' clock lead
+     - synthesis and sizing; the lead stays, since the read paths need it
+   * - candidate from the window macros
+     - -20.2 ps, 23 cells
+     - macro read, byte rotation, compare and select
+     - the clock lead (about 70 ps at SS) and synthesis
+   * - cluster scan pins of the southern engines (functional mode)
+     - -87.9 ps, 8 cells
+     - about 250 um of wire from the north edge within 167 ps
+     - repair buffering of the long wires against the 1.111 ns constraints
+   * - AXI input
+     - -49.5 ps, 7 cells
+     - the injection take and the slot controls read ``s_axis_tvalid`` and
+       ``s_axis_tlast``
+     - synthesis and placement against the 521 ps share
+   * - verdict queues into the staging rings and page buffers
+     - -32.0 ps and -8.1 ps, 21 and 23 cells
+     - free-word accounting of the ring
+     - synthesis against 1.111 ns, then sizing
 
 Page buffers
 ------------
