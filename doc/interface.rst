@@ -3,7 +3,8 @@ Keelback-CMP interface specification
 ====================================
 
 The Keelback-CMP cluster takes pages on one 128-bit AXI4-Stream and returns
-them, compressed or stored, on another, both in the 800 MHz core clock domain.
+them, compressed or stored, on another, both in the core clock domain, which
+runs at 800 MHz or, in the 900 MHz speed grade, at 900 MHz.
 A 32-bit register port in its own 100 MHz clock domain sets the cluster up and
 reads its counters, and each domain has its own reset. The compressed format,
 the engine's decisions and the page flow are given in the Keelback-CMP design
@@ -22,7 +23,7 @@ Ports
    * - ``clk_core``
      - in
      -
-     - core clock, 800 MHz
+     - core clock, 800 MHz, or 900 MHz in the 900 MHz grade
    * - ``rst_core_n``
      - in
      - asynchronous
@@ -274,7 +275,10 @@ Hold each reset pin low for at least the minimum below. The pin must cover
 one sample that metastability can lose, and then what the synchronized reset
 must clear. For the core reset the two requirements after the first row run
 side by side, so the longer one counts. For the register reset the steps
-follow each other.
+follow each other. The tables count ``clk_core`` at 800 MHz. At 900 MHz the
+core reset's handshake requirement still takes 40 ns, which is 36
+``clk_core`` cycles, so its minimum is 37 cycles (41.1 ns), and the register
+reset's minimum stays 30 ns (27 ``clk_core`` cycles).
 
 .. list-table:: ``rst_core_n``
    :header-rows: 1
