@@ -31,8 +31,10 @@ The Makefile builds every view from a clean checkout, as the README describes.
      - one for each level
    * - Liberty
      - timing models of the cluster and of the engine, each corner written
-       in a session of its own from the ``func`` constraints without their
-       driving cell, so that no input driver counts into an arc
+       in a session of its own from the 900 MHz ``func`` constraints without
+       their driving cell, so that no input driver counts into an arc; the
+       arcs do not depend on the period, so the same models serve both speed
+       grades
      - one for each corner: slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V, 0 C)
        and typical (TT, 0.7 V, 25 C)
    * - netlist
@@ -45,8 +47,9 @@ The Makefile builds every view from a clean checkout, as the README describes.
      - for SS, TT and FF, which share one extraction, since ASAP7 has one
        set of extraction rules
    * - SDC
-     - the constraints that the block was closed with
-     - one for each mode and level: ``func`` and ``shift``
+     - the constraints that the block is signed off with
+     - one for each mode, grade and level: ``func`` (800 MHz), ``func_900``
+       (900 MHz, which the layout is closed against) and ``shift``
    * - manifest
      - every file of the hand-off with the stage and commit that built it
        and its checksum
@@ -58,6 +61,18 @@ report with its threshold-voltage mix and its count of withdrawn cells, which
 fails on any withdrawn cell.
 Timing and power figures that rest on the macros' typical-only views are
 estimates.
+
+Speed grades
+============
+
+One layout of each level serves two speed grades, 800 MHz (``clk_core`` at
+1.25 ns) and 900 MHz (1.111 ns). The layout is closed against the 900 MHz
+constraints and signed off under the limits of both grades. Only the core
+clock's period differs between them. Time the block in your chip with the
+SDC of the grade you build (``cmp_cluster_func.sdc`` or
+``cmp_cluster_func_900.sdc``), and with the same Liberty, LEF and SPEF views
+at either grade. The port budgets below hold at both grades, so at 900 MHz
+the block's own share of each stream path is 139 ps smaller.
 
 Where the figures come from
 ===========================
@@ -85,6 +100,9 @@ table names its part of the run with one of the short names below.
      - the sign-off command on the engine (``build/signoff/engine``)
    * - cluster sign-off
      - the sign-off command on the cluster (``build/signoff/cluster``)
+   * - cluster_900 sign-off
+     - the sign-off command on the cluster at 900 MHz
+       (``build/signoff/cluster_900``)
    * - own checks
      - the project's own checks on the routed views (``build/own``)
 
@@ -268,7 +286,8 @@ on each output. Minimum delays are zero.
      - static in each mode
    * - ``rst_core_n``, ``rst_reg_n``
      - none
-     - 1,250 ps from the pin to its synchronizer inside, no hold check
+     - one ``clk_core`` period (1,250 ps, or 1,111 ps at 900 MHz) from the
+       pin to its synchronizer inside, no hold check
      - as ``func``
      - none beyond a clean edge
 
@@ -280,6 +299,10 @@ on typical-only views, so these slacks are estimates.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: port slack
+   :end-before: .. end of figures
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: port slack 900
    :end-before: .. end of figures
 
 Power
@@ -377,13 +400,16 @@ low. Bring the block up as follows:
 
    * - Reset
      - Minimum low time at 800 MHz and 100 MHz
+     - At 900 MHz and 100 MHz
      - Alone, it
    * - ``rst_core_n``
      - 41.25 ns (33 ``clk_core`` cycles)
+     - 41.1 ns (37 ``clk_core`` cycles)
      - empties the cluster, loses pages in flight, returns the counters and
        configuration to their reset values, and leaves requests to core
        registers unacknowledged until it ends
    * - ``rst_reg_n``
+     - 30 ns (3 ``clk_reg`` cycles)
      - 30 ns (3 ``clk_reg`` cycles)
      - returns the register handshake to idle and leaves the core, its pages,
        counters and configuration untouched

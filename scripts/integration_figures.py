@@ -305,7 +305,7 @@ def clock_tables(report, where):
     return insertion, slew
 
 
-def slack_table(report, where):
+def slack_table(report, where, grade):
     checks = (("setup", "SS", "setup, every path"), ("output_setup", "SS", "setup, to an output"),
               ("hold", "FF", "hold, every path"), ("output_hold", "FF", "hold, to an output"))
     modes = sorted({item["name"].split("/")[1] for item in report["checks"].get("slack", {}).get("items", [])
@@ -320,7 +320,7 @@ def slack_table(report, where):
                           "%s %s" % (where, name))
             rows.append([label, mode, corner, ps(float(match.group(1))),
                          "``%s`` to ``%s``" % (match.group(2), match.group(3))])
-    return list_table("Worst slack of cmp_cluster on the port budgets (cluster sign-off)",
+    return list_table("Worst slack of cmp_cluster on the port budgets at %s (%s)" % (grade, where),
                       ["Check", "Mode", "Corner", "Slack", "Worst path"], rows)
 
 
@@ -481,8 +481,10 @@ def main():
         signal, supply_pins = pin_tables(size, pins)
         engine = read_report(build / "signoff/engine/report.json")
         cluster = read_report(build / "signoff/cluster/report.json")
+        cluster_900 = read_report(build / "signoff/cluster_900/report.json")
         insertion, slew = clock_tables(cluster, "cluster sign-off")
-        slack = slack_table(cluster, "cluster sign-off")
+        slack = slack_table(cluster, "cluster sign-off", "800 MHz")
+        slack_900 = slack_table(cluster_900, "cluster_900 sign-off", "900 MHz")
         workload, supply = power_tables(engine, cluster, {"engine": build / "signoff/engine",
                                                            "cluster": build / "signoff/cluster"})
         drop = ir_table(engine, cluster)
@@ -498,7 +500,7 @@ def main():
         "",
     ]
     for name, table in (("outline", outline_table(size)), ("signal pins", signal), ("supply pins", supply_pins),
-                        ("insertion delay", insertion), ("clock slew", slew), ("port slack", slack),
+                        ("insertion delay", insertion), ("clock slew", slew), ("port slack", slack), ("port slack 900", slack_900),
                         ("workload power", workload), ("supply current", supply), ("IR drop", drop),
                         ("scan chains", chains), ("scan load", load)):
         lines += block(name, table)
