@@ -1017,6 +1017,13 @@ a class that cannot close physically.
      - free-word accounting of the ring
      - synthesis against 1.111 ns, then sizing
 
+The first step closed every class at both levels, so the clock lead, the
+bands and the RTL stay as they were at release 1.0 (run record *Closure of
+both levels at 1.111 ns*). SLVT rose to 16.7% of the engine's instances and
+1.0% of the cluster's. The netlist that synthesis maps for 1.111 ns widens
+the token queue's read logic, and its flops are padded by two sites a side
+at placement, which the engine's layout settings give with their reason.
+
 Page buffers
 ------------
 

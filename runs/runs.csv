@@ -46,3 +46,12 @@ record-18d597f,18d597f,engine,sign-off,0.0549,0.0,0.0106,0,0,6006,"signoff run -
 record-18d597f,18d597f,cluster,sign-off,0.0708,0.0,0.0122,0,0,6674,"signoff run --record on the clean build of 18d597f: SIGNOFF PASS, mutants 26/30 and 20/20; 18 figures written"
 ci-18d597f,18d597f,both,ci,,,,,,,CI 16 of 17: the engine unit test's gapped runs broke the token bound with gaps in the reference stream; split into passing runs and a listed miss
 ci-907c695,907c695,both,ci,,,,,,,"CI 17 of 17 passed, empty HOME, fresh clone"
+baseline-900,8744d1f,engine,sign-off slack,-0.0841,-32.76,0.0106,,,,release 1.0 layout timed at 1.111 ns: 728 of 15436 endpoints miss; worst u_decomp.slot_length to u_decomp.addr_root
+baseline-900,8744d1f,cluster,sign-off slack,-0.0682,-0.4121,0.0122,,,,release 1.0 layout timed at 1.111 ns: 24 of 20026 endpoints miss (scan pins of engines 2 and 3); the engine view's min_period misses by 98.9 ps
+e900-synth,c59b790,engine,global route,0.0217,0.0,0.0104,8 edges,,9589,synthesis against 1.111 ns (34933 cells); eight edges one track over at the decompressor token queue
+e900-routability,c59b790,engine,global route,0.0217,0.0,0.0104,8 edges,,9589,uncommitted variant: routability-driven global placement gave a byte-equal placement; not kept
+e900-pad1,c59b790,engine,global route,0.0054,0.0,,2 edges,,9678,uncommitted variant: token queue flops padded one site a side; not kept
+e900-pad2,18c06c9,engine,global route,0.0281,0.0,0.0103,0,,9612,token queue flops padded two sites a side; kept
+e900-final,18c06c9,engine,finish,0.0342,0.0,0.0102,0,0,9612,flow's final report at 1.111 ns; SLVT 16.71%; same DEF at 6 and 8 threads
+c900-final,18c06c9,cluster,finish,0.0675,0.0,0.0124,0,0,88829,flow's final report at 1.111 ns with the 900 MHz engine views; SLVT 1.00%
+own-900,7c2133f,both,own checks,0.0342,0.0,0.0102,,,,all own checks pass; flat timing 900 MHz func setup 34.2 ps at SS and hold 10.2 ps at FF; 800 MHz setup 173.2 ps; boundary skew 10.6 ps at SS and 15.5 ps at FF
