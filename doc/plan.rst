@@ -1056,3 +1056,12 @@ later, leaves the queue's head within 5 cycles and is rebuilt in 33 cycles at
 no mismatch, every page's last beat therefore leaves within 2,048 cycles of
 its first beat, which the workload and silence runs check. A mismatch adds a
 second pass and holds the buffer longer, so the input stalls for a while.
+
+The testbench lets the seven pages after a second pass share its allowance,
+and the page after them must meet 2,048 cycles again. In the silence run,
+whose three ``INJECT`` writes each hold the input for a fixed time in the
+register domain, that page (page 20) leaves 2,045 cycles after its first
+beat at 800 MHz and 2,049 at 900 MHz. Its latency grows with the core clock,
+as replays of the run at other periods show (run record *Closure of both
+levels at 1.111 ns*), so at 900 MHz the bound is one cycle short there, and
+the 900 MHz grade is not signed off while that stands.
