@@ -60,16 +60,17 @@ Cluster (30 endpoints below zero)::
   class                               worst ps   < 0 depth  LVT  RVT SLVT  worst path
   engine boundary                        -87.9     9     8    4    2    0  u_engine2/scan_out[0] -> scan_out[8]
   AXI input                              -49.5    17     7    2    4    1  s_axis_tvalid -> u_csr.inject_passes[0]
-  other                                  -32.0     3    21    2   19    0  g_verdict[1].u_verdict.queue_free[0] -> u_stage.g_ring[1].bulk[8]
+  verdict queues and staging rings       -32.0     3    21    2   19    0  g_verdict[1].u_verdict.queue_free[0] -> u_stage.g_ring[1].bulk[8]
   page buffers                            -8.1     1    23    2   21    0  g_pagebuf[1].u_pagebuf.ref_s2_valid -> g_verdict[1].u_verdict.queue_free[2]
   emitter                                 55.6     0    18    2   13    3  u_emit.engine[0] -> u_stage.free_pointer[3][7]
+  other                                  102.7     0     7    4    2    0  u_axis_in.g_slot[0].data[0] -> scan_out[16]
   AXI output                             132.2     0     5    0    4    0  u_axis_in.ready_q -> s_axis_tready
   page buffer read                       157.5     -    15    0   14    0  g_pagebuf[0] g_buf[1] rd_out[75] -> u_emit.g_entry[0].data[75]
   staging buffer read                    261.8     -    12    0   11    0  u_stage.g_ram[1] rd_out[121] -> u_emit.g_entry[3].data[121]
   spine                                  309.3     0    13    0   13    0  u_distrib.target_buffer -> u_axis_in.pad_active
 
-The boundary class is the scan chains of engines 2 and 3 in the functional
-mode: the cluster passes their scan pins straight from the north edge to the
+The boundary class is led by the scan chains of engines 2 and 3 in the
+functional mode: the cluster passes their scan pins straight from the north edge to the
 engines in the south corners, about 250 um of wire within the 167 ps that
 the 500 ps port budget and the engine's 667 ps share leave at 1.111 ns. No
 functional boundary path misses. The AXI input class is the injection take

@@ -55,3 +55,8 @@ e900-pad2,18c06c9,engine,global route,0.0281,0.0,0.0103,0,,9612,token queue flop
 e900-final,18c06c9,engine,finish,0.0342,0.0,0.0102,0,0,9612,flow's final report at 1.111 ns; SLVT 16.71%; same DEF at 6 and 8 threads
 c900-final,18c06c9,cluster,finish,0.0675,0.0,0.0124,0,0,88829,flow's final report at 1.111 ns with the 900 MHz engine views; SLVT 1.00%
 own-900,7c2133f,both,own checks,0.0342,0.0,0.0102,,,,all own checks pass; flat timing 900 MHz func setup 34.2 ps at SS and hold 10.2 ps at FF; 800 MHz setup 173.2 ps; boundary skew 10.6 ps at SS and 15.5 ps at FF
+record-7c2133f,7c2133f,engine,sign-off,0.1814,0.0,0.0096,0,0,6135,signoff run --record: SIGNOFF PASS (28 passed); mutants 26/30 and 17/20; IR 0.31%; power 102.0 mW
+record-7c2133f,7c2133f,cluster,sign-off,0.2042,0.0,0.0124,0,0,6355,signoff run --record: SIGNOFF PASS (29 passed); mutants 26/30 and 20/20; IR 0.98%; power 506.2 mW
+record-7c2133f,7c2133f,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,signoff run --record: SIGNOFF FAIL on bench gatesim coverage and mutants alone (silence run page 20 at 2049 cycles against 2048); IR 0.34%; power 109.9 mW
+record-7c2133f,7c2133f,cluster_900,sign-off,0.0652,0.0,0.0124,0,0,6355,signoff run --record: SIGNOFF OPEN (24 passed) with the silence run rows and levels open; IR 1.05%; power 542.0 mW
+probe-silence,7c2133f,cluster,bench replay,,,,,,,silence run replayed at seven periods: page 20 at 2042 to 2072 cycles and over 2048 from 1.111 ns down

@@ -4,33 +4,68 @@ cluster,bench_cycles,22719
 cluster,bench_input_bytes_per_cycle,16
 cluster,bench_near_full_bytes_per_cycle,16
 cluster,bench_stored_bytes_per_cycle,16
-cluster,cell_area_um2,6673.81
+cluster,cell_area_um2,6354.62
 cluster,core_area_um2,54517.5
 cluster,die_area_um2,123077
 cluster,excepted_endpoints,1672
 cluster,exceptions,14
-cluster,hold_slack_ns,0.012223
+cluster,hold_slack_ns,0.012367
 cluster,max_delays_ns,1.25
 cluster,period_ns,1.25
-cluster,power_mw,506.097
-cluster,setup_slack_ns,0.070843
-cluster,synth_cells,26188
-cluster,timed_endpoints,26714
-cluster,wire_length_um,585484
+cluster,power_mw,506.165
+cluster,setup_slack_ns,0.20423
+cluster,synth_cells,26274
+cluster,timed_endpoints,26742
+cluster,wire_length_um,557041
+cluster_900,bench_clash_bytes_per_cycle,16
+cluster_900,bench_cycles,23048
+cluster_900,bench_input_bytes_per_cycle,16
+cluster_900,bench_near_full_bytes_per_cycle,16
+cluster_900,bench_stored_bytes_per_cycle,16
+cluster_900,cell_area_um2,6354.62
+cluster_900,core_area_um2,54517.5
+cluster_900,die_area_um2,123077
+cluster_900,excepted_endpoints,1672
+cluster_900,exceptions,14
+cluster_900,hold_slack_ns,0.012367
+cluster_900,max_delays_ns,2.361
+cluster_900,period_ns,1.111
+cluster_900,power_mw,542.018
+cluster_900,setup_slack_ns,0.06523
+cluster_900,synth_cells,26274
+cluster_900,timed_endpoints,26742
+cluster_900,wire_length_um,557041
 engine,bench_clash_bytes_per_cycle,16
 engine,bench_cycles,22719
 engine,bench_input_bytes_per_cycle,16
 engine,bench_near_full_bytes_per_cycle,16
 engine,bench_stored_bytes_per_cycle,16
-engine,cell_area_um2,6005.63
+engine,cell_area_um2,6134.61
 engine,core_area_um2,15757.2
 engine,die_area_um2,16319.2
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.010646
+engine,hold_slack_ns,0.009565
 engine,period_ns,1.25
-engine,power_mw,101.906
-engine,setup_slack_ns,0.054876
-engine,synth_cells,33961
-engine,timed_endpoints,20261
-engine,wire_length_um,297596
+engine,power_mw,102.037
+engine,setup_slack_ns,0.181414
+engine,synth_cells,34921
+engine,timed_endpoints,20322
+engine,wire_length_um,312363
+engine_900,bench_clash_bytes_per_cycle,16
+engine_900,bench_cycles,23048
+engine_900,bench_input_bytes_per_cycle,16
+engine_900,bench_near_full_bytes_per_cycle,16
+engine_900,bench_stored_bytes_per_cycle,16
+engine_900,cell_area_um2,6134.61
+engine_900,core_area_um2,15757.2
+engine_900,die_area_um2,16319.2
+engine_900,excepted_endpoints,0
+engine_900,exceptions,2
+engine_900,hold_slack_ns,0.009565
+engine_900,period_ns,1.111
+engine_900,power_mw,109.9
+engine_900,setup_slack_ns,0.042414
+engine_900,synth_cells,34921
+engine_900,timed_endpoints,20322
+engine_900,wire_length_um,312363
