@@ -78,10 +78,13 @@ Where the figures come from
 ===========================
 
 Every measured figure below comes from the release sign-off run of release
-1.0, one ``make signoff`` run from a clean clone of commit 907c695 with the
+1.1, one ``make signoff`` run from a clean clone of commit 01f31dc with the
 release bars, which is recorded in the run record *Release sign-off run,
-commit 907c695*. The sign-off command gives SIGNOFF PASS at both levels in
-that run. The tables are written from that run's build folder by
+commit 01f31dc*. The sign-off command gives SIGNOFF PASS at both levels at
+800 MHz. At 900 MHz every check passes but those that run the testbench,
+which stand open (see Sign-off status). The clock, power and drop figures
+are those of the 800 MHz configurations, and the port slack is given for
+both grades. The tables are written from that run's build folder by
 ``scripts/integration_figures.py``, and you can write them again from any
 later build with ``make integration-figures BUILD=folder COMMIT=hash``. Each
 table names its part of the run with one of the short names below.
@@ -504,5 +507,9 @@ estimates:
 Sign-off status
 ===============
 
-The README states whether each level is signed off. Every target that is not
-met yet stands in ``signoff/pending`` with its figure and cause.
+The README states whether each level is signed off at each grade. Every
+target that is not met yet stands in ``signoff/pending`` with its figure and
+cause. At 900 MHz the testbench's silence run leaves one page 2,049 cycles
+after its first beat, against the 2,048 cycles that the page buffers are
+planned for (Keelback-CMP design plan, section Page buffers), so that grade
+is not signed off. Its timing is met at both levels.
