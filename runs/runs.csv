@@ -60,3 +60,7 @@ record-7c2133f,7c2133f,cluster,sign-off,0.2042,0.0,0.0124,0,0,6355,signoff run -
 record-7c2133f,7c2133f,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,signoff run --record: SIGNOFF FAIL on bench gatesim coverage and mutants alone (silence run page 20 at 2049 cycles against 2048); IR 0.34%; power 109.9 mW
 record-7c2133f,7c2133f,cluster_900,sign-off,0.0652,0.0,0.0124,0,0,6355,signoff run --record: SIGNOFF OPEN (24 passed) with the silence run rows and levels open; IR 1.05%; power 542.0 mW
 probe-silence,7c2133f,cluster,bench replay,,,,,,,silence run replayed at seven periods: page 20 at 2042 to 2072 cycles and over 2048 from 1.111 ns down
+release-01f31dc,01f31dc,engine,sign-off,0.1814,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)
+release-01f31dc,01f31dc,cluster,sign-off,0.2042,0.0,0.0124,0,0,6355,make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); own checks all pass
+release-01f31dc,01f31dc,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF FAIL on the pending rows alone (silence run page 20 at 2049 cycles); 25 passed
+release-01f31dc,01f31dc,cluster_900,sign-off,0.0652,0.0,0.0124,0,0,6355,make signoff from a clean clone with the release bars: SIGNOFF FAIL on the pending rows alone and levels; 25 passed; 76 minutes in all
