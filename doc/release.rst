@@ -3,9 +3,135 @@ Keelback-CMP release notes
 =============================
 
 Keelback-CMP is the inline LZ compress-and-verify cluster of a storage
-offload chip, built on ASAP7 at 800 MHz as two hardened levels: the engine
+offload chip, built on ASAP7 as two hardened levels: the engine
 (``cmp_engine``), placed four times, and the cluster (``cmp_cluster``), which
-the chip places eight times.
+the chip places eight times. Release 1.0 runs at 800 MHz. Release 1.1 adds a
+900 MHz speed grade from the same RTL and one layout of each level.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 01f31dc of the repository, with the annotated tag
+``v1.1`` on the commit that adds these notes. The commits after 01f31dc up to
+the tag change only documents, run records and layout pictures.
+
+What changed
+------------
+
+- A 900 MHz speed grade (``clk_core`` at 1.111 ns, one eighth of DDR5-7200)
+  from the same RTL and one layout of each level. Its constraints
+  (``constraints/engine_func_900.sdc``, ``constraints/cluster_func_900.sdc``)
+  equal those of 800 MHz but for the period, the engine's port share (667 ps,
+  60% of the period) and the bounds of the resets and crossings (one core
+  period). Its design descriptions (``designs/*_900.json``) and sign-off
+  configurations (``signoff/engine_900.toml``, ``signoff/cluster_900.toml``)
+  include the grade's limits, and ``cluster_900`` judges the engine's
+  900 MHz run in its ``levels`` check.
+- Synthesis and layout close both levels against the 900 MHz constraints.
+  The 800 MHz constraints are those of release 1.0 and serve that grade's
+  sign-off on the same layout. The engine's placement pads the decompressor's
+  token queue by two sites a side, which the netlist synthesized for
+  1.111 ns needs to route.
+- ``make signoff`` runs the four configurations and the own checks at both
+  grades (``own-flat-timing-900`` beside ``own-flat-timing``), CI runs the
+  early sign-off of the two new configurations, and ``make handoff`` carries
+  both grades' SDC.
+- ``make path-classes-engine`` and ``path-classes-cluster`` report the worst
+  paths by class with their depth and Vt mix.
+- The RTL, the testbench, the reference model and the macro models are those
+  of release 1.0. The shared parts of each level's configurations moved into
+  ``signoff/engine_layout.toml`` and ``signoff/cluster_layout.toml``.
+
+Rebuilding
+----------
+
+Check out the tag, link ``build/`` to an empty folder and run::
+
+    make signoff PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
+
+This rebuilds both levels and their hand-off views as for release 1.0, runs
+the sign-off command on ``engine``, ``cluster``, ``engine_900`` and
+``cluster_900`` in that order, and runs the own checks. It took 76
+minutes on this machine. The engine's layout came out the same at 6 and 8
+threads.
+
+To rebuild release 1.0, check out ``v1.0`` instead and run the command that
+its own notes below give. Its layout and hand-off views rebuild unchanged
+(the engine's final report gave +40.1 ps at 1.25 ns in a rebuild of the tag
+for this release). Its sign-off's ``lock`` check compares the checkout with
+the specification's locked files of the day, which now hold the 900 MHz
+limits files that the tag predates, so on the tag that check now fails
+alone (``signoff lock`` on a checkout of ``v1.0``).
+
+Sign-off
+--------
+
+The release run of 01f31dc (run record *Release sign-off run, commit
+01f31dc*) gave these verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+   * - ``engine`` (800 MHz)
+     - SIGNOFF PASS, 29 checks passed
+     - +181.4 ps
+     - +9.6 ps
+     - 102.0 mW
+   * - ``cluster`` (800 MHz)
+     - SIGNOFF PASS, 30 checks passed
+     - +204.2 ps
+     - +12.4 ps
+     - 506.2 mW
+   * - ``engine_900``
+     - SIGNOFF FAIL under the release bars, on the open rows alone (bench, coverage, mutants, gate simulation); 25 checks passed
+     - +42.4 ps
+     - +9.6 ps
+     - 109.9 mW
+   * - ``cluster_900``
+     - SIGNOFF FAIL under the release bars, on the open rows alone (bench, coverage, mutants, gate simulation, levels); 25 checks passed
+     - +65.2 ps
+     - +12.4 ps
+     - 542.0 mW
+
+Every own check passed: flat timing across the hierarchy at 1.25 ns (setup
++173.2 ps at SS, hold +10.2 ps at FF) and at 1.111 ns (setup +34.2 ps, hold
++10.2 ps), with the engines' port registers within 10.6 ps of the cluster's
+at SS and 15.5 ps at FF, scan shift of all 20 chains, the four-state reset,
+utilization, channels, the Vt mix (SLVT 16.71% of the engine's instances,
+1.00% of the cluster's) and withdrawn cells (none). The 800 MHz grade is
+signed off. The 900 MHz grade is not: its rows in ``signoff/pending`` name
+the silence run below, and the release bars refuse any open row.
+
+Known limitations
+-----------------
+
+Those of release 1.0 below still stand, since the RTL and the testbench are
+unchanged. The speed grade adds these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Effect
+     - Record
+   * - page latency at 900 MHz
+     - In the silence run, the eighth page after the last of three injected
+       second passes leaves 2,049 cycles after its first beat, one over the
+       2,048-cycle bound (2,045 at 800 MHz), because the ``INJECT`` writes
+       hold the input for a fixed time in the register domain. The
+       900 MHz grade is not signed off while that stands.
+     - run record *Closure of both levels at 1.111 ns*; ``signoff/pending``
+   * - core reset minimum at 900 MHz
+     - The testbench holds the core reset for 33 ``clk_core`` cycles at
+       either grade, which at 900 MHz is 36.7 ns, under the 41.1 ns
+       (37 cycles) that the specification gives there. No run tests the core
+       reset at exactly its 900 MHz minimum.
+     - Keelback-CMP interface specification, section Resets
 
 Release 1.0
 ===========
@@ -47,7 +173,7 @@ They are rebuilt as described below, and the Keelback-CMP integration notes
 describe them.
 
 Rebuilding
-==========
+----------
 
 Check out the tag, link ``build/`` to an empty folder and run::
 
@@ -62,7 +188,7 @@ command. The tools that it needs and their versions are listed in the tools
 folder's README.
 
 Sign-off
-========
+--------
 
 The release run of 907c695 (run record *Release sign-off run, commit
 907c695*) gave these verdicts.
@@ -92,7 +218,7 @@ shift of all 20 chains, the four-state reset, utilization, channels, the Vt
 mix and withdrawn cells. No row stands in ``signoff/pending``.
 
 Known limitations
-=================
+-----------------
 
 These items are open. None is a sign-off item, and each has its record.
 
