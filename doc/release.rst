@@ -12,8 +12,9 @@ Release 1.1
 ===========
 
 Release 1.1 is commit 01f31dc of the repository, with the annotated tag
-``v1.1`` on the commit that adds these notes. The commits after 01f31dc up to
-the tag change only documents, run records and layout pictures.
+``v1.1`` on the commit that records its CI run. The commits after 01f31dc up
+to the tag change only documents and run records. CI (``.ci/run`` in a fresh
+clone with an empty HOME) passed 19 of 19 checks.
 
 What changed
 ------------

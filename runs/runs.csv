@@ -64,3 +64,4 @@ release-01f31dc,01f31dc,engine,sign-off,0.1814,0.0,0.0096,0,0,6135,make signoff 
 release-01f31dc,01f31dc,cluster,sign-off,0.2042,0.0,0.0124,0,0,6355,make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); own checks all pass
 release-01f31dc,01f31dc,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF FAIL on the pending rows alone (silence run page 20 at 2049 cycles); 25 passed
 release-01f31dc,01f31dc,cluster_900,sign-off,0.0652,0.0,0.0124,0,0,6355,make signoff from a clean clone with the release bars: SIGNOFF FAIL on the pending rows alone and levels; 25 passed; 76 minutes in all
+ci-a580f52,a580f52,both,ci,,,,,,,"CI 19 of 19 passed, empty HOME, fresh clone (13 minutes)"
