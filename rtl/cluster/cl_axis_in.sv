@@ -28,7 +28,9 @@ module cl_axis_in (
   output logic [11:0]  beat_limit,
   output logic [1:0]   beat_inject_mask,
   output logic [1:0]   beat_inject_passes,
-  input  logic         beat_ready
+  input  logic         beat_ready,
+
+  input  logic [7:0]   buffer_free
 );
 
   logic        ready_q;
@@ -39,6 +41,13 @@ module cl_axis_in (
   logic [7:0]  accept_count;
   logic        accept_drop;
   logic [1:0]  accept_engine;
+  logic        accept_buffer;
+  logic [7:0]  count_next;
+  logic        drop_next;
+  logic [1:0]  engine_next;
+  logic        buffer_next;
+  logic        first_next;
+  logic        target_free;
   logic        accept_first;
   logic        accept_final;
   logic        accept_pad;
@@ -79,23 +88,45 @@ module cl_axis_in (
                        (inject_engine == accept_engine);
   assign take_passes = inject_take ? ((inject_passes == 2'd1) ? 2'd1 : 2'd2) : 2'd0;
 
+  // Frame state after this cycle's beat
+  always_comb begin
+    count_next  = accept_count;
+    drop_next   = accept_drop;
+    engine_next = accept_engine;
+    buffer_next = accept_buffer;
+    if (accept) begin
+      if (accept_drop) begin
+        drop_next = !s_axis_tlast;
+      end else if (s_axis_tlast || accept_final) begin
+        count_next  = 8'd0;
+        drop_next   = !s_axis_tlast;
+        engine_next = accept_engine + 2'd1;
+        buffer_next = accept_buffer ^ (accept_engine == 2'd3);
+      end else begin
+        count_next = accept_count + 8'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_count  <= 8'd0;
       accept_drop   <= 1'b0;
       accept_engine <= 2'd0;
-    end else if (accept) begin
-      if (accept_drop) begin
-        accept_drop <= !s_axis_tlast;
-      end else if (s_axis_tlast || accept_final) begin
-        accept_count  <= 8'd0;
-        accept_drop   <= !s_axis_tlast;
-        accept_engine <= accept_engine + 2'd1;
-      end else begin
-        accept_count <= accept_count + 8'd1;
-      end
+      accept_buffer <= 1'b0;
+    end else begin
+      accept_count  <= count_next;
+      accept_drop   <= drop_next;
+      accept_engine <= engine_next;
+      accept_buffer <= buffer_next;
     end
   end
+
+  // Hold a page's first beat at the pins until its page buffer is free.
+  // A beat parked in the slice would start the page's latency while the buffer still drains.
+  // The buffer cannot turn busy again before this beat reaches the distributor.
+  assign first_next  = (count_next == 8'd0) && !drop_next;
+  assign target_free = buffer_free[{engine_next, buffer_next}];
 
   // Write each slot straight from the pins behind its own clock gate
   for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -158,7 +189,7 @@ module cl_axis_in (
         read_slot             <= !read_slot;
       end
       occupancy   <= occupancy_next;
-      ready_q     <= (occupancy_next <= 2'd1);
+      ready_q     <= (occupancy_next <= 2'd1) && (!first_next || target_free);
       input_stall <= s_axis_tvalid && !ready_q;
     end
   end

@@ -199,7 +199,8 @@ module cmp_cluster (
     .beat_limit         (beat_limit),
     .beat_inject_mask   (beat_inject_mask),
     .beat_inject_passes (beat_inject_passes),
-    .beat_ready         (beat_ready)
+    .beat_ready         (beat_ready),
+    .buffer_free        (buffer_free)
   );
 
   cl_distrib u_distrib (
