@@ -1,0 +1,30 @@
+# Input stream slice unit test
+
+HERE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(HERE)/../../..)
+include $(ROOT)/tools/tools.mk
+
+BUILD := $(ROOT)/build/unit/axis_in
+SEED ?= 1
+
+SUPPORT := $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
+           $(ROOT)/rtl/common/clock_gate.sv
+
+.PHONY: test mutant
+test:
+	mkdir -p $(BUILD)
+	printf '%s\n' $(HERE)/tb_cl_axis_in.sv $(SUPPORT) $(ROOT)/rtl/cluster/cl_axis_in.sv > $(BUILD)/files.f
+	$(call simulate,$(BUILD)/files.f,tb_cl_axis_in,--seed $(SEED))
+
+# A copy of the slice whose first beats never wait for their buffer must fail the hold check
+mutant:
+	mkdir -p $(BUILD)/mutant
+	sed "s/assign target_free *= .*;/assign target_free = 1'b1;/" $(ROOT)/rtl/cluster/cl_axis_in.sv > $(BUILD)/mutant/cl_axis_in.sv
+	grep -q "assign target_free = 1'b1;" $(BUILD)/mutant/cl_axis_in.sv || { echo "axis_in: the hold was not found in the slice"; exit 1; }
+	printf '%s\n' $(HERE)/tb_cl_axis_in.sv $(SUPPORT) $(BUILD)/mutant/cl_axis_in.sv > $(BUILD)/mutant/files.f
+	@echo "axis_in: the slice without the hold must fail"
+	if $(call simulate,$(BUILD)/mutant/files.f,tb_cl_axis_in,--seed $(SEED)) > $(BUILD)/mutant/run.log 2>&1; then \
+	  tail -n 5 $(BUILD)/mutant/run.log; echo "axis_in: the bench passes without the hold"; exit 1; \
+	fi
+	grep "hold check failed" $(BUILD)/mutant/run.log || { tail -n 20 $(BUILD)/mutant/run.log; echo "axis_in: the bench fails, but not on the hold check"; exit 1; }
+	sed -n 's/^[0-9]* passed, \([0-9]*\) failed$$/axis_in: the slice without the hold fails the hold check, with \1 failures in all/p' $(BUILD)/mutant/run.log
