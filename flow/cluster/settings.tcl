@@ -67,6 +67,10 @@ set clock_layers M4-M7
 # hold only the stream and register pins at the die's edges
 set layer_adjustments {M2-M4 0.25 M5-M7 0.10}
 set place_density 0.60
+
+# Pad the page buffer controllers by a site a side, because they crowd the ends of the buffer groups,
+# where the wires to the centre column turn round the macros (two edges one track over at global route)
+set padded_cells {g_pagebuf* 1}
 set chain_ports {clk_core {16 17 18} clk_reg {19}}
 
 # Clock tree
