@@ -93,6 +93,24 @@ ones on every beat except the last beat of form 0 and 1, where bit ``j`` is
 set for each byte ``j`` below ``((L - 1) mod 16) + 1`` of a packed length
 ``L``. The bytes that ``m_axis_tkeep`` leaves out are zero.
 
+Input flow
+==========
+
+Page ``k`` after a core reset goes to page buffer ``(k / 4) mod 2`` of engine
+``k mod 4``. A buffer is busy from its page's first beat until the page has
+its verdict and waits for the emitter, or, for a stored page, until the
+emitter has read it. ``s_axis_tready`` is low for a page's first beat while
+that page's buffer is busy, and rises at most two cycles after the buffer is
+free. Once a page's first beat is accepted, ``s_axis_tready`` stays high to
+the page's last beat. Beats that are dropped after a page without ``tlast``
+are never held.
+
+A short page is padded inside the cluster at one beat a cycle. The input
+slice holds two beats, so while the padding runs it takes the next two
+beats and then holds ``s_axis_tready`` low until the padding ends, whatever
+the buffers' state. A page that follows a short page therefore starts its
+latency up to 255 cycles early.
+
 Register port
 =============
 

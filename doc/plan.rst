@@ -466,7 +466,12 @@ stalls only when the buffer for the next page still holds an unfinished page,
 so pages stay in order without a reorder buffer. A buffer counts as
 unfinished until its page has its verdict and has entered the engine's queue
 of four finished pages that wait for the emitter, so with the output held the
-input also stalls once that queue is full. A page is streamed to its
+input also stalls once that queue is full. The input slice holds
+``s_axis_tready`` low for a page's first beat until that page's buffer is
+free, so a waiting page waits at the pins and not in the slice, and its
+latency starts with a beat that the buffer can take at once. The hold reads
+the buffer's state a cycle ahead, which costs two cycles a page only when the
+buffer was still busy. A page is streamed to its
 engine only after it has fully arrived, and the compress stream never pauses
 inside a page except for ``cmp_ready``.
 
@@ -1060,8 +1065,10 @@ second pass and holds the buffer longer, so the input stalls for a while.
 The testbench lets the seven pages after a second pass share its allowance,
 and the page after them must meet 2,048 cycles again. In the silence run,
 whose three ``INJECT`` writes each hold the input for a fixed time in the
-register domain, that page (page 20) leaves 2,045 cycles after its first
-beat at 800 MHz and 2,049 at 900 MHz. Its latency grows with the core clock,
-as replays of the run at other periods show (run record *Closure of both
-levels at 1.111 ns*), so at 900 MHz the bound is one cycle short there, and
-the 900 MHz grade is not signed off while that stands.
+register domain, that page (page 20) left 2,045 cycles after its first beat
+at 800 MHz and 2,049 at 900 MHz while the input slice still took a page's
+first beat before its buffer was free. Of those cycles, 77 were spent by the
+first beat in the slice, waiting for the buffer of page 12, which was stored
+after two mismatches. With the first beat held at the pins the page leaves
+1,971 cycles after its first beat at both grades (run record *Input hold for
+busy page buffers*).
