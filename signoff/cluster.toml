@@ -8,6 +8,8 @@ name = "cmp_engine"
 lef = "build/pnr/engine/cmp_engine.lef"
 gds = "build/pnr/engine/final.gds"
 lib = { slow = "build/pnr/engine/cmp_engine_SS.lib", typical = "build/pnr/engine/cmp_engine_TT.lib", fast = "build/pnr/engine/cmp_engine_FF.lib" }
+# The levels check and the engines' power come from the engine's sign-off run of the same grade
+report = "build/signoff/engine/report.json"
 
 [[mode]]
 name = "func"
