@@ -65,3 +65,10 @@ release-01f31dc,01f31dc,cluster,sign-off,0.2042,0.0,0.0124,0,0,6355,make signoff
 release-01f31dc,01f31dc,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF FAIL on the pending rows alone (silence run page 20 at 2049 cycles); 25 passed
 release-01f31dc,01f31dc,cluster_900,sign-off,0.0652,0.0,0.0124,0,0,6355,make signoff from a clean clone with the release bars: SIGNOFF FAIL on the pending rows alone and levels; 25 passed; 76 minutes in all
 ci-a580f52,a580f52,both,ci,,,,,,,"CI 19 of 19 passed, empty HOME, fresh clone (13 minutes)"
+input-hold-3c79f9f,3c79f9f,cluster,global route check,0.0438,0.0,,2 edges,,,first layout with the input hold: two edges one track over at the south buffer group's end
+input-hold-3c79f9f,3c79f9f,cluster,global route check,0.0593,0.0,,0,,,buffer end halo 2 um (not kept)
+input-hold-3c79f9f,3c79f9f,cluster,route,0.0868,0.0,0.0123,0,0,,page buffer controllers padded by a site a side (kept); flow's final report at 1.111 ns
+input-hold-3c79f9f,3c79f9f,engine,sign-off,0.1814,0.0,0.0096,0,0,6135,SIGNOFF PASS (29 passed); layout of release 1.1
+input-hold-3c79f9f,3c79f9f,cluster,sign-off,0.2411,0.0,0.0122,0,0,6438,SIGNOFF PASS (29 passed) with --record; a first run failed levels on the 900 MHz engine run
+input-hold-3c79f9f,3c79f9f,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,SIGNOFF PASS (29 passed); silence run page 20 at 1971 cycles
+input-hold-3c79f9f,3c79f9f,cluster_900,sign-off,0.1021,0.0,0.0122,0,0,6438,SIGNOFF PASS (29 passed) with --record
