@@ -92,3 +92,13 @@ BUILD ?= build
 integration-figures:
 	@test -n "$(COMMIT)" || { echo "integration-figures: give COMMIT=hash of the build"; exit 1; }
 	python3 scripts/integration_figures.py --build $(BUILD) --commit $(COMMIT) --out doc/integration_figures.rst
+
+# Listed miss: behind two one-beat pages, a page of literal runs leaves 2,112 cycles after its first beat,
+# because its first beat waits in the input slice while both short pages are padded
+KNOWN_MISS := build/known_miss
+.PHONY: known-miss-short-pages
+known-miss-short-pages:
+	mkdir -p $(KNOWN_MISS)
+	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tb/token_decoder.sv tb/cmp_cluster_tb.sv \
+	  > $(KNOWN_MISS)/files.f
+	$(call simulate,$(KNOWN_MISS)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.111 +cases=tests/cases/short_pages)
