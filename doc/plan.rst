@@ -468,10 +468,12 @@ unfinished until its page has its verdict and has entered the engine's queue
 of four finished pages that wait for the emitter, so with the output held the
 input also stalls once that queue is full. The input slice holds
 ``s_axis_tready`` low for a page's first beat until that page's buffer is
-free, so a waiting page waits at the pins and not in the slice, and its
-latency starts with a beat that the buffer can take at once. The hold reads
-the buffer's state a cycle ahead, which costs two cycles a page only when the
-buffer was still busy. A page is streamed to its
+free, so a page that waits for its buffer waits at the pins and not in the
+slice. The hold reads the buffer's state a cycle ahead, which costs two
+cycles a page only when the buffer was still busy. It does not cover short
+pages: while a short page is padded the slice still takes the next two
+beats, and a first beat among them waits behind the padding (interface
+specification, section Input flow). A page is streamed to its
 engine only after it has fully arrived, and the compress stream never pauses
 inside a page except for ``cmp_ready``.
 
@@ -1057,9 +1059,13 @@ The verdict bound holds with room to spare. The worst last token is a
 259-byte match that becomes final with the last group, about 5 cycles after
 that group entered the engine. It reaches the token queue a cycle or two
 later, leaves the queue's head within 5 cycles and is rebuilt in 33 cycles at
-8 bytes per cycle, about 45 cycles in all. With ``m_axis_tready`` high and
-no mismatch, every page's last beat therefore leaves within 2,048 cycles of
-its first beat, which the workload and silence runs check. A mismatch adds a
+8 bytes per cycle, about 45 cycles in all. With ``m_axis_tready`` high,
+no mismatch and no short page ahead of it, every page's last beat therefore
+leaves within 2,048 cycles of its first accepted beat, which the workload
+and silence runs check. A first beat that waits in the input slice behind
+the padding of short pages starts its latency early, and a page of literal
+runs behind two one-beat pages leaves 2,112 cycles after its first accepted
+beat, a listed miss (``make known-miss-short-pages``). A mismatch adds a
 second pass and holds the buffer longer, so the input stalls for a while.
 
 The testbench lets the seven pages after a second pass share its allowance,
@@ -1070,5 +1076,10 @@ at 800 MHz and 2,049 at 900 MHz while the input slice still took a page's
 first beat before its buffer was free. Of those cycles, 77 were spent by the
 first beat in the slice, waiting for the buffer of page 12, which was stored
 after two mismatches. With the first beat held at the pins the page leaves
-1,971 cycles after its first beat at both grades (run record *Input hold for
-busy page buffers*).
+1,971 cycles after its first accepted beat at both grades (run record *Input
+hold for busy page buffers*). Its last beat leaves in the same cycle as
+before, so counted from the cycle in which the sender first offers its first
+beat the page still takes 2,043 cycles at 800 MHz and 2,047 at 900 MHz, and
+that figure still grows as the clock rises (2,051 at 1.1 ns). Its cause is
+page 12's buffer, which a page stored after two mismatches holds until its
+emission ends.
