@@ -345,3 +345,91 @@ measured size without margin, as the plan says, and not a derived one.
        byte mask 1 followed by packer-paced random pages, which fails the
        no-stall check with 102 cycles of packer stall and is kept as a
        listed miss outside the unit bench's passing runs
+
+Input hold after release 1.1
+============================
+
+The input slice was changed after release 1.1 so that it holds a page's
+first beat at the pins until the page's buffer is free. The change was
+reviewed by one reviewer who had no part in it, with the requirements, the
+plan, the interface specification, the RTL of the slice and the units
+around it, and the testbench. The reviewer worked cases through the slice
+and the distributor cycle by cycle, ran the testbench before and after the
+change at 1.25, 1.111, 1.1 and 1.0 ns, ran a bench of the slice and the
+distributor, and synthesized both versions. Findings H1 to H4 come from
+that review.
+
+The slice was found right for these cases: reset and the first beats after
+it, back-to-back full pages with free buffers (one beat a cycle), a busy
+buffer that turns free (the first beat is taken two cycles later than
+before), the buffer that the hold checks against the one that the
+distributor writes for pages of 1 to 300 beats with and without ``tlast``,
+a core reset at random and in the cycle the hold releases, dropped beats,
+register writes that land while a first beat is held, and the
+``INPUT_STALLS`` count. Not covered: hold at FF on the new paths, scan
+shift and four-state runs of the new netlist (the own checks of the release
+run cover them), and a race of an ``INJECT`` write against the held beat
+beyond the testbench's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - In the silence run the last beat of page 20 leaves in the same
+       cycle before and after the change. Only the cycle in which its first
+       beat is accepted moves, by 78 cycles. Counted from the cycle in
+       which the sender first offers that beat, the page takes 2,043 cycles
+       at 1.25 ns, 2,047 at 1.111 ns and 2,051 at 1.1 ns, so the margin seen
+       by the sender is one cycle at 900 MHz and still shrinks as the clock
+       rises. The cause is the buffer of page 12, which is stored after two
+       mismatches and holds the buffer until its emission ends.
+     - medium
+     - The interface specification now states the latency bound and that
+       it runs from the first accepted beat, and the plan gives the figures
+       from the sender's side. The cause is not changed in this release.
+     - the silence run, which counts from the accepted beat; the run record
+       *Input hold for busy page buffers*
+   * - H2
+     - Seven full pages, two one-beat pages, then a page of literal runs,
+       with ``m_axis_tready`` high and no mismatch. The slice takes the two
+       short pages' beats and the third page's first beat while the first
+       short page is padded. That beat waits about 510 cycles behind both
+       paddings, and the page leaves 2,112 cycles after it, over the
+       2,048-cycle bound. The same happens without the change. A page that
+       packs to 220 words gives 2,079 cycles, a random page 2,082.
+     - medium
+     - Open. The specification states that a first beat can wait behind
+       the padding of short pages, and the plan's bound leaves such pages
+       out. A fix would also hold a first beat while a short page is being
+       padded, at two cycles a short page.
+     - ``make known-miss-short-pages``, which runs the case
+       ``tests/cases/short_pages`` and fails on that page, a listed miss
+   * - H3
+     - Three statements of the specification's new section on input flow
+       fail around short pages. A full page after a one-beat page has two
+       beats accepted and then ``s_axis_tready`` low for about 253 cycles
+       in mid-page. A full page behind a one-beat and a two-beat page waits
+       255 cycles at the pins with its buffer free. Two one-beat pages in a
+       row make its first beat wait about 510 cycles, not 255. The page
+       number counts the pages that the cluster frames, not those sent.
+     - low
+     - The section was reworded with the padding exception on each
+       statement and the pages numbered as framed.
+     - the unit bench of the input slice (short pages, dropped beats,
+       holds and the random runs)
+   * - H4
+     - After synthesis against 1.111 ns, the cluster's worst path is
+       ``s_axis_tvalid`` to the slice's ready register, -143 ps with ideal
+       clocks through 10 cells (5 before), because the hold adds the choice
+       of the next page's buffer behind the pins.
+     - low
+     - None needed. On the routed layout the path has +104.6 ps at SS
+       against the 900 MHz constraints, with 7 of its 11 cells SLVT.
+     - ``make path-classes-cluster`` on the sign-off run's SS parasitics
+       (class AXI input)

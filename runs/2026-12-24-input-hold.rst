@@ -62,7 +62,12 @@ reference model and the testbench are unchanged.
      - 1,971 cycles
 
 The page's output is as before (last beat at cycle 9578 at 1.111 ns), and
-only its first beat is accepted 78 cycles later. All twelve testbench runs
+only its first beat is accepted 78 cycles later. The sender waits those
+cycles at the pins instead, so counted from the cycle in which the sender
+first offers the beat, the page still takes 2,047 cycles at 1.111 ns
+(design review finding H1). The fix moves the start of the latency to the
+first beat that the cluster can store, and leaves the cause, page 12's
+stored emission holding the buffer, as it was. All twelve testbench runs
 pass at both periods on the RTL, the four throughput figures stay at 16.0
 bytes per cycle, and the worst page held to the bound in each run is
 unchanged but for the silence run (1,971 cycles):
@@ -96,6 +101,24 @@ The input slice has a unit bench of its own (``make -C tests/unit/axis_in
 test``), and its second target builds the slice without the hold and
 passes only when the bench fails on it. The release 1.1 slice fails the
 same bench on the hold check.
+
+The design review of the change (Keelback-CMP design review, section Input
+hold after release 1.1) found no fault in the slice's logic. Its finding H2
+is a case that misses the bound before and after the change: behind two
+one-beat pages a page of literal runs leaves 2,112 cycles after its first
+accepted beat, because that beat waits in the slice while both short pages
+are padded. It is kept as a listed miss (``make known-miss-short-pages``)::
+
+  [4421000] ERROR page 9 left 2112 cycles after its first beat, bound 2048
+  BENCH FAIL: 1 faults in run inject
+
+Its finding H4 put the cluster's worst synthesized path at
+``s_axis_tvalid`` to the slice's ready register. On the routed layout the
+path has +104.6 ps at SS against the 900 MHz constraints (``make
+path-classes-cluster`` on the sign-off run's SS parasitics)::
+
+  class        worst ps   < 0 depth  LVT  RVT SLVT  worst path
+  AXI input       104.6     0    11    4    0    7  s_axis_tvalid -> u_axis_in.ready_q$_SDFF_PP0_/D
 
 Layout
 ======
