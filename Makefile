@@ -84,7 +84,8 @@ signoff: handoff layout-pictures
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml $(SIGNOFF_ARGS) --out build/signoff/$(config); echo $$? > build/signoff/$(config).status;)
 	$(MAKE) -k own-signoff; echo $$? > build/signoff/own.status
 	@echo "signoff: exit codes $(foreach config,$(SIGNOFF_CONFIGS),$(config) $$(cat build/signoff/$(config).status),) own checks $$(cat build/signoff/own.status)"
-	@test "$$(cat $(foreach config,$(SIGNOFF_CONFIGS) own,build/signoff/$(config).status) | tr -d '\n')" = "$(foreach config,$(SIGNOFF_CONFIGS) own,0)"
+	@awk '$$0 != "0" { bad = 1 } END { exit bad || NR != $(words $(SIGNOFF_CONFIGS) own) }' \
+	  $(foreach config,$(SIGNOFF_CONFIGS) own,build/signoff/$(config).status)
 
 # Integration notes' figures from the build folder of a finished make signoff run and the commit it was made from
 BUILD ?= build
