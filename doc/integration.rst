@@ -78,11 +78,10 @@ Where the figures come from
 ===========================
 
 Every measured figure below comes from the release sign-off run of release
-1.1, one ``make signoff`` run from a clean clone of commit 01f31dc with the
+1.1.1, one ``make signoff`` run from a clean clone of commit 3910d8a with the
 release bars, which is recorded in the run record *Release sign-off run,
-commit 01f31dc*. The sign-off command gives SIGNOFF PASS at both levels at
-800 MHz. At 900 MHz every check passes but those that run the testbench,
-which stand open (see Sign-off status). The clock, power and drop figures
+commit 3910d8a*. The sign-off command gives SIGNOFF PASS at both levels at
+both grades. The clock, power and drop figures
 are those of the 800 MHz configurations, and the port slack is given for
 both grades. The tables are written from that run's build folder by
 ``scripts/integration_figures.py``, and you can write them again from any
@@ -509,7 +508,8 @@ Sign-off status
 
 The README states whether each level is signed off at each grade. Every
 target that is not met yet stands in ``signoff/pending`` with its figure and
-cause. At 900 MHz the testbench's silence run leaves one page 2,049 cycles
-after its first beat, against the 2,048 cycles that the page buffers are
-planned for (Keelback-CMP design plan, section Page buffers), so that grade
-is not signed off. Its timing is met at both levels.
+cause. Both grades are signed off at both levels, and the list is empty.
+The input holds a page's first beat at the pins while that page's buffer is
+busy, so your DMA sees ``s_axis_tready`` low at page boundaries when the
+cluster falls behind (Keelback-CMP interface specification, section Input
+flow).

@@ -6,7 +6,111 @@ Keelback-CMP is the inline LZ compress-and-verify cluster of a storage
 offload chip, built on ASAP7 as two hardened levels: the engine
 (``cmp_engine``), placed four times, and the cluster (``cmp_cluster``), which
 the chip places eight times. Release 1.0 runs at 800 MHz. Release 1.1 adds a
-900 MHz speed grade from the same RTL and one layout of each level.
+900 MHz speed grade from the same RTL and one layout of each level, and
+release 1.1.1 signs that grade off.
+
+Release 1.1.1
+=============
+
+Release 1.1.1 is commit 3910d8a of the repository, with the annotated tag
+``v1.1.1`` on a later commit. The commits after 3910d8a up to the tag add a
+listed miss (``make known-miss-short-pages``), fix the exit code of ``make
+signoff``, and change documents and run records. CI (``.ci/run`` in a fresh
+clone with an empty HOME, on commit 41fadee) passed 21 of 21 checks.
+
+What changed
+------------
+
+- The input slice holds a page's first beat at the pins until the page's
+  buffer is free (Keelback-CMP interface specification, section Input flow).
+  A page's latency now starts with a beat that its buffer can take, and the
+  silence run's page 20 leaves 1,971 cycles after its first accepted beat at
+  both grades, against 2,049 at 900 MHz before. Its last beat leaves in the
+  same cycle as before (design review finding H1).
+- The input slice has a unit bench, and the change has a design review
+  (findings H1 to H4).
+- The cluster was laid out again, with its page buffer controllers padded by
+  a site a side. The engine's layout is that of release 1.1.
+- The 800 MHz cluster configuration names the engine's 800 MHz run for its
+  levels check.
+
+Rebuilding
+----------
+
+Check out the tag, link ``build/`` to an empty folder and run::
+
+    make signoff PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
+
+It took 74 minutes on this machine. To rebuild release 1.1 or 1.0, check out
+``v1.1`` or ``v1.0`` and run the command that their notes below give. On
+those tags the last rule of ``make signoff`` ends with exit code 2 even when
+every configuration and own check passes, so read the line that begins with
+``signoff: exit codes``.
+
+Sign-off
+--------
+
+The release run of 3910d8a (run record *Release sign-off run, commit
+3910d8a*) gave these verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+   * - ``engine`` (800 MHz)
+     - SIGNOFF PASS, 29 checks passed
+     - +181.4 ps
+     - +9.6 ps
+     - 102.0 mW
+   * - ``cluster`` (800 MHz)
+     - SIGNOFF PASS, 30 checks passed
+     - +241.1 ps
+     - +12.2 ps
+     - 506.2 mW
+   * - ``engine_900``
+     - SIGNOFF PASS, 29 checks passed
+     - +42.4 ps
+     - +9.6 ps
+     - 109.9 mW
+   * - ``cluster_900``
+     - SIGNOFF PASS, 30 checks passed
+     - +102.1 ps
+     - +12.2 ps
+     - 542.1 mW
+
+Every own check passed: flat timing at 1.25 ns (setup +173.2 ps at SS, hold
++10.2 ps at FF) and at 1.111 ns (setup +34.2 ps, hold +10.2 ps), with the
+engines' port registers within 15.2 ps of the cluster's at SS and 13.8 ps at
+FF, scan shift of all 20 chains, the four-state reset, utilization,
+channels, the Vt mix (SLVT 16.71% of the engine's instances, 0.37% of the
+cluster's) and withdrawn cells (none). Make ended with exit code 2 on the
+fault of its last rule described above.
+
+Known limitations
+-----------------
+
+Those of release 1.1 below still stand, but for the silence run's page
+latency. These are added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Effect
+     - Record
+   * - pages behind short pages
+     - A first beat that the input slice takes while a short page is padded
+       waits behind the padding, and a page of literal runs behind two
+       one-beat pages leaves 2,112 cycles after its first accepted beat.
+     - design review finding H2; ``make known-miss-short-pages``
+   * - latency seen from the sender
+     - Counted from the sender's first offer of its first beat, the silence
+       run's page 20 still takes 2,047 cycles at 900 MHz.
+     - design review finding H1
 
 Release 1.1
 ===========

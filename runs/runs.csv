@@ -72,3 +72,8 @@ input-hold-3c79f9f,3c79f9f,engine,sign-off,0.1814,0.0,0.0096,0,0,6135,SIGNOFF PA
 input-hold-3c79f9f,3c79f9f,cluster,sign-off,0.2411,0.0,0.0122,0,0,6438,SIGNOFF PASS (29 passed) with --record; a first run failed levels on the 900 MHz engine run
 input-hold-3c79f9f,3c79f9f,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,SIGNOFF PASS (29 passed); silence run page 20 at 1971 cycles
 input-hold-3c79f9f,3c79f9f,cluster_900,sign-off,0.1021,0.0,0.0122,0,0,6438,SIGNOFF PASS (29 passed) with --record
+release-3910d8a,3910d8a,engine,sign-off,0.1814,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)
+release-3910d8a,3910d8a,cluster,sign-off,0.2411,0.0,0.0122,0,0,6438,make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); own checks all pass
+release-3910d8a,3910d8a,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)
+release-3910d8a,3910d8a,cluster_900,sign-off,0.1021,0.0,0.0122,0,0,6438,make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); 74 minutes; make exit 2 from its last rule (fixed in 3384c1f)
+ci-41fadee,41fadee,both,ci,,,,,,,"CI 21 of 21 passed, empty HOME, fresh clone"
