@@ -454,7 +454,9 @@ draws the same mutants under new numbers and passes both bars:
    * - 110 (control), ``eng_decomp.sv:898``, ``head_end`` of the word queue
        stuck at 0 in ``check_word``
      - none
-     - new with the word queue, not yet answered
+     - killed in the decompressor's unit test (``make -C tests/unit/decomp
+       mutant-end-record``): the verdict of a pass whose reference stream is
+       two words long is lost, and the next pass's verdict takes its place
 
 The bench is unchanged, and ``signoff run signoff/engine.toml --only
 design,bench`` passes on this design (design 14 of 14, bench 15 of 15 in
@@ -632,11 +634,36 @@ bench of the same top), so the unit tests do not move its figures.
      - 26 of 30 (86.7%)
      - 17 of 20 (85.0%)
      - 4 of 4: 1 equivalent, 2 argued only, 1 reached but not killed;
-       control 110 not answered
+       control 110 later killed in the decompressor's unit test
+
+Control mutant 110
+------------------
+
+The mutant compares end records of the word queue as data words. Only the
+queue's pop changes: an end record that is not a drain marker is popped
+when it meets a reference word that is not the pass's last, without
+``check_finish``, so that pass gets no verdict, and with the error flag set
+the drain wait never ends. In every other case the finish branch fires in
+the same cycle and takes precedence, so both designs agree. A good pass with
+512 or 513 reference words never reaches the case, and in the cluster the
+reference stream (8 bytes a cycle) has nearly always drained before a failed
+pass's end record reaches the compare, which is why the sign-off draw on the
+cluster's testbench lets it survive.
+
+The decompressor's unit test now also runs the end vectors
+(``make_end_vectors.py``, 9 passes): a good pass whose reference stream runs
+two words long, and three passes cut at a token boundary at least two words
+short, each followed by a good pass. The real design passes them (seeds 1 to
+3, reference lag 0 and 7). The target ``mutant-end-record`` builds the
+mutant by ``sed`` and requires the failure ``pass 1 (reference-514-words)
+gave tag 3 match 0, expected tag 2 match 0``, which it gives at seeds 1 to 3.
+With a reference stream eight words long the real design still gives the
+right verdicts, but the bench's rebuild-wait check fails by 4 cycles, because
+the word queue covers fewer extra words; that case is left out of the
+vectors and belongs to the listed weakness of the reference word queue.
 
 Not done: tests for mutants 22, 25 and 30 (21 and 25 of the engine draw), a
-test that kills mutant 26 of the engine draw (27 of the current draw), an
-answer to control mutant 110 of the current draw, and formal proofs of
+test that kills mutant 26 of the engine draw (27 of the current draw), and formal proofs of
 mutants 24 and 97, which rest on the arguments above. A proof of either would need the
 window macros' models inside the unit (four 128x64 banks), and mutant 97 also
 the bucket stage's rule that every candidate lies below its group.
