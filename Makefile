@@ -94,12 +94,12 @@ integration-figures:
 	@test -n "$(COMMIT)" || { echo "integration-figures: give COMMIT=hash of the build"; exit 1; }
 	python3 scripts/integration_figures.py --build $(BUILD) --commit $(COMMIT) --out doc/integration_figures.rst
 
-# Listed miss: behind two one-beat pages, a page of literal runs leaves 2,112 cycles after its first beat,
-# because its first beat waits in the input slice while both short pages are padded
-KNOWN_MISS := build/known_miss
-.PHONY: known-miss-short-pages
-known-miss-short-pages:
-	mkdir -p $(KNOWN_MISS)
+# Behind two one-beat pages, a page of literal runs must leave within 2,048 cycles of its first beat
+SHORT_PAGES := build/short_pages
+.PHONY: test-short-pages
+test-short-pages:
+	mkdir -p $(SHORT_PAGES)
 	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tb/token_decoder.sv tb/cmp_cluster_tb.sv \
-	  > $(KNOWN_MISS)/files.f
-	$(call simulate,$(KNOWN_MISS)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.111 +cases=tests/cases/short_pages)
+	  > $(SHORT_PAGES)/files.f
+	$(call simulate,$(SHORT_PAGES)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.25 +cases=tests/cases/short_pages)
+	$(call simulate,$(SHORT_PAGES)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.111 +cases=tests/cases/short_pages)

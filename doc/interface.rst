@@ -100,24 +100,24 @@ The cluster numbers the pages that it frames from a core reset, so a page
 whose extra beats are dropped counts once. Page ``k`` goes to page buffer
 ``(k / 4) mod 2`` of engine ``k mod 4``. A buffer is busy from its page's
 first beat until the page has its verdict and waits for the emitter, or,
-for a stored page, until the emitter has read it. ``s_axis_tready`` is low
-for a page's first beat while that page's buffer is busy. Unless a short
-page is being padded, it rises at most two cycles after the buffer is free
-and then stays high to the page's last beat. Beats that are dropped after a
-page without ``tlast`` are never held.
+for a stored page, until the emitter has read it.
 
-A short page is padded inside the cluster at one beat a cycle. The input
-slice holds two beats, so while the padding runs it takes the next two
-beats and then holds ``s_axis_tready`` low until the padding ends, whatever
-the buffers' state. The beats that it took may belong to the next page, in
-mid-page, or be first beats that then wait in the slice, behind the padding
-of each short page ahead of them (up to 255 cycles each).
+``s_axis_tready`` is low for a page's first beat while that page's buffer
+is busy, and while a short page ahead of it is still being padded. It
+rises at most two cycles after the buffer is free and the padding has
+reached its last zero row, and then stays high to the page's last beat.
+Beats that are dropped after a page without ``tlast`` are never held.
+
+A short page is padded inside the cluster at one beat a cycle. With its
+buffer free and no stall behind the input slice, a page of ``n`` beats ended
+by ``tlast`` takes 257 cycles of the input, one more than a full page, and
+the page behind it waits at the pins for ``257 - n`` cycles.
 
 A page's latency runs from its first accepted beat to its last output beat.
-With ``m_axis_tready`` high, no mismatch and no short page ahead of it in
-the slice, it is at most 2,048 cycles (Keelback-CMP design plan, section
-Page buffers). While its buffer is busy the sender waits at the pins, and
-those cycles are not part of the latency.
+With ``m_axis_tready`` high and no mismatch it is at most 2,048 cycles
+(Keelback-CMP design plan, section Page buffers). While the sender waits at
+the pins, for a busy buffer or for padding, those cycles are not part of
+the latency.
 
 Register port
 =============

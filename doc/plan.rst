@@ -470,10 +470,10 @@ input also stalls once that queue is full. The input slice holds
 ``s_axis_tready`` low for a page's first beat until that page's buffer is
 free, so a page that waits for its buffer waits at the pins and not in the
 slice. The hold reads the buffer's state a cycle ahead, which costs two
-cycles a page only when the buffer was still busy. It does not cover short
-pages: while a short page is padded the slice still takes the next two
-beats, and a first beat among them waits behind the padding (interface
-specification, section Input flow). A page is streamed to its
+cycles a page only when the buffer was still busy. A first beat is also held
+while a short page ahead of it is padded, up to the padding's last zero row,
+so it never waits in the slice behind the zero rows either. This costs one
+input cycle for each short page. A page is streamed to its
 engine only after it has fully arrived, and the compress stream never pauses
 inside a page except for ``cmp_ready``.
 
@@ -1060,12 +1060,13 @@ The verdict bound holds with room to spare. The worst last token is a
 that group entered the engine. It reaches the token queue a cycle or two
 later, leaves the queue's head within 5 cycles and is rebuilt in 33 cycles at
 8 bytes per cycle, about 45 cycles in all. With ``m_axis_tready`` high,
-no mismatch and no short page ahead of it, every page's last beat therefore
-leaves within 2,048 cycles of its first accepted beat, which the workload
-and silence runs check. A first beat that waits in the input slice behind
-the padding of short pages starts its latency early, and a page of literal
-runs behind two one-beat pages leaves 2,112 cycles after its first accepted
-beat, a listed miss (``make known-miss-short-pages``). A mismatch adds a
+no mismatch, every page's last beat therefore leaves within 2,048 cycles
+of its first accepted beat, which the workload and silence runs check. Short
+pages do not change this, because the input slice takes no first beat while
+a short page is padded. Before that hold, a page of literal runs behind two
+one-beat pages left 2,112 cycles after a first beat that had waited about
+510 cycles in the slice. With the hold it leaves after 1,602 cycles
+(``make test-short-pages``). A mismatch adds a
 second pass and holds the buffer longer, so the input stalls for a while.
 
 The testbench lets the seven pages after a second pass share its allowance,

@@ -48,6 +48,7 @@ module cl_axis_in (
   logic        buffer_next;
   logic        first_next;
   logic        target_free;
+  logic        pad_pending;
   logic        accept_first;
   logic        accept_final;
   logic        accept_pad;
@@ -128,6 +129,13 @@ module cl_axis_in (
   assign first_next  = (count_next == 8'd0) && !drop_next;
   assign target_free = buffer_free[{engine_next, buffer_next}];
 
+  // Hold a first beat also while a short page is still to be padded, up to the last zero row.
+  // Taken earlier, the beat would wait in the slice behind up to 255 zero rows of each short page.
+  assign pad_pending = (pad_active && (row != 8'd255)) ||
+                       (slot_valid[0] && slot_pad[0]) ||
+                       (slot_valid[1] && slot_pad[1]) ||
+                       (push && accept_pad);
+
   // Write each slot straight from the pins behind its own clock gate
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic         slot_clk;
@@ -189,7 +197,7 @@ module cl_axis_in (
         read_slot             <= !read_slot;
       end
       occupancy   <= occupancy_next;
-      ready_q     <= (occupancy_next <= 2'd1) && (!first_next || target_free);
+      ready_q     <= (occupancy_next <= 2'd1) && (!first_next || (target_free && !pad_pending));
       input_stall <= s_axis_tvalid && !ready_q;
     end
   end

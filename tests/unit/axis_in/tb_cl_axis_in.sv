@@ -168,13 +168,18 @@ module tb_cl_axis_in;
   bit ref_drop;
   int ref_page;
 
+  // Zero rows of short pages still expected on beat_*
+  int pad_rows;
+
   // Cycle history
   logic [7:0] free_before;
   bit         reset_before;
   bit         stall_before;
   bit         blocked_1;
   bit         blocked_2;
+  bit         crowded_1;
   bit         held_before;
+  bit         padded_wait;
   int         free_wait;
 
   // Figures for the tests and the summary
@@ -184,6 +189,9 @@ module tb_cl_axis_in;
   int     stall_cycles;
   int     held_cycles;
   int     hold_releases;
+  int     padded_cycles;
+  int     padding_releases;
+  int     last_row_takes;
   int     short_pages;
   int     long_pages;
   int     dropped_beats;
@@ -199,6 +207,10 @@ module tb_cl_axis_in;
   logic [1:0]  seen_passes [64];
   bit          seen_take   [64];
 
+  // Accept cycle of each first beat, and the stall cycles counted before it, by page since reset
+  longint first_accept [64];
+  int     first_stalls [64];
+
   function automatic int buffer_of(int page);
     return 2 * (page % 4) + (page / 4) % 2;
   endfunction
@@ -208,8 +220,11 @@ module tb_cl_axis_in;
     bit         take;
     bit         next_first;
     bit         blocked;
+    bit         crowded;
     bit         want_take;
     bit         held;
+    bit         padded;
+    int         rows_ahead;
     int         target;
     int         spine_index;
     logic [7:0] busy_next;
@@ -240,6 +255,7 @@ module tb_cl_axis_in;
       ref_count = 0;
       ref_drop  = 1'b0;
       ref_page  = 0;
+      pad_rows  = 0;
       expected.delete();
       busy_next = 8'd0;
       foreach (release_due[b]) begin
@@ -250,7 +266,9 @@ module tb_cl_axis_in;
       free_wait    = 0;
       blocked_1    = 1'b0;
       blocked_2    = 1'b0;
+      crowded_1    = 1'b0;
       held_before  = 1'b0;
+      padded_wait  = 1'b0;
       foreach (seen_take[p]) begin
         seen_take[p] = 1'b0;
       end
@@ -261,7 +279,11 @@ module tb_cl_axis_in;
       end
       next_first = (ref_count == 0) && !ref_drop;
       target     = buffer_of(ref_page);
-      blocked    = beat_valid && (!beat_ready || (expected.size() > 0 && expected[0].pad));
+      rows_ahead = pad_rows - ((expected.size() > 0 && expected[0].pad) ? 1 : 0);
+      blocked    = beat_valid && !beat_ready;
+
+      // A stalled zero row keeps no first beat out while the slice holds no beat
+      crowded    = blocked && (expected.size() > pad_rows);
       if (s_axis_tvalid && !s_axis_tready) begin
         stall_cycles++;
       end
@@ -283,15 +305,40 @@ module tb_cl_axis_in;
         hold_releases++;
       end
 
-      // Take the first beat by the second cycle in which its buffer is free
-      if (next_first && s_axis_tvalid && buffer_free[target] && !blocked && !blocked_1 && !reset_before) begin
+      // Hold the first beat while a short page ahead has zero rows left beyond the one on beat_*
+      if (next_first && s_axis_tready) begin
+        if (rows_ahead == 0) begin
+          passed++;
+        end else begin
+          check(1'b0, "padding hold",
+                $sformatf("s_axis_tready is high for page %0d with %0d zero rows of a short page still to come",
+                          ref_page, rows_ahead));
+        end
+      end
+      padded = next_first && s_axis_tvalid && !s_axis_tready && rows_ahead > 0;
+      if (padded) begin
+        padded_cycles++;
+        padded_wait = 1'b1;
+      end
+      if (accept && padded_wait) begin
+        padding_releases++;
+        padded_wait = 1'b0;
+      end
+      if (accept && next_first && pad_rows > 0) begin
+        last_row_takes++;
+      end
+
+      // Take the first beat by the second cycle in which its buffer is free and the padding is on its last row
+      if (next_first && s_axis_tvalid && buffer_free[target] && rows_ahead == 0 && !crowded && !crowded_1 &&
+          !reset_before) begin
         if (accept) begin
           passed++;
           free_wait = 0;
         end else begin
           free_wait++;
           if (free_wait == 2) begin
-            check(1'b0, "release", $sformatf("page %0d waits two cycles with buffer %0d free", ref_page, target));
+            check(1'b0, "release", $sformatf("page %0d waits two cycles with buffer %0d free and no padding ahead",
+                                             ref_page, target));
           end
         end
       end else begin
@@ -342,6 +389,9 @@ module tb_cl_axis_in;
           check(1'b0, "beat", $sformatf("a beat leaves that was never accepted (row %0d)", beat_row));
         end else begin
           want = expected.pop_front();
+          if (want.pad) begin
+            pad_rows--;
+          end
           ok = (beat_data === want.data) && (beat_row === want.row) && (beat_first === want.first) &&
                (beat_last === (want.row == 8'd255));
           if (want.pad || want.row == 8'd255) begin
@@ -384,6 +434,10 @@ module tb_cl_axis_in;
       end
 
       // Frame the beats accepted at the pins
+      if (accept && next_first) begin
+        first_accept[ref_page % 64] = cycle;
+        first_stalls[ref_page % 64] = stall_cycles;
+      end
       if (accept) begin
         if (ref_drop) begin
           dropped_beats++;
@@ -405,6 +459,7 @@ module tb_cl_axis_in;
           end
           if (s_axis_tlast && ref_count < 255) begin
             short_pages++;
+            pad_rows += 255 - ref_count;
             for (int r = ref_count + 1; r < 256; r++) begin
               beat.data  = 128'd0;
               beat.row   = 8'(r);
@@ -437,6 +492,7 @@ module tb_cl_axis_in;
       held_before  = held;
       blocked_2    = blocked_1;
       blocked_1    = blocked;
+      crowded_1    = crowded;
       reset_before = 1'b0;
     end
 
@@ -529,6 +585,15 @@ module tb_cl_axis_in;
     own = 8'd1 << buffer_of(page);
     wait_left(page_beats, what);
     repeat (6) step();
+
+    // Let the padding of a short page ahead end first
+    waited = 0;
+    while (pad_rows > 0 && waited < 300) begin
+      step();
+      waited++;
+    end
+    check(pad_rows == 0, "padding", $sformatf("%s: the padding ahead of page %0d does not end", what, page));
+    repeat (2) step();
     check(send_data.size() == page_beats && !s_axis_tready, "target",
           $sformatf("%s: page %0d is not held by its buffer %0d", what, page, buffer_of(page)));
     hold_mask = ~own;
@@ -544,6 +609,42 @@ module tb_cl_axis_in;
   // Release points ahead of a page's first beat, in beats, and the stall cycles that each costs
   int release_offset [4] = '{3, 1, 0, -2};
   int release_cost   [4] = '{0, 1, 2, 4};
+
+  // Input cycles of a short page at line rate, from its first beat to the next page's first beat
+  localparam int SHORT_PAGE_CYCLES = 257;
+
+  // Accept every page at line rate, then check each page's cost and the wait of the page behind it
+  task automatic line_rate_pages(int beats [], int dropped [], string what);
+    int page_cost;
+    int page_wait;
+    int want_cost;
+    int want_wait;
+    core_reset(3);
+    repeat (2) step();
+    auto_release  = 1'b1;
+    release_min   = 0;
+    release_max   = 40;
+    stall_percent = 0;
+    valid_percent = 100;
+    hold_mask     = 8'd0;
+    foreach (beats[p]) begin
+      push_page(beats[p], dropped[p]);
+    end
+    push_page(256, 0);
+    wait_left(0, what);
+    for (int p = 0; p < beats.size(); p++) begin
+      page_cost = int'(first_accept[p + 1] - first_accept[p]);
+      page_wait = first_stalls[p + 1] - first_stalls[p];
+      want_cost = (beats[p] < 256) ? SHORT_PAGE_CYCLES : 256 + dropped[p];
+      want_wait = (beats[p] < 256) ? SHORT_PAGE_CYCLES - beats[p] : 0;
+      $display("tb_cl_axis_in:   page %0d of %0d beats and %0d dropped costs %0d input cycles, page %0d waits %0d",
+               p, beats[p], dropped[p], page_cost, p + 1, page_wait);
+      check(page_cost == want_cost && page_wait == want_wait, "padding cost",
+            $sformatf("%s: page %0d of %0d beats costs %0d cycles and page %0d waits %0d, expected %0d and %0d",
+                      what, p, beats[p], page_cost, p + 1, page_wait, want_cost, want_wait));
+    end
+    drain(what);
+  endtask
 
   // Directed page sequence: beats and dropped beats of each page
   int page_beats   [18] = '{256, 1, 100, 256, 256, 255, 256, 2, 256, 256, 17, 1, 256, 256, 40, 256, 3, 256};
@@ -569,11 +670,14 @@ module tb_cl_axis_in;
   endtask
 
   task automatic random_run(int cycles, int stalls, int resets_wanted, int release_from, int release_to,
-                            string what);
+                            int hold_releases_wanted, int padding_releases_wanted, string what);
     longint stop;
     longint next_reset;
     int     held_start;
     int     releases_start;
+    int     padded_start;
+    int     padding_start;
+    int     last_row_start;
     int     short_start;
     int     long_start;
     int     dropped_start;
@@ -582,6 +686,9 @@ module tb_cl_axis_in;
     int     pages_start;
     held_start     = held_cycles;
     releases_start = hold_releases;
+    padded_start   = padded_cycles;
+    padding_start  = padding_releases;
+    last_row_start = last_row_takes;
     short_start    = short_pages;
     long_start     = long_pages;
     dropped_start  = dropped_beats;
@@ -610,9 +717,15 @@ module tb_cl_axis_in;
     $display("tb_cl_axis_in:   %0d pages, %0d held cycles, %0d holds released, %0d short and %0d long pages,",
              pages_out - pages_start, held_cycles - held_start, hold_releases - releases_start, short_pages - short_start,
              long_pages - long_start);
+    $display("tb_cl_axis_in:   %0d cycles held by padding, %0d first beats taken after padding,",
+             padded_cycles - padded_start, padding_releases - padding_start);
+    $display("tb_cl_axis_in:   %0d first beats taken while the last zero row stalls,", last_row_takes - last_row_start);
     $display("tb_cl_axis_in:   %0d dropped beats, %0d injections taken, %0d resets",
              dropped_beats - dropped_start, take_pulses - takes_start, resets - resets_start);
-    check(hold_releases - releases_start >= cycles / 4000 && short_pages - short_start > 2 && long_pages - long_start > 2 &&
+    check(hold_releases - releases_start >= hold_releases_wanted &&
+          padding_releases - padding_start >= padding_releases_wanted &&
+          (stalls == 0 || last_row_takes - last_row_start > 0) &&
+          short_pages - short_start > 2 && long_pages - long_start > 2 &&
           dropped_beats - dropped_start > 0 && take_pulses - takes_start > 0 &&
           resets - resets_start >= ((resets_wanted > 0) ? 1 : 0),
           "coverage", $sformatf("%s missed a case", what));
@@ -726,6 +839,17 @@ module tb_cl_axis_in;
     end
     drain("chosen release times");
 
+    $display("tb_cl_axis_in: short pages of 1, 2, 100 and 255 beats at line rate, each followed by a full page");
+    line_rate_pages('{1, 256, 2, 256, 100, 256, 255, 256}, '{0, 0, 0, 0, 0, 0, 0, 0}, "short pages");
+
+    $display("tb_cl_axis_in: short pages back to back");
+    line_rate_pages('{1, 1, 2, 255, 100, 1, 255, 256}, '{0, 0, 0, 0, 0, 0, 0, 0}, "short pages back to back");
+
+    $display("tb_cl_axis_in: short pages around a page of 256 beats and 20 dropped ones");
+    start = dropped_beats;
+    line_rate_pages('{10, 256, 5, 256, 1}, '{0, 20, 0, 0, 0}, "short pages and dropped beats");
+    check(dropped_beats - start == 20, "beat", $sformatf("%0d beats dropped, expected 20", dropped_beats - start));
+
     $display("tb_cl_axis_in: store_all, compressed_limit and injection go with the accepted first beat");
     core_reset(3);
     compressed_limit = 12'h123;
@@ -826,13 +950,13 @@ module tb_cl_axis_in;
     hold_mask = 8'd0;
     push_page(1, 0);
     push_page(256, 0);
-    wait_left(254, "padding");
+    wait_left(256, "padding");
     repeat (20) step();
-    check(send_data.size() == 254 && beat_valid && beat_data == 128'd0, "beat",
-          "the slice does not hold two beats of the next page during padding");
+    check(send_data.size() == 256 && !s_axis_tready && beat_valid && beat_data == 128'd0 && pad_rows > 200,
+          "padding hold", "the page behind a one-beat page is not held at the pins during its padding");
     hold_mask = 8'd1 << buffer_of(0);
     core_reset(4);
-    probe(0, send_data.size(), "after a reset in padding");
+    probe(0, 256, "after a reset in padding");
     hold_mask = 8'd0;
     push_page(256, 50);
     wait_left(30, "dropped beats");
@@ -860,15 +984,39 @@ module tb_cl_axis_in;
                     last_accept_cycle - first_cycle_after_reset + 1));
     drain("access after reset");
 
+    // A first beat held by padding alone is taken in the second cycle after a reset
+    push_page(2, 0);
+    push_page(256, 0);
+    wait_left(256, "padding before a reset");
+    repeat (30) step();
+    check(send_data.size() == 256 && !s_axis_tready && pad_rows > 200, "padding hold",
+          "the page behind a two-beat page is not held at the pins during its padding");
+    rst_n = 1'b0;
+    repeat (2) step();
+    start = pins_taken;
+    rst_n = 1'b1;
+    while (pins_taken == start) begin
+      step();
+    end
+    check(last_accept_cycle == first_cycle_after_reset + 1, "reset",
+          $sformatf("the first beat held by padding is taken %0d cycles after the end of a reset",
+                    last_accept_cycle - first_cycle_after_reset + 1));
+    drain("access after a reset in padding");
+
     $display("tb_cl_axis_in: random run of 100,000 cycles");
-    random_run(100000, 0, 8, 2000, 3000, "random run");
+    random_run(100000, 0, 8, 2000, 3000, 25, 10, "random run");
 
     $display("tb_cl_axis_in: random run of 40,000 cycles with the spine stalling a fifth of the beats");
-    random_run(40000, 20, 3, 2200, 3200, "random run with stalls");
+    random_run(40000, 20, 3, 2200, 3200, 10, 5, "random run with stalls");
+
+    $display("tb_cl_axis_in: random run of 40,000 cycles with buffers freed early, so that padding holds first beats");
+    random_run(40000, 10, 3, 0, 40, 0, 20, "random run held by padding");
 
     check(expected.size() == 0 && send_data.size() == 0, "beat", "beats are left after the last drain");
     $display("tb_cl_axis_in: %0d beats and %0d pages out, %0d pages padded, %0d beats dropped, %0d held cycles",
              beats_out, pages_out, short_pages, dropped_beats, held_cycles);
+    $display("tb_cl_axis_in: %0d cycles held by padding, %0d first beats taken after padding", padded_cycles,
+             padding_releases);
     report();
     if (failed != 0) begin
       $fatal(1, "tb_cl_axis_in: FAIL");
@@ -877,7 +1025,7 @@ module tb_cl_axis_in;
   end
 
   initial begin
-    #300us;
+    #400us;
     report();
     $fatal(1, "tb_cl_axis_in: timeout");
   end
