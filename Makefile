@@ -103,3 +103,13 @@ test-short-pages:
 	  > $(SHORT_PAGES)/files.f
 	$(call simulate,$(SHORT_PAGES)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.25 +cases=tests/cases/short_pages)
 	$(call simulate,$(SHORT_PAGES)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.111 +cases=tests/cases/short_pages)
+
+# Listed miss: with the compressed limit at 4,095 bytes, a stream of pages that pack to 255 words waits
+# for ring credit, and the pages' latency passes 2,048 cycles
+FULL_LIMIT := build/full_limit
+.PHONY: known-miss-full-limit
+known-miss-full-limit:
+	mkdir -p $(FULL_LIMIT)
+	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tb/token_decoder.sv tb/cmp_cluster_tb.sv \
+	  > $(FULL_LIMIT)/files.f
+	$(call simulate,$(FULL_LIMIT)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.111 +cases=tests/cases/full_limit)

@@ -404,12 +404,12 @@ beyond the testbench's runs.
        2,048-cycle bound. The same happens without the change. A page that
        packs to 220 words gives 2,079 cycles, a random page 2,082.
      - medium
-     - Open. The specification states that a first beat can wait behind
-       the padding of short pages, and the plan's bound leaves such pages
-       out. A fix would also hold a first beat while a short page is being
-       padded, at two cycles a short page.
-     - ``make known-miss-short-pages``, which runs the case
-       ``tests/cases/short_pages`` and fails on that page, a listed miss
+     - Fixed after release 1.1.1: the input slice also holds a first beat
+       while a short page ahead of it is padded, at one input cycle a short
+       page (section Padding hold after release 1.1.1). The page now leaves
+       1,602 cycles after its first accepted beat.
+     - ``make test-short-pages``, which runs the case
+       ``tests/cases/short_pages`` at both clock periods
    * - H3
      - Three statements of the specification's new section on input flow
        fail around short pages. A full page after a one-beat page has two
@@ -433,3 +433,86 @@ beyond the testbench's runs.
        against the 900 MHz constraints, with 7 of its 11 cells SLVT.
      - ``make path-classes-cluster`` on the sign-off run's SS parasitics
        (class AXI input)
+
+Padding hold after release 1.1.1
+================================
+
+The input slice was changed after release 1.1.1 so that it also holds a
+page's first beat at the pins while a short page ahead of it is being
+padded, up to the padding's last zero row. The change was reviewed by one
+reviewer who had no part in it, with the requirements, the plan, the
+interface specification, the RTL of the slice and the distributor, and the
+testbench. The reviewer traced the slice cycle by cycle with the
+distributor's ready logic, ran the locked testbench's 12 runs at 1.25 and
+1.111 ns on the new slice (24 of 24 passed), ran 20 random mixes of 80 pages
+with short pages of 1 to 255 beats (worst page 1,612 cycles), and
+synthesized the slice alone. Findings P1 to P4 come from that review.
+
+The slice was found right for these cases: one-beat, two-beat and
+255-beat pages between full pages (the page behind waits 256, 255 and 2
+cycles, and the row counter is 255 whenever the hold falls), sixteen
+one-beat pages in a row (257 cycles each, and every first beat spends one
+cycle in the slice), a short page before a 300-beat page and a 256-beat
+page without ``tlast`` before a short page, a busy buffer that turns free
+before and after the padding ends, a core reset during padding and in the
+cycle the ready rises, register writes that land while a first beat is held
+(they go with the held page), the ``INPUT_STALLS`` count, and the four
+throughput figures (16.0 at both periods). Not covered: hold at FF and the
+routed timing (the release run's sign-off covers them), gate-level, scan
+and four-state runs of the new netlist, a register write racing the accept
+edge through the register crossing at the top, and the reset runs with
+short pages in the traffic beyond the core reset run at seeds 6 to 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``COMPRESSED_LIMIT`` written to 0xFFF, then 90 pages that each pack
+       to 255 words, with ``m_axis_tready`` high and no mismatch. Every page
+       is kept compressed, each pass waits for ring credit, and page 42
+       leaves 2,063 cycles after its first accepted beat. The latency
+       levels off near 2,400 cycles (2,413 at page 74). The old slice gives
+       the same figures, but the changed text stated the bound without that
+       condition.
+     - medium
+     - The interface specification bounds the latency at the limit's reset
+       value and gives the measured figure for the raised limit. The plan
+       says the same. The latency at raised limits is a listed miss.
+     - ``make known-miss-full-limit``, which runs the case
+       ``tests/cases/full_limit`` and fails from page 42 on
+   * - P2
+     - In the locked inject run, page 6 leaves 2,306 cycles after its first
+       beat with its own pass matched and ``m_axis_tready`` high, because
+       page 5 had a mismatch. A sender that pauses inside a page also
+       breaks the bound as written. The testbench allows both, the
+       specification did not say so.
+     - low
+     - The specification now states the testbench's rule: latency less the
+       sender's pauses inside the page, no mismatch on the page or the seven
+       before it, and 1,124 cycles more for each second pass (1,380 for a
+       stored page).
+     - the testbench's runs as released
+   * - P3
+     - Synthesized alone against 1.111 ns with ideal clocks, the path from
+       ``s_axis_tvalid`` to the slice's ready register lost 20 to 90 ps,
+       because the short page's last beat at the pins was part of the
+       padding term inside the first-beat condition.
+     - low
+     - That term now stands apart in the ready register's expression, which
+       the reviewer found equal in every register and output. The slice's
+       unit bench gives the same counts before and after.
+     - ``make path-classes-cluster`` on the sign-off run's SS parasitics
+       (class AXI input)
+   * - P4
+     - The README and finding H2 still named ``make known-miss-short-pages``,
+       which the change removed.
+     - low
+     - Both now name ``make test-short-pages``.
+     - the documents
+

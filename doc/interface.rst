@@ -113,11 +113,22 @@ buffer free and no stall behind the input slice, a page of ``n`` beats ended
 by ``tlast`` takes 257 cycles of the input, one more than a full page, and
 the page behind it waits at the pins for ``257 - n`` cycles.
 
-A page's latency runs from its first accepted beat to its last output beat.
-With ``m_axis_tready`` high and no mismatch it is at most 2,048 cycles
-(Keelback-CMP design plan, section Page buffers). While the sender waits at
-the pins, for a busy buffer or for padding, those cycles are not part of
-the latency.
+A page's latency runs from its first accepted beat to its last output beat,
+less the cycles in which the sender pauses inside the page. It is at most
+2,048 cycles (Keelback-CMP design plan, section Page buffers) when all of
+these hold:
+
+- ``m_axis_tready`` stays high while the page is inside the cluster.
+- Neither the page nor any of the seven pages before it had a mismatch.
+- ``COMPRESSED_LIMIT`` is at its reset value.
+
+Each second pass on the page or on one of the seven pages before it adds up
+to 1,124 cycles, or 1,380 where that page leaves stored. While the sender
+waits at the pins, for a busy buffer or for padding, those cycles are not
+part of the latency. With ``COMPRESSED_LIMIT`` raised to 0xFFF, a stream of
+pages that each pack to 255 words is not bounded this way, because each
+pass then waits for staging ring credit. Such a stream was measured at up to
+2,413 cycles at 900 MHz, with every page compressed.
 
 Register port
 =============

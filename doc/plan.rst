@@ -1060,8 +1060,11 @@ The verdict bound holds with room to spare. The worst last token is a
 that group entered the engine. It reaches the token queue a cycle or two
 later, leaves the queue's head within 5 cycles and is rebuilt in 33 cycles at
 8 bytes per cycle, about 45 cycles in all. With ``m_axis_tready`` high,
-no mismatch, every page's last beat therefore leaves within 2,048 cycles
-of its first accepted beat, which the workload and silence runs check. Short
+no mismatch and the compressed limit at its reset value, every page's last
+beat therefore leaves within 2,048 cycles of its first accepted beat, which
+the workload and silence runs check. With the limit at 4,095 bytes, pages
+that pack to 255 words wait for ring credit (section Staging rings), and a
+stream of them reached 2,413 cycles at 900 MHz. Short
 pages do not change this, because the input slice takes no first beat while
 a short page is padded. Before that hold, a page of literal runs behind two
 one-beat pages left 2,112 cycles after a first beat that had waited about

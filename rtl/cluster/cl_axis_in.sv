@@ -131,10 +131,10 @@ module cl_axis_in (
 
   // Hold a first beat also while a short page is still to be padded, up to the last zero row.
   // Taken earlier, the beat would wait in the slice behind up to 255 zero rows of each short page.
+  // A short page's last beat at the pins is held apart in the ready term, off the padding state.
   assign pad_pending = (pad_active && (row != 8'd255)) ||
                        (slot_valid[0] && slot_pad[0]) ||
-                       (slot_valid[1] && slot_pad[1]) ||
-                       (push && accept_pad);
+                       (slot_valid[1] && slot_pad[1]);
 
   // Write each slot straight from the pins behind its own clock gate
   for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -197,7 +197,7 @@ module cl_axis_in (
         read_slot             <= !read_slot;
       end
       occupancy   <= occupancy_next;
-      ready_q     <= (occupancy_next <= 2'd1) && (!first_next || (target_free && !pad_pending));
+      ready_q     <= (occupancy_next <= 2'd1) && !(push && accept_pad) && (!first_next || (target_free && !pad_pending));
       input_stall <= s_axis_tvalid && !ready_q;
     end
   end
