@@ -72,6 +72,7 @@ set place_density 0.60
 # where the wires to the centre column turn round the macros (two edges one track over at global route)
 set padded_cells {g_pagebuf* 1}
 set chain_ports {clk_core {16 17 18} clk_reg {19}}
+set chain_by_gate 1
 
 # Clock tree
 # The page and staging buffers are clocked ahead of their flops as in the engine. The engines' registers
