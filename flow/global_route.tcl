@@ -10,6 +10,34 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 read_tree_constraints $::env(SDC)
 
+# Put a buffer back on each input port whose net meets logic, and keep it through later repairs.
+# Setup repair takes off port buffers where that gains, and sign-off wants one at every input.
+proc buffer_bare_inputs {cell} {
+  set block [ord::get_db_block]
+  set buffers [library_cells {BUF*}]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && [$master getName] ni $buffers} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set inst [insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name port_buffer -net_name port_net]
+      set_dont_touch [get_full_name $inst]
+      puts "Ports: [$bterm getName] meets logic, buffered by [get_full_name $inst]"
+      incr added
+    }
+  }
+  puts "Ports: $added input buffers put back"
+}
+
 # Route with the layers of the level, keeping a share of each layer for the detailed router
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $layer_adjustments {
@@ -26,6 +54,7 @@ report_figures
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs BUFx6f_ASAP7_75t_L
 detailed_placement
 check_placement
 set overflow [global_route_overflow -end_incremental]

@@ -77,3 +77,11 @@ release-3910d8a,3910d8a,cluster,sign-off,0.2411,0.0,0.0122,0,0,6438,make signoff
 release-3910d8a,3910d8a,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)
 release-3910d8a,3910d8a,cluster_900,sign-off,0.1021,0.0,0.0122,0,0,6438,make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); 74 minutes; make exit 2 from its last rule (fixed in 3384c1f)
 ci-41fadee,41fadee,both,ci,,,,,,,"CI 21 of 21 passed, empty HOME, fresh clone"
+padding-hold-02bff46,02bff46,cluster,global route,0.0517,0.0,0.0100,1 edge,,,"padding hold in the input slice; one centre-column edge a track over after 3,891 hold buffers at global route; stopped"
+padding-hold-trial-pad,02bff46,cluster,global route,0.0621,0.0,0.0100,1 edge,,,"trial, not committed: staging write queues padded by a site a side; 2,986 hold buffers, the edge moved 0.5 um; stopped"
+padding-hold-trial-rounds,02bff46,cluster,global route,0.0517,0.0,0.0100,1 edge,,,"trial, not committed: 50 rounds for the reroute after the repairs; same edge; stopped"
+padding-hold-3124627,3124627,cluster,global route,0.0628,0.0,0.0101,2 edges,,,"ready term held apart (review P3); 3,141 hold buffers; two centre-column edges over; stopped"
+chains-by-gate-a2f289f,a2f289f,cluster,final,0.0296,0.0,0.0122,0,0,,"scan chains keep each clock gate's flops together; global route +0.0830 ns with no overflow and 1,987 hold buffers; routed +0.0737 ns, +0.0296 ns after the ECO (flow's SS figures at 1.111 ns)"
+signoff-cluster900-a2f289f,a2f289f,cluster_900,sign-off,0.0415,0.0,0.0122,0,0,6071,"SIGNOFF FAIL (27 passed): electrical port_buffers (s_axis_tvalid and s_axis_tlast meet logic, their buffers taken off by setup repair after the tree) and levels (the engine's 900 MHz report older than the cluster RTL)"
+keep-port-buffers-trial,a2f289f,cluster,global route,0.0528,0.0,0.0101,3 edges,,,"trial, not committed: every port buffer kept from the tree on (1,026); the tree stage ended at -0.0369 ns and three edges under staging buffer 2 went over; stopped"
+port-buffers-back,a2f289f,cluster,final,0.0309,0.0,0.0126,0,0,,"a buffer put back on each bare input at global route and kept (s_axis_tlast, s_axis_tvalid); global route +0.0824 ns with no overflow, routed +0.0739 ns (flow's SS figures at 1.111 ns)"
