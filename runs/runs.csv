@@ -85,3 +85,5 @@ chains-by-gate-a2f289f,a2f289f,cluster,final,0.0296,0.0,0.0122,0,0,,"scan chains
 signoff-cluster900-a2f289f,a2f289f,cluster_900,sign-off,0.0415,0.0,0.0122,0,0,6071,"SIGNOFF FAIL (27 passed): electrical port_buffers (s_axis_tvalid and s_axis_tlast meet logic, their buffers taken off by setup repair after the tree) and levels (the engine's 900 MHz report older than the cluster RTL)"
 keep-port-buffers-trial,a2f289f,cluster,global route,0.0528,0.0,0.0101,3 edges,,,"trial, not committed: every port buffer kept from the tree on (1,026); the tree stage ended at -0.0369 ns and three edges under staging buffer 2 went over; stopped"
 port-buffers-back,a2f289f,cluster,final,0.0309,0.0,0.0126,0,0,,"a buffer put back on each bare input at global route and kept (s_axis_tlast, s_axis_tvalid); global route +0.0824 ns with no overflow, routed +0.0739 ns (flow's SS figures at 1.111 ns)"
+signoff-cluster900-f6f89c0,f6f89c0,cluster_900,sign-off,0.0429,0.0,0.0126,0,0,6069,"SIGNOFF FAIL (28 passed) with --record: levels only, since the engine's 900 MHz report was older than the cluster RTL; electrical passes with the input buffers put back"
+signoff-cluster-f6f89c0,f6f89c0,cluster,sign-off,0.1819,0.0,0.0126,0,0,6069,"SIGNOFF FAIL (28 passed) with --record: levels only, as above; 505.95 mW at TT"

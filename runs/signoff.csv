@@ -4,37 +4,37 @@ cluster,bench_cycles,22719
 cluster,bench_input_bytes_per_cycle,16
 cluster,bench_near_full_bytes_per_cycle,16
 cluster,bench_stored_bytes_per_cycle,16
-cluster,cell_area_um2,6438.11
+cluster,cell_area_um2,6069.17
 cluster,core_area_um2,54517.5
 cluster,die_area_um2,123077
 cluster,excepted_endpoints,1672
 cluster,exceptions,14
-cluster,hold_slack_ns,0.012235
+cluster,hold_slack_ns,0.012593
 cluster,max_delays_ns,1.25
 cluster,period_ns,1.25
-cluster,power_mw,506.194
-cluster,setup_slack_ns,0.24108
-cluster,synth_cells,26959
-cluster,timed_endpoints,26737
-cluster,wire_length_um,565349
+cluster,power_mw,505.948
+cluster,setup_slack_ns,0.181889
+cluster,synth_cells,26151
+cluster,timed_endpoints,26957
+cluster,wire_length_um,548550
 cluster_900,bench_clash_bytes_per_cycle,16
 cluster_900,bench_cycles,23048
 cluster_900,bench_input_bytes_per_cycle,16
 cluster_900,bench_near_full_bytes_per_cycle,16
 cluster_900,bench_stored_bytes_per_cycle,16
-cluster_900,cell_area_um2,6438.11
+cluster_900,cell_area_um2,6069.17
 cluster_900,core_area_um2,54517.5
 cluster_900,die_area_um2,123077
 cluster_900,excepted_endpoints,1672
 cluster_900,exceptions,14
-cluster_900,hold_slack_ns,0.012235
+cluster_900,hold_slack_ns,0.012593
 cluster_900,max_delays_ns,2.361
 cluster_900,period_ns,1.111
-cluster_900,power_mw,542.05
-cluster_900,setup_slack_ns,0.10208
-cluster_900,synth_cells,26959
-cluster_900,timed_endpoints,26737
-cluster_900,wire_length_um,565349
+cluster_900,power_mw,541.777
+cluster_900,setup_slack_ns,0.042888
+cluster_900,synth_cells,26151
+cluster_900,timed_endpoints,26957
+cluster_900,wire_length_um,548550
 engine,bench_clash_bytes_per_cycle,16
 engine,bench_cycles,22719
 engine,bench_input_bytes_per_cycle,16
