@@ -689,6 +689,13 @@ with a valid bit have no reset, and neither has the core's register read data,
 which must stay stable through a core reset while the register side may still
 capture it. Reset and crossing synchronizers stay out of the scan chains.
 
+The chains are stitched after the first placement, in a serpentine over
+bands 10 um high. In the cluster the flops behind each clock gate are kept
+together in that order, because a link between two gates' branches meets
+hold at FF only with buffers, and such links had taken most of the
+cluster's hold buffers (run record *Padding hold and cluster scan chains by
+gate*).
+
 What each reset does at the ports, and each reset's minimum length, are given
 in the Keelback-CMP interface specification, section Resets.
 

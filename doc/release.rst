@@ -7,10 +7,119 @@ offload chip, built on ASAP7 as two hardened levels: the engine
 (``cmp_engine``), placed four times, and the cluster (``cmp_cluster``), which
 the chip places eight times. Release 1.0 runs at 800 MHz. Release 1.1 adds a
 900 MHz speed grade from the same RTL and one layout of each level, and
-release 1.1.1 signs that grade off.
+release 1.1.1 signs that grade off. Release 1.1.2 holds a page's first beat
+at the pins while a short page ahead of it is padded.
 
-Release 1.1.1
+Release 1.1.2
 =============
+
+Release 1.1.2 is commit 2ba73c8 of the repository, with the annotated tag
+``v1.1.2`` on a later commit. The commits after 2ba73c8 up to the tag change
+only documents, run records and the cluster's layout picture. CI
+(``.ci/run`` in a fresh clone with an empty HOME, on commit 2ba73c8) passed
+24 of 24 checks.
+
+What changed
+------------
+
+- The input slice also holds a page's first beat at the pins while a short
+  page ahead of it is padded, up to the padding's last zero row
+  (Keelback-CMP interface specification, section Input flow). A short page
+  costs 257 input cycles, one more than a full page. Behind two one-beat
+  pages, a page of literal runs now leaves 1,602 cycles after its first
+  accepted beat, against 2,112 before (design review finding H2,
+  ``make test-short-pages``).
+- The interface specification states the page latency bound as the
+  testbench applies it: less the sender's pauses inside the page, with no
+  mismatch on the page or the seven before it, and at the compressed limit's
+  reset value (design review findings P1 and P2).
+- The cluster's scan chains keep each clock gate's flops together. Links
+  between two gates' branches had needed most of the cluster's hold buffers
+  on scan inputs. Global route now adds 1,987 hold buffers instead of 3,189,
+  and the ECO after routing 169 instead of 2,114, so the cluster has 36,576
+  instances after routing instead of 41,701.
+- Global route puts a buffer back on each input port that setup repair left
+  meeting logic, and keeps it.
+- The decompressor's unit test kills control mutant 110 of the engine draw.
+- The engine's layout is that of release 1.1.1. The cluster was laid out
+  again.
+
+Rebuilding
+----------
+
+Check out the tag, link ``build/`` to an empty folder and run::
+
+    make signoff PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
+
+It took 81 minutes on this machine and ended with exit code 0. To rebuild an
+earlier release, check out ``v1.1.1``, ``v1.1`` or ``v1.0`` and run the
+command that its notes below give.
+
+Sign-off
+--------
+
+The release run of 2ba73c8 (run record *Release sign-off run, commit
+2ba73c8*) gave these verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+   * - ``engine`` (800 MHz)
+     - SIGNOFF PASS, 29 checks passed
+     - +181.4 ps
+     - +9.6 ps
+     - 102.0 mW
+   * - ``cluster`` (800 MHz)
+     - SIGNOFF PASS, 30 checks passed
+     - +181.9 ps
+     - +12.6 ps
+     - 506.0 mW
+   * - ``engine_900``
+     - SIGNOFF PASS, 29 checks passed
+     - +42.4 ps
+     - +9.6 ps
+     - 109.9 mW
+   * - ``cluster_900``
+     - SIGNOFF PASS, 30 checks passed
+     - +42.9 ps
+     - +12.6 ps
+     - 541.8 mW
+
+Every own check passed: flat timing at 1.25 ns (setup +169.9 ps at SS, hold
++10.2 ps at FF) and at 1.111 ns (setup +30.9 ps, hold +10.2 ps), with the
+engines' port registers within 11.9 ps of the cluster's at SS and 12.1 ps at
+FF, scan shift of all 20 chains, the four-state reset, utilization,
+channels, the Vt mix (SLVT 16.71% of the engine's instances, 0.87% of the
+cluster's) and withdrawn cells (none). The cluster's setup slack at SS is
+lower than in release 1.1.1 (+42.9 ps against +102.1 ps at 900 MHz),
+because the ECO's slew repair put a chain of buffers on the staging ring's
+tag net to a write queue, which is now the worst path.
+
+Known limitations
+-----------------
+
+Those of release 1.1.1 below still stand, but for the pages behind short
+pages, which this release mends. This is added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Effect
+     - Record
+   * - latency at a raised compressed limit
+     - With ``COMPRESSED_LIMIT`` at 0xFFF, a stream of pages that pack to
+       255 words waits for ring credit, and its pages leave up to 2,413
+       cycles after their first accepted beat. The latency bound holds at
+       the limit's reset value.
+     - design review finding P1; ``make known-miss-full-limit``
+
+
 
 Release 1.1.1 is commit 3910d8a of the repository, with the annotated tag
 ``v1.1.1`` on a later commit. The commits after 3910d8a up to the tag add a

@@ -667,3 +667,23 @@ test that kills mutant 26 of the engine draw (27 of the current draw), and forma
 mutants 24 and 97, which rest on the arguments above. A proof of either would need the
 window macros' models inside the unit (four 128x64 banks), and mutant 97 also
 the bucket stage's rule that every candidate lies below its group.
+
+Cluster draw after the padding hold
+-----------------------------------
+
+The input slice's change gave the cluster a new draw (release run of commit
+2ba73c8): 26 of 30 caught and 20 of 20 control. Its survivors 3, 13 and 25
+are the decompressor's token pairing (mutant 3 above), the compare's
+``equal`` bit of engine 2 (mutant 13 above) and ``wclk`` of engine 2's
+decompressor window bank 2 (mutant 24 above). Survivor 21
+(``cl_csr.sv:189``, bit 0 of the counter index inverted, so that each
+counter reads its neighbour's upper half) fails the register unit test when
+applied by hand::
+
+  tb_cl_csr: DROPPED_CANDIDATES after the other write is 0x22a0, expected 0x122a0
+  13 passed, 6 failed
+
+The cluster's testbench lets it survive, and the reason was not traced. The
+engine's draw and survivors are
+those of release 1.1.1.
+

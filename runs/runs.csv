@@ -87,3 +87,8 @@ keep-port-buffers-trial,a2f289f,cluster,global route,0.0528,0.0,0.0101,3 edges,,
 port-buffers-back,a2f289f,cluster,final,0.0309,0.0,0.0126,0,0,,"a buffer put back on each bare input at global route and kept (s_axis_tlast, s_axis_tvalid); global route +0.0824 ns with no overflow, routed +0.0739 ns (flow's SS figures at 1.111 ns)"
 signoff-cluster900-f6f89c0,f6f89c0,cluster_900,sign-off,0.0429,0.0,0.0126,0,0,6069,"SIGNOFF FAIL (28 passed) with --record: levels only, since the engine's 900 MHz report was older than the cluster RTL; electrical passes with the input buffers put back"
 signoff-cluster-f6f89c0,f6f89c0,cluster,sign-off,0.1819,0.0,0.0126,0,0,6069,"SIGNOFF FAIL (28 passed) with --record: levels only, as above; 505.95 mW at TT"
+release-2ba73c8,2ba73c8,engine,sign-off,0.1814,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)
+release-2ba73c8,2ba73c8,cluster,sign-off,0.1819,0.0,0.0126,0,0,6069,make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); own checks all pass
+release-2ba73c8,2ba73c8,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)
+release-2ba73c8,2ba73c8,cluster_900,sign-off,0.0429,0.0,0.0126,0,0,6069,make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); 81 minutes; make exit 0
+ci-2ba73c8,2ba73c8,both,ci,,,,,,,"CI 24 of 24 passed in 988 s, empty HOME, fresh clone"
