@@ -676,14 +676,28 @@ The input slice's change gave the cluster a new draw (release run of commit
 are the decompressor's token pairing (mutant 3 above), the compare's
 ``equal`` bit of engine 2 (mutant 13 above) and ``wclk`` of engine 2's
 decompressor window bank 2 (mutant 24 above). Survivor 21
-(``cl_csr.sv:189``, bit 0 of the counter index inverted, so that each
-counter reads its neighbour's upper half) fails the register unit test when
-applied by hand::
+(``cl_csr.sv:189``) inverts bit 0 of one constant read address of
+``counter_high``. In the mutated netlist that read belongs to counter 1
+(``PAGES_RECOMPRESSED``), which then reads the upper half of counter 0
+(``PAGES_COMPRESSED``)::
 
-  tb_cl_csr: DROPPED_CANDIDATES after the other write is 0x22a0, expected 0x122a0
-  13 passed, 6 failed
+  assign _21231_ = \u_csr.counter_high [{ 3'h0, _32657_ }];
+  assign _32657_ = 1'h1 ^ _32800_[21];
 
-The cluster's testbench lets it survive, and the reason was not traced. The
-engine's draw and survivors are
-those of release 1.1.1.
+Both upper halves stay zero in every run of the cluster's testbench, since
+no run frames 65,536 pages, so the mutant reads the same value there. Only
+``DROPPED_LOOKUPS`` passes 65,535 in the testbench (105,146 in the workload
+run).
+
+The register unit test kills mutant 21 (``PAGES_RECOMPRESSED is 0x10003,
+expected 0x3``), because it takes ``PAGES_COMPRESSED`` past 65,535 while
+``PAGES_RECOMPRESSED`` stays at 3. Applied by hand to every counter and every
+read address one bit away (30 copies), the test as it stood killed only 10.
+It now clears the counters, takes each one alone past 65,535 and reads all
+ten after each, and kills all 30. The target ``mutant-counter-index`` of
+``tests/unit/csr`` builds the ten copies in which a counter reads its
+neighbour's upper half, the class of mutant 21, and requires each to fail a
+counter check.
+
+The engine's draw and survivors are those of release 1.1.1.
 

@@ -23,6 +23,8 @@ module tb_cl_csr;
   logic        page_done_frame;
   logic [3:0]  mismatch_events;
   logic [3:0]  expand_events;
+  logic [3:0]  low_saving_events;
+  logic [11:0] compressed_limit;
   logic        input_stall;
   logic [7:0]  ev_lookup_drop;
   logic [19:0] ev_candidate_drop;
@@ -38,6 +40,7 @@ module tb_cl_csr;
     .response_rdata    (response_rdata),
     .core_in_reset     (core_in_reset),
     .store_all         (store_all),
+    .compressed_limit  (compressed_limit),
     .inject_engine     (inject_engine),
     .inject_passes     (inject_passes),
     .inject_mask       (inject_mask),
@@ -47,6 +50,7 @@ module tb_cl_csr;
     .page_done_frame   (page_done_frame),
     .mismatch_events   (mismatch_events),
     .expand_events     (expand_events),
+    .low_saving_events (low_saving_events),
     .input_stall       (input_stall),
     .ev_lookup_drop    (ev_lookup_drop),
     .ev_candidate_drop (ev_candidate_drop)
@@ -105,6 +109,58 @@ module tb_cl_csr;
     page_done = 1'b0;
   endtask
 
+  localparam int COUNTERS = 10;
+
+  longint expected [COUNTERS];
+
+  // Raise the events of one counter at their highest rate, and return that rate
+  task automatic events(int index, bit on, output int rate);
+    case (index)
+      0, 1, 2: begin
+        page_done      = on;
+        page_done_form = 2'(index);
+        rate = 1;
+      end
+      3: begin
+        mismatch_events = on ? 4'hF : 4'h0;
+        rate = 4;
+      end
+      4: begin
+        expand_events = on ? 4'hF : 4'h0;
+        rate = 4;
+      end
+      5: begin
+        page_done       = on;
+        page_done_form  = 2'd2;
+        page_done_frame = on;
+        rate = 1;
+      end
+      6: begin
+        ev_lookup_drop = on ? 8'hFF : 8'h00;
+        rate = 12;
+      end
+      7: begin
+        ev_candidate_drop = on ? {4{5'd31}} : 20'd0;
+        rate = 124;
+      end
+      8: begin
+        input_stall = on;
+        rate = 1;
+      end
+      default: begin
+        low_saving_events = on ? 4'hF : 4'h0;
+        rate = 4;
+      end
+    endcase
+  endtask
+
+  // Read every counter against the expected values
+  task automatic expect_all(string when);
+    for (int i = 0; i < COUNTERS; i++) begin
+      expect_read($sformatf("counter 0x%0h %s", 8'h20 + 4 * i, when), 8'(8'h20 + 4 * i), expected[i]);
+    end
+  endtask
+
   initial begin
     logic [31:0] rdata;
 
@@ -118,6 +174,7 @@ module tb_cl_csr;
     page_done_frame   = 1'b0;
     mismatch_events   = 4'd0;
     expand_events     = 4'd0;
+    low_saving_events = 4'd0;
     input_stall       = 1'b0;
     ev_lookup_drop    = 8'd0;
     ev_candidate_drop = 20'd0;
@@ -126,7 +183,7 @@ module tb_cl_csr;
     step();
 
     $display("tb_cl_csr: every counter reads zero after reset");
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < COUNTERS; i++) begin
       expect_read($sformatf("counter 0x%0h after reset", 8'h20 + 4 * i), 8'(8'h20 + 4 * i), 0);
     end
 
@@ -157,6 +214,43 @@ module tb_cl_csr;
     expect_read("PAGES_COMPRESSED after its write", 8'h20, 0);
     expect_read("PAGES_RECOMPRESSED after the other write", 8'h24, 3);
     expect_read("DROPPED_CANDIDATES after the other write", 8'h3C, 600 * 124);
+
+    // Clear every counter, then take each one alone past 65,535. Any other
+    // counter that reads its upper half shows 0x10000 or more, and the counter
+    // itself shows only its lower half if it reads another's.
+    $display("tb_cl_csr: each counter alone past 65,535, every counter read after each");
+    for (int i = 0; i < COUNTERS; i++) begin
+      access(1'b1, 8'(8'h20 + 4 * i), 32'd0, rdata);
+    end
+    repeat (4) step();
+    for (int i = 0; i < COUNTERS; i++) begin
+      expected[i] = 0;
+    end
+    expect_all("after clearing");
+    for (int i = 0; i < COUNTERS; i++) begin
+      int rate;
+      int cycles;
+      events(i, 1'b0, rate);
+      cycles = 65536 / rate + 3 + i;
+      $display("tb_cl_csr: counter 0x%0h, %0d cycles at %0d a cycle", 8'h20 + 4 * i, cycles, rate);
+      events(i, 1'b1, rate);
+      repeat (cycles) step();
+      events(i, 1'b0, rate);
+      repeat (4) step();
+      expected[i] = longint'(cycles) * rate;
+      if (i == 5) begin
+        expected[2] = longint'(cycles) * rate;
+      end
+      expect_all($sformatf("with counter 0x%0h past 65,535", 8'h20 + 4 * i));
+      access(1'b1, 8'(8'h20 + 4 * i), 32'd0, rdata);
+      expected[i] = 0;
+      if (i == 5) begin
+        access(1'b1, 8'h28, 32'd0, rdata);
+        expected[2] = 0;
+      end
+      repeat (2) step();
+    end
+    expect_all("after the last clear");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
