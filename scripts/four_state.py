@@ -30,6 +30,8 @@ def body(check):
     parser.add_argument("--out", required=True, help="build folder of this check")
     parser.add_argument("--simulate", required=True,
                         help="simulator command that compiles the file list {files} with top four_state_tb")
+    parser.add_argument("--core-reset-ns", type=float, default=41.25,
+                        help="core reset length that the bench must report, in ns")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
@@ -58,6 +60,12 @@ def body(check):
         check.stop("the bench did not finish, see %s" % (out / "four_state.log"))
 
     # Judge from the bench's own lines
+    held = re.search(r"four_state_tb: core reset held ([\d.]+) ns, register reset ([\d.]+) ns", log)
+    if not held:
+        check.stop("the bench did not report its reset lengths")
+    if abs(float(held.group(1)) - args.core_reset_ns) > 0.01:
+        check.stop("the bench held the core reset %s ns, expected %.2f ns" % (held.group(1), args.core_reset_ns))
+    check.say("core reset held %s ns, register reset %s ns" % held.groups())
     for line in re.findall(r"four_state_tb: (.* at core cycle \d+ after reset)", log):
         check.say(line)
     known = dict(re.findall(r"four_state_tb: output (\S+) known from cycle (-?\d+)", log))
@@ -84,8 +92,8 @@ def body(check):
         latest = max((int(cycle), name) for name, cycle in known.items())
         check.say("every output known from core cycle %d after the reset (last: %s)" % latest)
     design = "netlist %s" % args.netlist[0] if args.netlist else "RTL"
-    check.finish("%s, %d control outputs, %d samples after both resets at their minimum lengths" % (
-        design, outputs, samples))
+    check.finish("%s, %d control outputs, %d samples after both resets at their minimum lengths (core %s ns)" % (
+        design, outputs, samples, held.group(1)))
 
 
 if __name__ == "__main__":

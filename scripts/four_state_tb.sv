@@ -4,13 +4,20 @@
 
 module four_state_tb;
 
-  localparam real CORE_PERIOD = 1.25;
   localparam real REG_PERIOD = 10.0;
-  localparam int CORE_RESET_CYCLES = 33;
   localparam int REG_RESET_CYCLES = 3;
   localparam int CORE_CYCLES_AFTER = 200;
   localparam real JUDGED_FROM = REG_RESET_CYCLES * REG_PERIOD + 4 * REG_PERIOD;
   localparam int ENGINES = 4;
+
+  // Core period and core reset length of the speed grade, 800 MHz unless given
+  real core_period = 1.25;
+  int core_reset_cycles = 33;
+
+  initial begin
+    if (!$value$plusargs("core_period_ns=%f", core_period)) core_period = 1.25;
+    if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles)) core_reset_cycles = 33;
+  end
 
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -40,7 +47,7 @@ module four_state_tb;
   // Start the clocks off phase, so that no reset edge meets a clock edge
   initial begin
     #0.3;
-    forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+    forever #(core_period / 2) clk_core = ~clk_core;
   end
   initial begin
     #2.1;
@@ -166,11 +173,11 @@ module four_state_tb;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     fork
-      #(CORE_RESET_CYCLES * CORE_PERIOD) rst_core_n = 1'b1;
+      #(core_reset_cycles * core_period) rst_core_n = 1'b1;
       #(REG_RESET_CYCLES * REG_PERIOD) rst_reg_n = 1'b1;
     join
     $display("four_state_tb: core reset held %0.2f ns, register reset %0.2f ns, both released at %0.2f ns",
-             CORE_RESET_CYCLES * CORE_PERIOD, REG_RESET_CYCLES * REG_PERIOD, $realtime);
+             core_reset_cycles * core_period, REG_RESET_CYCLES * REG_PERIOD, $realtime);
 
     // Let each domain leave reset, then require every output known on every cycle
     for (int cycle = 1; cycle <= CORE_CYCLES_AFTER; cycle++) begin

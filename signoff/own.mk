@@ -34,7 +34,7 @@ OWN_CLUSTER_DEF := $(CLUSTER_PNR)/$(OWN_STAGE).def
 OWN_STAGE_DIR := $(OWN_DIR)/$(OWN_STAGE)
 
 OWN_CHECKS := own-scan-shift-engine own-scan-shift-cluster own-four-state-rtl own-four-state-synth \
-              own-four-state-netlist own-flat-timing own-flat-timing-900 own-layout-engine own-layout-cluster own-cells-engine \
+              own-four-state-netlist own-four-state-netlist-900 own-flat-timing own-flat-timing-900 own-layout-engine own-layout-cluster own-cells-engine \
               own-cells-cluster
 .PHONY: own-signoff $(OWN_CHECKS) test-own-checks
 
@@ -77,6 +77,12 @@ own-four-state-netlist: $(OWN_ENGINE_VIEWS) $(OWN_CLUSTER_VIEWS)
 	python3 scripts/four_state.py --netlist $(OWN_CLUSTER_NETLIST) $(OWN_ENGINE_NETLIST) \
 	  --out $(OWN_STAGE_DIR)/four_state \
 	  --simulate '$(call simulate,{files},four_state_tb,$(SIM_GATE_OPTIONS) $(SIM_THREAD_OPTIONS))'
+
+# The same at 900 MHz, with the core reset at that grade's minimum of 37 cycles (41.1 ns)
+own-four-state-netlist-900: $(OWN_ENGINE_VIEWS) $(OWN_CLUSTER_VIEWS)
+	python3 scripts/four_state.py --netlist $(OWN_CLUSTER_NETLIST) $(OWN_ENGINE_NETLIST) \
+	  --out $(OWN_STAGE_DIR)/four_state_900 --core-reset-ns 41.107 \
+	  --simulate '$(call simulate,{files},four_state_tb,$(SIM_GATE_OPTIONS) $(SIM_THREAD_OPTIONS) +core_period_ns=1.111 +core_reset_cycles=37)'
 
 # Setup at SS and hold at FF across the hierarchy in both modes, and the skew at the engine boundary,
 # with the functional constraints of each speed grade
