@@ -104,6 +104,27 @@ test-short-pages:
 	$(call simulate,$(SHORT_PAGES)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.25 +cases=tests/cases/short_pages)
 	$(call simulate,$(SHORT_PAGES)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.111 +cases=tests/cases/short_pages)
 
+# The testbench's reset runs at 900 MHz with the core reset at that grade's minimum of 37 cycles. The
+# testbench itself holds 33, the 800 MHz minimum, so a copy with only that constant changed is run.
+RESET_900 := build/reset_900
+RESET_900_RUNS := core_reset:7 reset_min:9 reset_min:10 reset_min:11 reset_sweep:12
+.PHONY: test-reset-900
+test-reset-900:
+	mkdir -p $(RESET_900)
+	sed 's/localparam int RESET_CORE_MIN = 33;/localparam int RESET_CORE_MIN = 37;/' tb/cmp_cluster_tb.sv > $(RESET_900)/cmp_cluster_tb.sv
+	grep -q "RESET_CORE_MIN = 37;" $(RESET_900)/cmp_cluster_tb.sv || { echo "reset-900: the core reset minimum was not found in the testbench"; exit 1; }
+	test "$$(diff tb/cmp_cluster_tb.sv $(RESET_900)/cmp_cluster_tb.sv | grep -c '^[<>]')" = 2 || { echo "reset-900: the copy differs in more than one line"; exit 1; }
+	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tb/token_decoder.sv > $(RESET_900)/files.f
+	echo $(abspath $(RESET_900))/cmp_cluster_tb.sv >> $(RESET_900)/files.f
+	@set -e; for run in $(RESET_900_RUNS); do \
+	  echo "reset-900: run $${run%:*}, seed $${run#*:}, 1.111 ns, core reset 37 cycles"; \
+	  $(call simulate,$(RESET_900)/files.f,cmp_cluster_tb,+test=$${run%:*} +seed=$${run#*:} +period_ns=1.111) \
+	    > $(RESET_900)/$${run%:*}_$${run#*:}.log 2>&1 || { tail -n 20 $(RESET_900)/$${run%:*}_$${run#*:}.log; exit 1; }; \
+	  grep -q "^BENCH PASS" $(RESET_900)/$${run%:*}_$${run#*:}.log || { tail -n 20 $(RESET_900)/$${run%:*}_$${run#*:}.log; echo "reset-900: no BENCH PASS"; exit 1; }; \
+	  grep -m 2 "reset released after\|both resets done" $(RESET_900)/$${run%:*}_$${run#*:}.log || true; \
+	done
+	@echo "reset-900: every reset run passes"
+
 # Listed miss: with the compressed limit at 4,095 bytes, a stream of pages that pack to 255 words waits
 # for ring credit, and the pages' latency passes 2,048 cycles
 FULL_LIMIT := build/full_limit
