@@ -92,7 +92,7 @@ release-2ba73c8,2ba73c8,cluster,sign-off,0.1819,0.0,0.0126,0,0,6069,make signoff
 release-2ba73c8,2ba73c8,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)
 release-2ba73c8,2ba73c8,cluster_900,sign-off,0.0429,0.0,0.0126,0,0,6069,make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); 81 minutes; make exit 0
 ci-2ba73c8,2ba73c8,both,ci,,,,,,,"CI 24 of 24 passed in 988 s, empty HOME, fresh clone"
-tests-stage,working tree after 2ba73c8,cluster,unit bench,,,,,,,"staging ring unit bench: seeds 1 to 3 pass (1855951 checks at seed 1); capacities 0 to 256 capped exactly with one credit per dropped word; mutant-cap fails 40024 capacity checks; four assertion copies fail"
-tests-csr,working tree after 2ba73c8,cluster,unit bench,,,,,,,"register unit test: 140 checks pass; counter copies reading another's upper half killed 30 of 30 (10 before)"
-tests-reset-900,working tree after 2ba73c8,cluster,bench,,,,,,,"testbench reset runs at 1.111 ns with a 37-cycle core reset on a copy of the bench: 5 of 5 BENCH PASS"
-tests-four-state-900,working tree after 2ba73c8,both,own check,,,,,,,"four-state reset of the routed netlists at 1.111 ns, core reset 41.11 ns: PASS, 38 outputs, 6612 samples"
+tests-stage,73f8de9,cluster,unit bench,,,,,,,"staging ring unit bench: seeds 1 to 3 pass (1855951 checks at seed 1); capacities 0 to 256 capped exactly with one credit per dropped word; mutant-cap fails 40024 capacity checks; four assertion copies fail"
+tests-csr,51dc648,cluster,unit bench,,,,,,,"register unit test: 140 checks pass; counter copies reading another's upper half killed 30 of 30 (10 before)"
+tests-reset-900,73f8de9,cluster,bench,,,,,,,"testbench reset runs at 1.111 ns with a 37-cycle core reset on a copy of the bench: 5 of 5 BENCH PASS"
+tests-four-state-900,85b9052,both,own check,,,,,,,"four-state reset of the routed netlists at 1.111 ns, core reset 41.11 ns: PASS, 38 outputs, 6612 samples"
