@@ -509,7 +509,10 @@ The ring takes a pass's words only up to the compressed limit (see
 Compressed limit). A page within the limit needs at most ``ceil(L / 16)``
 words for a limit of ``L`` bytes, so once a pass has sent more, the page will
 be stored. Its later words are not written, and their credit goes back to the
-engine at once, as for the words of an abandoned pass.
+engine at once, as for the words of an abandoned pass. The staging ring's unit
+bench checks this stop for capacities of 0 to 256 words
+(``make -C tests/unit/stage test``), since the page's verdict stores it
+either way and the cluster's testbench cannot see the dropped words.
 
 Verdicts
 --------
