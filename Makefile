@@ -125,6 +125,16 @@ test-reset-900:
 	done
 	@echo "reset-900: every reset run passes"
 
+# Listed miss: after a second pass in back-to-back traffic an engine stays a pass behind, and its pages
+# past the seven that share the pass's allowance leave more than 2,048 cycles after their first beat
+LITERAL_INJECT := build/literal_inject
+.PHONY: known-miss-literal-inject
+known-miss-literal-inject:
+	mkdir -p $(LITERAL_INJECT)
+	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tb/token_decoder.sv tb/cmp_cluster_tb.sv \
+	  > $(LITERAL_INJECT)/files.f
+	$(call simulate,$(LITERAL_INJECT)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.111 +cases=tests/cases/literal_inject)
+
 # Listed miss: with the compressed limit at 4,095 bytes, a stream of pages that pack to 255 words waits
 # for ring credit, and the pages' latency passes 2,048 cycles
 FULL_LIMIT := build/full_limit

@@ -119,11 +119,19 @@ less the cycles in which the sender pauses inside the page. It is at most
 these hold:
 
 - ``m_axis_tready`` stays high while the page is inside the cluster.
-- Neither the page nor any of the seven pages before it had a mismatch.
+- No page before it had a mismatch, or the input has stood idle since the
+  last such page until every engine finished its passes.
 - ``COMPRESSED_LIMIT`` is at its reset value.
 
 Each second pass on the page or on one of the seven pages before it adds up
-to 1,124 cycles, or 1,380 where that page leaves stored. While the sender
+to 1,124 cycles, or 1,380 where that page leaves stored. Later pages get no
+such allowance, and while the input keeps its pace they can miss the bound.
+The engine of the second pass stays one pass behind, because its next page's
+buffer is free at the page's verdict while its other buffer still waits for
+a pass, and the pages that leave behind its pages wait for them. Pages of
+2,000-byte literal runs with one second pass were measured at up to 2,185
+cycles, and pages that pack just under the compressed limit at up to 2,274,
+at both grades. A pause of the input lets the engine catch up. While the sender
 waits at the pins, for a busy buffer or for padding, those cycles are not
 part of the latency. With ``COMPRESSED_LIMIT`` raised to 0xFFF, a stream of
 pages that each pack to 255 words is not bounded this way, because each

@@ -1083,7 +1083,16 @@ one-beat pages left 2,112 cycles after a first beat that had waited about
 second pass and holds the buffer longer, so the input stalls for a while.
 
 The testbench lets the seven pages after a second pass share its allowance,
-and the page after them must meet 2,048 cycles again. In the silence run,
+and the page after them must meet 2,048 cycles again. That holds only where
+the input pauses after the second pass. In back-to-back traffic the engine
+stays a pass behind: page ``k + 8`` is accepted as soon as page ``k`` has its
+verdict, then waits for the pass of page ``k + 4`` before its own starts, so
+it leaves about 2,049 cycles plus its own output beats after its first beat,
+and the pages of the next engine leave behind it. The case
+``tests/cases/literal_inject`` (pages of 2,000-byte literal runs, one second
+pass on page 8) gives 2,185 cycles on page 20, and pages that pack just under
+the compressed limit 2,274, until the sender pauses
+(``make known-miss-literal-inject``, a listed miss). In the silence run,
 whose three ``INJECT`` writes each hold the input for a fixed time in the
 register domain, that page (page 20) left 2,045 cycles after its first beat
 at 800 MHz and 2,049 at 900 MHz while the input slice still took a page's

@@ -90,4 +90,85 @@ both levels for 37 cycles at 1.111 ns from an unknown state::
 The check fails when the bench reports a core reset other than the one
 asked for (seen with 41.25 ns asked on the 900 MHz run).
 
+Injection in back-to-back traffic
+=================================
+
+A listed weakness said that an injected page in a dense stream of
+2,000-byte literal runs could delay later pages past 2,048 cycles. The case
+``tests/cases/literal_inject`` reproduces it: 64 pages of 2,000-byte literal
+runs with ``m_axis_tready`` high, one second pass on page 8 (engine 0) and
+two on page 33 (engine 1). The testbench's inject run fails on it at both
+periods with the same cycle counts::
+
+  case inject latency: 48 pages held to 2048 cycles, worst 2185 (page 20)
+  case inject latency: 16 pages at or up to 7 after a second pass, held to 1124 more for each (1380 when it ends stored), worst 2729 (page 33)
+  BENCH FAIL: 9 faults in run inject
+
+The failing pages are 16, 20, 24, 28 and 32 of engine 0 (2,183 to 2,185
+cycles) and 17, 21, 25 and 29 of engine 1 (2,062 to 2,065), which leave in
+order behind them. At 1.25 ns, page 8's first pass mismatches at cycle 3,491
+and flushes page 12's pass, which started at 3,470. Page 8 runs again from
+3,504 to 4,528 and page 12 restarts at 4,528. Page 16 shares page 8's buffer
+and is accepted at 4,588, five cycles after page 8's second verdict, but its
+pass waits for page 12's until 5,552. Its 134 beats have left by 6,771. With
+the input at exactly one page per engine every 1,024 cycles, engine 0 never
+catches up, and in the runs with one second pass alone the excess lasts to
+the end of the stream. In this case the input stands 681 to 691 cycles at
+the pins for stored page 33's buffer, and pages from 41 on leave within
+1,962 cycles.
+
+Variants were built from scratch cases of the same kinds, not kept in the
+repository, and run at 1.25 and 1.111 ns with the same cycle counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pages
+     - Second passes
+     - Worst page outside an allowance
+     - Pages over 2,048
+   * - 1,000-byte literal runs
+     - page 8 once, page 33 twice
+     - 2,120
+     - 5
+   * - 2,000-byte literal runs (the kept case)
+     - page 8 once, page 33 twice
+     - 2,185
+     - 9
+   * - 2,000-byte literal runs
+     - page 8 once
+     - 2,185
+     - 24
+   * - 3,000-byte literal runs
+     - page 8 once
+     - 2,254
+     - 48
+   * - 3,350-byte literal runs, 3,570 to 3,575 bytes packed
+     - page 8 once
+     - 2,274
+     - 48
+   * - 3,350-byte literal runs
+     - page 8 twice
+     - 2,048
+     - 0
+   * - zero pages
+     - page 8 once, page 33 twice
+     - 2,056
+     - 5
+
+Counted as the interface specification stated it (less the sender's pauses,
+which were none, and 1,124 or 1,380 cycles more within seven pages after a
+second pass), the pages over 2,048 are exactly those that the testbench
+failed, and no page inside an allowance passed it (the largest was 3,155
+against 3,428). The released testbench cannot see this, because in its
+inject case every page from 5 to 37 is within seven pages of an injection,
+its stalls, framing and store-all runs exempt their pages for
+``m_axis_tready`` held low, and in the silence run each ``INJECT`` write
+pauses the input.
+The interface specification and the design plan now state the condition,
+and ``make known-miss-literal-inject`` is a listed miss. No fix was made.
+The engine's lag is one pass, so pages are held back only by the page
+buffers, which still meet their 2,048-cycle budget for compressed pages
+(page 16's buffer is busy from 4,588 to its verdict at 6,629).
+
 Not run: a ``make signoff`` from a clean clone with the new own check.
