@@ -171,4 +171,22 @@ The engine's lag is one pass, so pages are held back only by the page
 buffers, which still meet their 2,048-cycle budget for compressed pages
 (page 16's buffer is busy from 4,588 to its verdict at 6,629).
 
-Not run: a ``make signoff`` from a clean clone with the new own check.
+Clean sign-off run
+==================
+
+One ``make signoff`` from a fresh clone of commit 18fe065, with ``build/``
+linked to an empty folder and ``PNR_THREADS=8 SIGNOFF_ARGS="--release -j
+14"``, rebuilt both levels and ran the four configurations and the own
+checks, the new one included. It ended with exit code 0 in 85 minutes::
+
+  SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS engine_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cluster_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  four_state: PASS: netlist build/pnr/cluster/final.v, 38 control outputs, 6612 samples after both resets at their minimum lengths (core 41.11 ns)
+  signoff: exit codes engine 0, cluster 0, engine_900 0, cluster_900 0, own checks 0
+
+Setup and hold slack, power, IR drop, flat timing, utilization and the cell
+counts equal those of the release run of 2ba73c8, since no layout input
+changed. CI passed 29 of 29 checks on commit 87b7ae7 in 886 s.
+

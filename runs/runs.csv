@@ -96,4 +96,9 @@ tests-stage,73f8de9,cluster,unit bench,,,,,,,"staging ring unit bench: seeds 1 t
 tests-csr,51dc648,cluster,unit bench,,,,,,,"register unit test: 140 checks pass; counter copies reading another's upper half killed 30 of 30 (10 before)"
 tests-reset-900,73f8de9,cluster,bench,,,,,,,"testbench reset runs at 1.111 ns with a 37-cycle core reset on a copy of the bench: 5 of 5 BENCH PASS"
 tests-four-state-900,85b9052,both,own check,,,,,,,"four-state reset of the routed netlists at 1.111 ns, core reset 41.11 ns: PASS, 38 outputs, 6612 samples"
-literal-inject,18fe065+case,cluster,bench,,,,,,,"listed miss: 64 pages of 2000-byte literal runs, second passes on pages 8 and 33; inject run at 1.25 and 1.111 ns: BENCH FAIL, 9 pages over 2048 cycles, worst 2185 (page 20)"
+literal-inject,1aeb892,cluster,bench,,,,,,,"listed miss: 64 pages of 2000-byte literal runs, second passes on pages 8 and 33; inject run at 1.25 and 1.111 ns: BENCH FAIL, 9 pages over 2048 cycles, worst 2185 (page 20)"
+ci-87b7ae7,87b7ae7,both,ci,,,,,,,"CI 29 of 29 passed in 886 s, empty HOME, fresh clone (new unit bench, counter and reset checks)"
+clean-18fe065,18fe065,engine,sign-off,0.1814,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed); same layout and figures as release 1.1.2
+clean-18fe065,18fe065,cluster,sign-off,0.1819,0.0,0.0126,0,0,6069,make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed)
+clean-18fe065,18fe065,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)
+clean-18fe065,18fe065,cluster_900,sign-off,0.0429,0.0,0.0126,0,0,6069,"make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); own checks all pass with own-four-state-netlist-900; 85 minutes; make exit 0"
