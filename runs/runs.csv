@@ -102,3 +102,4 @@ clean-18fe065,18fe065,engine,sign-off,0.1814,0.0,0.0096,0,0,6135,make signoff fr
 clean-18fe065,18fe065,cluster,sign-off,0.1819,0.0,0.0126,0,0,6069,make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed)
 clean-18fe065,18fe065,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)
 clean-18fe065,18fe065,cluster_900,sign-off,0.0429,0.0,0.0126,0,0,6069,"make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); own checks all pass with own-four-state-netlist-900; 85 minutes; make exit 0"
+ci-997035f,997035f,both,ci,,,,,,,"CI 29 of 29 passed in 963 s, empty HOME, fresh clone"
