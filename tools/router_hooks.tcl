@@ -25,3 +25,13 @@ proc overflow_edges {text} {
   }
   return 0
 }
+
+# Keep nets on a range of routing layers in the routing that follows
+proc keep_nets_on_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# Count the opens, dead ends and loops of the routed wiring
+proc wiring_faults {} {
+  return [check_wiring]
+}
