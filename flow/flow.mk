@@ -60,7 +60,7 @@ floorplan-engine: synth-engine
 
 place-engine: floorplan-engine
 	$(call layout_stage,$(ENGINE_PNR),4_place,flow/place.tcl,$(call engine_env,$(LIBS_SS)),\
-	  flow/engine/settings.tcl flow/scan_stitch.tcl $(ENGINE_SDC) /opt/signoff/sdc.tcl $(ENGINE_PNR)/3_scan.odb,\
+	  flow/engine/settings.tcl flow/scan_stitch.tcl flow/spares.tcl $(ENGINE_SDC) /opt/signoff/sdc.tcl $(ENGINE_PNR)/3_scan.odb,\
 	  $(ENGINE_PNR)/4_place.odb $(ENGINE_PNR)/4_place.def $(ENGINE_PNR)/scan_chains.txt)
 
 # Clock tree, routes, ECO and the finished layout, each stage timed at both corners
@@ -163,7 +163,7 @@ ir-floorplan-cluster: floorplan-cluster ir-engine
 
 place-cluster: floorplan-cluster
 	$(call layout_stage,$(CLUSTER_PNR),4_place,flow/place.tcl,$(call cluster_env,$(LIBS_SS) $(ENGINE_PNR)/cmp_engine_SS.lib),\
-	  flow/cluster/settings.tcl flow/scan_stitch.tcl $(CLUSTER_SDC) /opt/signoff/sdc.tcl $(CLUSTER_PNR)/3_scan.odb,\
+	  flow/cluster/settings.tcl flow/scan_stitch.tcl flow/spares.tcl $(CLUSTER_SDC) /opt/signoff/sdc.tcl $(CLUSTER_PNR)/3_scan.odb,\
 	  $(CLUSTER_PNR)/4_place.odb $(CLUSTER_PNR)/4_place.def $(CLUSTER_PNR)/scan_chains.txt)
 
 # Clock tree, routes, ECO and the finished layout, with the finished engine's views at both corners

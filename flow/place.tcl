@@ -26,6 +26,9 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Add the spare groups among the placed logic, so that legalization places them with it
+source $::env(FLOW_DIR)/spares.tcl
 detailed_placement
 check_placement
 

@@ -57,12 +57,12 @@ proc is_synchronizer {inst} {
   return [regexp {(^|[./])stage[12](\$|_reg|$)} [$inst getName]]
 }
 
-# Group the flops that may join a chain by the clock port that drives them
+# Group the flops that may join a chain by the clock port that drives them, leaving out spare flops
 proc chain_flops_by_clock {} {
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [is_synchronizer $inst]} {
+    if {![$master isSequential] || [$master isBlock] || [is_synchronizer $inst] || [string match spare_* [$inst getName]]} {
       continue
     }
     if {[$master findMTerm D] eq "NULL" || [$master findMTerm CLK] eq "NULL"} {

@@ -74,6 +74,43 @@ set padded_cells {g_pagebuf* 1}
 set chain_ports {clk_core {16 17 18} clk_reg {19}}
 set chain_by_gate 1
 
+# Spare cells
+# Each group holds the small fixes' gates, the cluster's own most used gate, a flop of each kind and a tie
+# pair, all RVT at unit drive or above. Groups reach every placed cell within 18 um of their centre, and
+# at least 2% of the standard cells. The tree and the repairs put buffers in the open spine between the
+# placed logic, and at 21 um a clock buffer came 27 um from the nearest spare, so 7 um is kept for
+# those buffers, the group's own extent and legalization.
+set spare_prefix spare_
+set spare_cells {
+  inv_0    INVx1_ASAP7_75t_R
+  inv_1    INVx1_ASAP7_75t_R
+  buf      BUFx2_ASAP7_75t_R
+  nand2_0  NAND2x1_ASAP7_75t_R
+  nand2_1  NAND2x1_ASAP7_75t_R
+  nor2     NOR2x1_ASAP7_75t_R
+  and2     AND2x2_ASAP7_75t_R
+  or2      OR2x2_ASAP7_75t_R
+  xor2     XOR2x1_ASAP7_75t_R
+  xnor2    XNOR2x1_ASAP7_75t_R
+  aoi21    AOI21x1_ASAP7_75t_R
+  oai21    OAI21x1_ASAP7_75t_R
+  ao22     AO22x1_ASAP7_75t_R
+  nand3    NAND3x1_ASAP7_75t_R
+  nor3     NOR3x1_ASAP7_75t_R
+  oai22    OAI22x1_ASAP7_75t_R
+  dffhqn   DFFHQNx1_ASAP7_75t_R
+  sdfh     SDFHx1_ASAP7_75t_R
+  dffasr   DFFASRHQNx1_ASAP7_75t_R
+  tiehi    TIEHIx1_ASAP7_75t_R
+  tielo    TIELOx1_ASAP7_75t_R
+}
+set spare_share 0.02
+set spare_centre_reach 18.0
+set spare_strip_reach 22.0
+set spare_group_width 4.0
+set spare_strip_width 12.0
+set spare_group_limit 120
+
 # Clock tree
 # The page and staging buffers are clocked ahead of their flops as in the engine. The engines' registers
 # must stay within 24 ps of the cluster's port registers at both corners.

@@ -53,6 +53,41 @@ set place_density 0.70
 set padded_cells {u_decomp.u_queue.* 2}
 set chain_ports {clk_core {0 1 2 3}}
 
+# Spare cells
+# Each group holds the small fixes' gates, the level's own most used gate, a flop of each kind and a tie
+# pair, all RVT at unit drive or above. Groups reach every cell within 21 um of their centre, which
+# leaves 4 um of the 25 um goal for the group's own extent and legalization, and are at least 2% of the
+# standard cells.
+set spare_prefix spare_
+set spare_cells {
+  inv_0    INVx1_ASAP7_75t_R
+  inv_1    INVx1_ASAP7_75t_R
+  buf      BUFx2_ASAP7_75t_R
+  nand2_0  NAND2x1_ASAP7_75t_R
+  nand2_1  NAND2x1_ASAP7_75t_R
+  nor2     NOR2x1_ASAP7_75t_R
+  and2     AND2x2_ASAP7_75t_R
+  or2      OR2x2_ASAP7_75t_R
+  xor2     XOR2x1_ASAP7_75t_R
+  xnor2    XNOR2x1_ASAP7_75t_R
+  aoi21    AOI21x1_ASAP7_75t_R
+  oai21    OAI21x1_ASAP7_75t_R
+  ao22     AO22x1_ASAP7_75t_R
+  nand3    NAND3x1_ASAP7_75t_R
+  nor3     NOR3x1_ASAP7_75t_R
+  ao32     AO32x1_ASAP7_75t_R
+  sdfh     SDFHx1_ASAP7_75t_R
+  dffasr   DFFASRHQNx1_ASAP7_75t_R
+  tiehi    TIEHIx1_ASAP7_75t_R
+  tielo    TIELOx1_ASAP7_75t_R
+}
+set spare_share 0.02
+set spare_centre_reach 21.0
+set spare_strip_reach 24.0
+set spare_group_width 6.0
+set spare_strip_width 12.0
+set spare_group_limit 120
+
 # Clock tree cells and wire layer
 set clock_cells {BUFx*_ASAP7_75t_L INVx*_ASAP7_75t_L}
 set clock_wire_layer M5
