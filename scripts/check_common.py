@@ -11,6 +11,9 @@ ROOT = Path(__file__).resolve().parent.parent
 KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 VT_SUFFIXES = ("R", "L", "SL")
 
+# Name prefix of every spare cell, which the scan rules skip and the layout report counts
+SPARE_PREFIX = "spare_"
+
 
 class CheckFailed(Exception):
     pass

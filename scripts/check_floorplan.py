@@ -9,6 +9,8 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
+from check_common import SPARE_PREFIX
+
 # Floorplan and scan targets of each level
 TARGETS = {
     "engine": {
@@ -59,7 +61,7 @@ def glob_match(pattern, name):
 
 
 def read_lef(paths):
-    """Return each macro's class, size and pin directions."""
+    """Return each macro's class, size, pin directions and clock pins."""
     masters = {}
     for path in paths:
         master = None
@@ -69,7 +71,7 @@ def read_lef(paths):
             if not words:
                 continue
             if words[0] == "MACRO":
-                master = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                master = {"class": "", "size": (0.0, 0.0), "pins": {}, "clock_pins": set()}
                 masters[words[1]] = master
             elif master is None:
                 continue
@@ -82,6 +84,8 @@ def read_lef(paths):
                 master["pins"][pin] = "INPUT"
             elif words[0] == "DIRECTION" and pin is not None:
                 master["pins"][pin] = words[1]
+            elif words[0] == "USE" and pin is not None and words[1] == "CLOCK":
+                master["clock_pins"].add(pin)
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return masters
@@ -529,8 +533,13 @@ def check_cluster_floorplan(report, layout, settings):
 
 def check_chains(report, layout, level):
     targets = TARGETS[level]
+
+    # Leave the spare flops out of the scan rules, since they stay off the chains
+    spares = sorted(name for name, component in layout.design["components"].items()
+                    if name.startswith(SPARE_PREFIX) and component["master"].startswith(("DFF", "SDF")))
+    report.note("%d spare flops left out of the scan rules" % len(spares))
     flops = {name: component for name, component in layout.design["components"].items()
-             if FLOP.match(component["master"])}
+             if FLOP.match(component["master"]) and not name.startswith(SPARE_PREFIX)}
     plain_flops = [name for name, component in flops.items()
                    if not SCAN_FLOP.match(component["master"]) and not SYNCHRONIZER.search(name)]
     report.check(not plain_flops, "every flop but the synchronizers is a scan flop%s" % (
@@ -584,6 +593,15 @@ def check_chains(report, layout, level):
             report.check(max(lengths) - min(lengths) <= 1, "chains on %s balanced (%s)" % (clock, " ".join(map(str, lengths))))
     unstitched = [name for name in scan if name not in stitched]
     report.check(not unstitched, "every scan flop on a chain%s" % (", %d not, such as %s" % (len(unstitched), unstitched[0]) if unstitched else ""))
+
+    # Spare flops off the chains, with their scan enable tied
+    misplaced = sorted(name for name in stitched if name.startswith(SPARE_PREFIX))
+    for name in spares:
+        net = layout.pin_net.get((name, "SE"))
+        if SCAN_FLOP.match(layout.design["components"][name]["master"]) and not (net or "").startswith(SPARE_PREFIX):
+            misplaced.append(name)
+    report.check(not misplaced, "%d spare flops off the chains, scan enable on a spare tie%s" % (
+        len(spares), ", not %s" % " ".join(misplaced[:3]) if misplaced else ""))
 
 
 def main():

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from check_common import SPARE_PREFIX
+
 
 def drop_output(text, port):
     # Take the port out of the module header
@@ -27,10 +29,11 @@ def drop_output(text, port):
 
 
 def swap_cell(text, cell, new_cell):
+    # Pass over the spare cells, whose outputs drive nothing, so that the swap changes the function
     instance = re.compile(r"^(\s*)%s(\s+(\S+)\s*\()" % re.escape(cell), re.M)
-    match = instance.search(text)
+    match = next((found for found in instance.finditer(text) if not found.group(3).startswith(SPARE_PREFIX)), None)
     if not match:
-        sys.exit("netlist_copy: FAIL: no instance of %s" % cell)
+        sys.exit("netlist_copy: FAIL: no instance of %s outside the spare cells" % cell)
     print("netlist_copy: %s becomes %s in instance %s" % (cell, new_cell, match.group(3)))
     return text[:match.start()] + match.group(1) + new_cell + match.group(2) + text[match.end():]
 
@@ -42,7 +45,7 @@ def main():
     parser.add_argument("--drop-output", action="append", default=[], metavar="PORT",
                         help="turn an output port into an internal wire")
     parser.add_argument("--swap", nargs=2, metavar=("CELL", "NEW_CELL"),
-                        help="give the first instance of CELL the cell NEW_CELL, which must have the same pins")
+                        help="give the first instance of CELL that is not a spare the cell NEW_CELL, which must have the same pins")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:

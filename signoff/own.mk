@@ -98,12 +98,13 @@ own-flat-timing-900: $(OWN_ENGINE_VIEWS) $(OWN_CLUSTER_VIEWS)
 	  --libs-SS "$(LIBS_SS)" --libs-FF "$(LIBS_FF)" --clocks $(OWN_CLOCKS) --out $(OWN_STAGE_DIR)/flat_timing_900 \
 	  --grade _900 --core-period 1111 --command '$(call pnr_script,scripts/flat_timing.tcl,{log})'
 
-# Utilization of each level and the channels between the engines
+# Utilization of each level, the channels between the engines, and the spare cells' count and reach
 own-layout-engine:
-	python3 scripts/layout_targets.py engine $(OWN_ENGINE_DEF) --lef $(CHECK_LEFS)
+	python3 scripts/layout_targets.py engine $(OWN_ENGINE_DEF) --lef $(CHECK_LEFS) --settings flow/engine/settings.tcl
 
 own-layout-cluster:
-	python3 scripts/layout_targets.py cluster $(OWN_CLUSTER_DEF) --lef $(CHECK_LEFS) $(ENGINE_PNR)/cmp_engine.lef
+	python3 scripts/layout_targets.py cluster $(OWN_CLUSTER_DEF) --lef $(CHECK_LEFS) $(ENGINE_PNR)/cmp_engine.lef \
+	  --settings flow/cluster/settings.tcl
 
 # Withdrawn cells and the Vt mix of each level's netlist
 own-cells-engine: $(OWN_ENGINE_VIEWS)

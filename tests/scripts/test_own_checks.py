@@ -16,6 +16,7 @@ def checks(args):
     four_state = CASES / "four_state"
     flat = CASES / "flat"
     layout = CASES / "layout"
+    spares = CASES / "spares"
     out = Path(args.out)
     simulate_scan = args.simulate.replace("{top}", "scan_shift_tb")
     simulate_reset = args.simulate.replace("{top}", "four_state_tb")
@@ -36,7 +37,12 @@ def checks(args):
                 "--constraints", str(flat / constraints), "--out", str(out / name), "--command", args.timer]
 
     def layout_case(level, def_file):
-        return ["layout_targets.py", level, str(layout / def_file), "--lef", str(layout / "cells.lef")]
+        return ["layout_targets.py", level, str(layout / def_file), "--lef", str(layout / "cells.lef"),
+                "--settings", str(spares / ("%s_settings.tcl" % level))]
+
+    def spare_case(level, def_file):
+        return ["layout_targets.py", level, str(spares / def_file), "--lef", str(spares / "cells.lef"),
+                "--settings", str(spares / ("%s_settings.tcl" % level))]
 
     return [
         ("scan shift, four good chains", scan_case("scan_good", "chains.txt"), 0,
@@ -71,12 +77,24 @@ def checks(args):
         ("flat timing, missing parasitics file",
          flat_case("flat_missing", "engine.v", "engine_missing.spef", "constraints", "propagated"), 1,
          ["FAIL: cannot run: missing input"]),
-        ("layout, engine at 75% utilization", layout_case("engine", "engine.def"), 0,
-         ["layout_targets: PASS: engine engine.def, utilization 75.1%"]),
+        ("layout, engine at 76% utilization with four spare groups", spare_case("engine", "engine.def"), 0,
+         ["spares: 80 cells in 4 groups, 4 of them with the full mix of 20",
+          "spare INV            8 cells,     8 unused, farthest cell 20.21 um away (u_logic_157_1)",
+          "layout_targets: PASS: engine engine.def, utilization 76.3%, spares 14.98%, farthest cell 20.33 um"]),
         ("layout, engine below 56%", layout_case("engine", "engine_sparse.def"), 1,
          ["engine utilization 25.0% is below 56%"]),
-        ("layout, engines 4 um apart", layout_case("cluster", "cluster.def"), 0,
-         ["channel between u_engine0 and u_engine2: 4.00 um", "layout_targets: PASS"]),
+        ("layout, engine with a spare group taken out", spare_case("engine", "engine_group_removed.def"), 1,
+         ["spare INV            6 cells,     6 unused, farthest cell 33.46 um away (u_logic_159_2), over 25 um",
+          "problem: 16 of 16 functions have a cell over 25 um from their nearest unused spare"]),
+        ("layout, engine with a spare XOR2 and NAND3 in use", spare_case("engine", "engine_spare_used.def"), 1,
+         ["spare XOR2           4 cells,     3 unused, farthest cell 32.96 um",
+          "problem: 2 of 16 functions have a cell over 25 um from their nearest unused spare: "
+          "NAND3 33.18 um at u_logic_159_2, XOR2 32.96 um at u_logic_159_2"]),
+        ("layout, engine without spares", spare_case("engine", "engine_no_spares.def"), 1,
+         ["core utilization 76.1%", "problem: no spare cells, no instance name starts with spare_"]),
+        ("layout, engines 4 um apart with four spare groups", spare_case("cluster", "cluster.def"), 0,
+         ["channel between u_engine0 and u_engine2: 4.00 um", "spare DFFHQN         4 cells,     4 unused",
+          "layout_targets: PASS"]),
         ("layout, engines 12 um apart", layout_case("cluster", "cluster_wide.def"), 1,
          ["channel between u_engine1 and u_engine3 is 12.00 um"]),
         ("layout, missing DEF", layout_case("cluster", "missing.def"), 1,
