@@ -329,3 +329,5 @@ path-classes-cluster:
 	  SPEF=$(or $(PATH_SPEF),$(CLUSTER_PNR)/final.spef) SDC=$(or $(PATH_SDC),$(CLUSTER_SDC)) PATHS=$(CLUSTER_PNR)/path_classes.tsv \
 	  SLACK_LIMIT=$(PATH_SLACK_LIMIT) THROUGH="$(CLUSTER_THROUGH)" $(call pnr_script,flow/path_paths.tcl,$(CLUSTER_PNR)/path_classes.log)
 	python3 scripts/path_classes.py --level cluster $(CLUSTER_PNR)/path_classes.tsv --title "cluster, $(or $(PATH_SDC),$(CLUSTER_SDC)), SS"
+
+include flow/metal_eco.mk
