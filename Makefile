@@ -71,6 +71,7 @@ test-scripts: libs
 
 -include flow/flow.mk
 -include signoff/own.mk
+include eco/rev_b/rev_b.mk
 
 # Every level to GDS and its hand-off views, then the sign-off command on each level at both speed grades and the
 # project's own checks

@@ -3,6 +3,11 @@ include = ["signoff/cluster_900.limits.toml", "signoff/cluster_layout.toml"]
 design = "designs/cluster_900.json"
 patience = 4
 
+[files]
+synth = "build/syn/cluster/cmp_cluster.v"
+def = "build/pnr/cluster/final.def"
+gds = "build/pnr/cluster/final.gds"
+
 [[macro]]
 name = "cmp_engine"
 lef = "build/pnr/engine/cmp_engine.lef"

@@ -1,9 +1,5 @@
-# Keelback-CMP cluster: the layout, corners, macros, ports and crossings that both speed grades sign off
-
-[files]
-synth = "build/syn/cluster/cmp_cluster.v"
-def = "build/pnr/cluster/final.def"
-gds = "build/pnr/cluster/final.gds"
+# Keelback-CMP cluster: the layout settings, corners, macros, ports and crossings that both speed grades
+# and revision B sign off
 
 # Feed points along the M9 straps under each 16 um bump pad, written by the cluster's IR run
 [power]
