@@ -516,3 +516,70 @@ short pages in the traffic beyond the core reset run at seeds 6 to 8.
      - Both now name ``make test-short-pages``.
      - the documents
 
+
+Spare cells and metal-only ECO (release 1.2)
+============================================
+
+Before release 1.2 the plan for spare cells in both levels and for a
+scripted metal-only ECO stage was reviewed with the requirements and the
+plan alone. Findings S1 to S4 come from that review. The review found these
+points right: equivalence and the netlist's structure checks pass over
+spares whose inputs are tied and whose outputs are open, tied spare flops
+leave no unconstrained endpoint, RVT and LVT spares can only lower the SLVT
+share, power and IR drop move by the share of mostly idle cells, the scan
+shift and four-state checks do not see the spares, four groups in each of
+the engine's 21 um bands meet the distance rule, a revision's configuration
+may include the locked cluster limits and read the engines' runs, and a
+frozen keep list without ``netlist`` and ``logic`` is what a metal-only
+change needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Revision B's netlist reads ``0x4B430002``, but the testbench,
+       coverage, mutants and the RTL equivalence build the RTL that the
+       design description names, which has no parameter, and the sign-off
+       command takes no override. The RTL check then fails on
+       ``reg_rdata[0]`` and ``reg_rdata[1]``, and every bench run fails on
+       either the RTL or the netlists.
+     - high
+     - ``eco/rev_b/`` holds source patches that make applies to copies of
+       ``cl_regport.sv`` and the testbench under ``build/``, and the design
+       description ``designs/cluster_rev_b.json`` names the copies.
+     - ``make signoff-rev-b``: ``cluster_rev_b`` and ``cluster_rev_b_900``
+   * - S2
+     - A plusarg for the expected identifier would need an edit of the
+       locked testbench, which fails the lock check in every configuration
+       and in CI.
+     - high
+     - The released testbench is unchanged. Only revision B's patched copy
+       carries the new constant.
+     - the lock check in every configuration and in CI
+   * - S3
+     - Spares placed between global and detailed placement land in the
+       placed DEF that CI's floorplan check reads. A spare ``DFFHQN`` fails
+       its rule that every flop is a scan flop, and a spare ``SDFH`` off the
+       chains fails the chain rules. Placed before the stitch, the spares
+       are collected into chains, and the stitch stops on the ``DFFHQN``,
+       which has no scan input.
+     - high
+     - Spares are inserted after the stitch under the prefix ``spare_``,
+       which the chain collection and the floorplan check skip.
+     - CI's engine placement and its floorplan check, with spares in
+   * - S4
+     - A boundary register of ``u_engine0`` at the mid-height of its group
+       of buffers lies about 70 um from the centre column and 43 um from
+       the nearest row above or below the group, so about 120 boundary
+       registers for each engine would be beyond 25 um of any group if the
+       strips and pin channels took none.
+     - medium
+     - Each strip and outer pin channel takes one group at mid-height where
+       the distance needs it, and at most one.
+     - the own layout report's largest distance at each level

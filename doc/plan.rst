@@ -771,6 +771,117 @@ carries the two streams, ``clk_core`` and ``rst_core_n`` (283 pins), and the
 north edge the register port, ``clk_reg``, ``rst_reg_n`` and scan (118 pins).
 Top signal routing uses M1 to M7.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fix found
+after the base masks needs new metal masks only. The spares stand in groups,
+and each group holds what a small fix needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In each group
+   * - inverter, buffer
+     - ``INVx1``, ``BUFx2``
+     - two, one
+   * - two-input gates
+     - ``NAND2x1`` (two), ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``XNOR2x1``
+     - seven
+   * - complex gates
+     - ``AOI21x1``, ``OAI21x1``, ``AO22x1`` (the 2:1 select)
+     - three
+   * - three-input gates
+     - ``NAND3x1``, ``NOR3x1``
+     - two
+   * - the level's own most used gate
+     - ``AO32x1`` in the engine, ``OAI22x1`` in the cluster
+     - one
+   * - flops
+     - ``SDFHx1`` (the scan flop of the logic), ``DFFASRHQNx1`` (a reset
+       flop), and in the cluster ``DFFHQNx1`` (the synchronizers' flop)
+     - two, or three in the cluster
+   * - ties
+     - ``TIEHIx1``, ``TIELOx1``
+     - two
+
+A group is 20 cells in the engine and 21 in the cluster. Every spare is an
+RVT cell of the restricted list at unit drive or above, so the spares lower
+the SLVT share and add no withdrawn cell. The mix follows the levels' own
+histograms. The engine's logic is mostly ``AO32``, inverters, buffers and
+two-input gates besides its scan flops, and the cluster's is buffers,
+inverters, ``OAI22`` and ``AO32`` besides its scan flops and ten ``DFFHQN``
+synchronizer stages.
+
+Every spare's instance name starts with ``spare_``, as
+``spare_GROUP_KIND``, and each group's tie cells drive the nets
+``spare_GROUP_one`` and ``spare_GROUP_zero``. Gate inputs are tied high and
+low in turn, so that each tie cell drives about half the group. Flops have
+their data, scan and enable inputs tied low and their set and reset inputs
+tied high. Outputs are left open. The gates, ties and tie nets are
+``dont_touch``, so that no repair, tree or timing ECO changes them. Spare
+flops are left free, since the tree builder stops on a ``dont_touch`` sink.
+Each spare flop takes its clock from the tree of the flops nearest it
+(``clk_core``, or ``clk_reg`` beside the register port), so that a used
+spare flop needs no new clock wiring. Spare flops join no scan chain, so
+the chains and the shift figures are unchanged.
+
+The groups are inserted by ``flow/spares.tcl`` in the placement stage,
+after the scan stitch and the placement repairs and before detailed
+placement, so that legalization and the clock tree see them. The placement
+rule is that every placed standard cell lies within 25 um of a complete
+group. The stage finds the row segments by query and takes a segment
+narrower than 12 um as part of a strip or pin channel beside a macro. It
+then covers the placed logic, each time taking the cell farthest from any
+group:
+
+#. a cell in a band gets a group at the centre of the cells around it that
+   no group reaches yet;
+#. a cell in a strip gets one group at the strip's mid-height, and once the
+   strip has one, a group just beyond the strip's nearer end.
+
+Groups whose every cell another group also reaches are then taken out.
+Groups are added until they are 2% of the standard cells, where the most
+logic lies farthest from a group, and these added groups are moved to the
+centre of the logic nearest them. Last, the signal pins are covered too,
+because the tree stage puts a buffer at every port and hold repair adds
+more beside them, where placement had no logic.
+
+The reach used at placement is shorter than 25 um, because a group spreads
+over up to about 8 um once legalized, and because the tree and the repairs
+add cells after the spares are placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach in the bands
+     - Reach in strips
+     - Groups
+     - Share of the standard cells at placement
+   * - engine
+     - 21 um
+     - 24 um
+     - 37 (22 for the reach, 15 for the count)
+     - 1.98%
+   * - cluster
+     - 18 um
+     - 22 um
+     - 86 (84 for the reach, 2 for the pins)
+     - 5.19%
+
+In the engine, whose logic fills three bands of about 21 um, the 2% count
+decides. In the cluster, whose logic is spread thinly over the spine and
+its twelve strips, the distance rule decides. At 21 um a clock buffer of the
+cluster's tree came 27 um from the nearest spare, so the cluster keeps 7 um
+in hand. The strips that the bands' groups do not reach each take one group
+at mid-height, beside their engine's group of buffers. The project's own
+layout report gives the spares by kind, their share of the instances, and
+the largest distance from a placed standard cell to the nearest unused spare
+of each kind, and fails over 25 um.
+
 Planned sizes
 -------------
 
