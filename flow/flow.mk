@@ -225,6 +225,20 @@ netlists-cluster: finish-cluster
 	$(call final_netlist,$(CLUSTER_PNR),flow/write_netlist.tcl,cmp_cluster)
 	$(call final_netlist,$(CLUSTER_PNR),flow/physical_netlist.tcl,cmp_cluster_physical)
 
+# List of a level's spare cells by kind and place, for the metal revisions that use them
+# $(call spare_list,LEVEL,FOLDER,TOP,BLOCK LEFS)
+spare_list = $(STAGE) $(2)/.spares.json --inputs scripts/layout_targets.py scripts/check_floorplan.py scripts/check_common.py \
+	  $(2)/final.def flow/$(1)/settings.tcl $(CHECK_LEFS) $(4) --outputs $(2)/$(3)_spares.csv \
+	  -- python3 scripts/layout_targets.py $(1) $(2)/final.def --lef $(CHECK_LEFS) $(4) --settings flow/$(1)/settings.tcl \
+	  --spare-list $(2)/$(3)_spares.csv
+
+.PHONY: spares-engine spares-cluster
+spares-engine: finish-engine
+	@$(call spare_list,engine,$(ENGINE_PNR),cmp_engine)
+
+spares-cluster: finish-cluster abstract-engine
+	@$(call spare_list,cluster,$(CLUSTER_PNR),cmp_cluster,$(ENGINE_PNR)/cmp_engine.lef)
+
 # Hand-off views of a level, each with the stage record that made it, or - for a checked-in file
 # $(call level_views,LEVEL,TOP,FOLDER)
 level_views = --view $(1)/$(2).gds $(3)/final.gds $(3)/.gds.json \
@@ -238,11 +252,13 @@ level_views = --view $(1)/$(2).gds $(3)/final.gds $(3)/.gds.json \
 	--view $(1)/$(2)_func_900.sdc constraints/$(1)_func_900.sdc - \
 	--view $(1)/$(2)_shift.sdc constraints/$(1)_shift.sdc - \
 	--view $(1)/$(2)_func_views.sdc $(3)/$(2)_func_views.sdc $(3)/.view_sdc.json \
+	--view $(1)/$(2)_spares.csv $(3)/$(2)_spares.csv $(3)/.spares.json \
 	--note "$(1)/$(2).v" "Without the cells that have no signal pin (taps, fillers, decaps)" \
 	--note "$(1)/$(2)_physical.v" "Every cell, taps, fillers and decaps included, with supply pins" \
 	--note "$(1)/$(2)_func.sdc" "Functional constraints of the 800 MHz grade" \
 	--note "$(1)/$(2)_func_900.sdc" "Functional constraints of the 900 MHz grade, which the layout is closed against" \
-	--note "$(1)/$(2)_func_views.sdc" "Functional constraints of the 900 MHz grade without set_driving_cell, from which the timing models are written"
+	--note "$(1)/$(2)_func_views.sdc" "Functional constraints of the 900 MHz grade without set_driving_cell, from which the timing models are written" \
+	--note "$(1)/$(2)_spares.csv" "Spare cells by group, function and place (cell centre in um), and whether each is unused, used or a tie"
 
 # The macros' Liberty is typical only, and the derived libraries list the same file at every corner
 TYPICAL_NOTE = Estimate at every corner: rests on the typical-only Liberty of $(1), which serves SS, TT and FF alike
@@ -250,7 +266,7 @@ SPEF_NOTE := One extraction with the kit's only rule file (rcx_patterns.rules) s
 
 # Gather both levels' views and the manifest, then load them in a fresh session and time the cluster on them
 HANDOFF := build/handoff
-handoff: gds-engine abstract-engine netlists-engine gds-cluster abstract-cluster netlists-cluster
+handoff: gds-engine abstract-engine netlists-engine spares-engine gds-cluster abstract-cluster netlists-cluster spares-cluster
 	python3 scripts/handoff.py --out $(HANDOFF) \
 	  $(call level_views,engine,cmp_engine,$(ENGINE_PNR)) \
 	  $(call level_views,cluster,cmp_cluster,$(CLUSTER_PNR)) \

@@ -2,6 +2,7 @@
 # Utilization, engine channels and spare cells of a layout
 
 import argparse
+import csv
 import math
 import re
 from pathlib import Path
@@ -94,7 +95,7 @@ def farthest(cells, points):
     return math.sqrt(nearest[index]), index
 
 
-def spare_report(check, layout, settings, reach):
+def spare_report(check, layout, settings, reach, list_path=None):
     """Count the spares by function and measure how far each placed cell is from an unused spare of each."""
     if settings.get("spare_prefix") != SPARE_PREFIX:
         check.problem("the flow settings name spares %r, the checks %r" % (settings.get("spare_prefix"), SPARE_PREFIX))
@@ -166,6 +167,21 @@ def spare_report(check, layout, settings, reach):
         if distance > reach:
             far.append("%s %.2f um at %s" % (name, distance, logic[index]))
         worst = max(worst, (distance, name))
+    # Write the list of spares by kind and place for the hand-off
+    if list_path:
+        with open(list_path, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["instance", "group", "function", "cell", "x_um", "y_um", "state", "clock_net"])
+            for name in sorted(spares, key=lambda spare: (int(SPARE_GROUP.match(spare).group(1)) if SPARE_GROUP.match(spare) else -1, spare)):
+                master = layout.design["components"][name]["master"]
+                x0, y0, x1, y1 = layout.box(name)
+                clocks = [layout.pin_net.get((name, pin), "") for pin in layout.masters[master]["clock_pins"]]
+                match = SPARE_GROUP.match(name)
+                state = "tie" if function(master) in ties else "unused" if is_unused(layout, name) else "used"
+                writer.writerow([name, match.group(1) if match else "", function(master), master,
+                                 "%.3f" % ((x0 + x1) / 2), "%.3f" % ((y0 + y1) / 2), state, " ".join(clocks)])
+        check.say("wrote the list of %d spares to %s" % (len(spares), list_path))
+
     if far:
         check.problem("%d of %d functions have a cell over %.0f um from their nearest unused spare: %s" % (
             len(far), len(functions) - len(ties), reach, ", ".join(far)))
@@ -180,6 +196,7 @@ def body(check):
     parser.add_argument("--utilization", type=float, default=0.56, help="least utilization of the engine")
     parser.add_argument("--channel", type=float, default=10.0, help="widest channel between engines, in um")
     parser.add_argument("--settings", required=True, help="the level's flow settings, which list the spare cells")
+    parser.add_argument("--spare-list", help="write the spares by kind and place to this CSV file")
     parser.add_argument("--spare-reach", type=float, default=25.0,
                         help="largest distance from a placed cell to an unused spare of each function, in um")
     args = parser.parse_args()
@@ -228,7 +245,7 @@ def body(check):
                 check.problem("channel between %s and %s is %.2f um" % (lower, upper, gap))
 
     # Spare cells
-    summary.append(spare_report(check, layout, read_settings(args.settings), args.spare_reach))
+    summary.append(spare_report(check, layout, read_settings(args.settings), args.spare_reach, args.spare_list))
     check.finish("%s %s, %s" % (args.level, Path(args.def_file).name, ", ".join(summary)))
 
 
