@@ -50,6 +50,12 @@ The Makefile builds every view from a clean checkout, as the README describes.
      - the constraints that the block is signed off with
      - one for each mode, grade and level: ``func`` (800 MHz), ``func_900``
        (900 MHz, which the layout is closed against) and ``shift``
+   * - spare list
+     - every spare cell of the level by group, function and place (cell
+       centre in um), whether it is unused, used or a tie, and the clock net
+       of each spare flop (``cmp_cluster_spares.csv``,
+       ``cmp_engine_spares.csv``)
+     - one for each level
    * - manifest
      - every file of the hand-off with the stage and commit that built it
        and its checksum
@@ -446,6 +452,89 @@ A full load takes as many shift cycles as the longest chain:
 To shift, hold ``scan_en`` high and run both clocks at 10 ns. In ``func``
 mode, tie ``scan_en`` low. The scan shift simulation ran with both clocks
 from one source and every other input low, both resets included.
+
+Spare cells and metal revisions
+===============================
+
+Both levels carry spare cells in their base layers, so that a logic fix
+found after the base masks needs new metal masks only. The spares stand in
+groups of 20 cells in the engine and 21 in the cluster, each with its own
+tie-high and tie-low cell. Every spare's instance name starts with
+``spare_``. The spare list of the hand-off gives each spare's group,
+function and place. The mix of a group and the placement rule are derived in
+the Keelback-CMP design plan, section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - In each engine group
+     - In each cluster group
+   * - ``INV``, ``BUF``
+     - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - 2, 1
+   * - ``NAND2``, ``NOR2``, ``AND2``, ``OR2``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2, 1, 1, 1
+     - 2, 1, 1, 1
+   * - ``XOR2``, ``XNOR2``
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1, 1
+     - 1, 1
+   * - ``AOI21``, ``OAI21``, ``AO22``
+     - ``AOI21x1``, ``OAI21x1``, ``AO22x1``
+     - 1, 1, 1
+     - 1, 1, 1
+   * - ``NAND3``, ``NOR3``
+     - ``NAND3x1``, ``NOR3x1``
+     - 1, 1
+     - 1, 1
+   * - ``AO32``, ``OAI22``
+     - ``AO32x1``, ``OAI22x1``
+     - 1, none
+     - none, 1
+   * - ``SDFH``, ``DFFASRHQN``, ``DFFHQN``
+     - ``SDFHx1``, ``DFFASRHQNx1``, ``DFFHQNx1``
+     - 1, 1, none
+     - 1, 1, 1
+   * - ``TIEHI``, ``TIELO``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - 1, 1
+
+Every spare is an RVT cell. Gate inputs are tied to the group's tie cells
+and their outputs are open. Spare flops are clocked from the tree of the
+logic around them (``clk_core``, or ``clk_reg`` beside the register port),
+with their data, scan, set and reset inputs tied, and are on no scan chain.
+The engine has 37 groups (740 cells, 1.8% of its instances after routing)
+and the cluster 86 groups (1,806 cells, 4.8%). Every placed standard cell of
+either level lies within 25 um of an unused spare of each function, as the
+project's own layout report measures.
+
+A metal revision is made from a level's routed database by the metal-only
+ECO stage, which the document Keelback-CMP metal-only ECO describes:
+
+#. Write a netlist patch in ``eco/NAME/netlist.eco``: the pins to cut and
+   the functions to add between which pins.
+#. Run ``make eco-NAME``. The stage connects the nearest unused spare of
+   each function within 50 um, routes only the changed nets on M2 to M4,
+   holds every other wire, and writes the revision's database, DEF,
+   netlist, SPEF, LEF and GDS to ``build/pnr/LEVEL_NAME``. It stops with a
+   message naming the function and the place when no unused spare within
+   reach provides a function.
+#. Give the revision its patched RTL and testbench as copies under
+   ``build/``, its design description and a sign-off configuration with the
+   same limits and a ``[frozen]`` table against the release layout, as
+   revision B does (``eco/rev_b``, ``signoff/cluster_rev_b.toml``), and
+   sign it off.
+
+No cell is added, moved, removed or resized, fill included, and no wire or
+via on M5 and above changes, so a revision needs new masks for M1 to M4 and
+V1 to V3 only. Revision B of the cluster, which reads ``0x4B430002`` in the
+``ID`` register, qualifies the stage and is not released. A block built from
+release 1.2 reads ``0x4B430001``.
 
 Output forms as firmware sees them
 ==================================

@@ -164,7 +164,8 @@ effect.
      - ``clk_reg``
      - RO
      - 0x4B430001
-     - block identifier and version
+     - block identifier (bits 31 to 16, 0x4B43) and version (bits 15 to 0,
+       1 in the release, raised by each metal revision)
    * - 0x04
      - ``STATUS``
      - ``clk_reg``

@@ -1,6 +1,6 @@
-==============
-Metal-only ECO
-==============
+===========================
+Keelback-CMP metal-only ECO
+===========================
 
 The metal-only ECO stage changes the connections of a routed level with the
 spare cells already placed in its base layers. It reads the level's routed

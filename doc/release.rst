@@ -47,12 +47,14 @@ What changed
 Rebuilding
 ----------
 
-Check out the tag, link ``build/`` to an empty folder and run::
+Check out commit 2ba73c8 (the tag ``v1.1.2``, where the clone carries tags), link
+``build/`` to an empty folder and run::
 
     make signoff PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
 
 It took 81 minutes on this machine and ended with exit code 0. To rebuild an
-earlier release, check out ``v1.1.1``, ``v1.1`` or ``v1.0`` and run the
+earlier release, check out 3910d8a (``v1.1.1``), 01f31dc (``v1.1``) or
+907c695 (``v1.0``) and run the
 command that its notes below give.
 
 Sign-off
@@ -119,7 +121,8 @@ pages, which this release mends. This is added:
        the limit's reset value.
      - design review finding P1; ``make known-miss-full-limit``
 
-
+Release 1.1.1
+=============
 
 Release 1.1.1 is commit 3910d8a of the repository, with the annotated tag
 ``v1.1.1`` on a later commit. The commits after 3910d8a up to the tag add a
@@ -146,12 +149,13 @@ What changed
 Rebuilding
 ----------
 
-Check out the tag, link ``build/`` to an empty folder and run::
+Check out commit 3910d8a (the tag ``v1.1.1``, where the clone carries tags), link
+``build/`` to an empty folder and run::
 
     make signoff PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
 
 It took 74 minutes on this machine. To rebuild release 1.1 or 1.0, check out
-``v1.1`` or ``v1.0`` and run the command that their notes below give. On
+01f31dc (``v1.1``) or 907c695 (``v1.0``) and run the command that their notes below give. On
 those tags the last rule of ``make signoff`` ends with exit code 2 even when
 every configuration and own check passes, so read the line that begins with
 ``signoff: exit codes``.
@@ -259,7 +263,8 @@ What changed
 Rebuilding
 ----------
 
-Check out the tag, link ``build/`` to an empty folder and run::
+Check out commit 01f31dc (the tag ``v1.1``, where the clone carries tags), link
+``build/`` to an empty folder and run::
 
     make signoff PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
 
@@ -269,7 +274,7 @@ the sign-off command on ``engine``, ``cluster``, ``engine_900`` and
 minutes on this machine. The engine's layout came out the same at 6 and 8
 threads.
 
-To rebuild release 1.0, check out ``v1.0`` instead and run the command that
+To rebuild release 1.0, check out 907c695 (``v1.0``) instead and run the command that
 its own notes below give. Its layout and hand-off views rebuild unchanged
 (the engine's final report gave +40.1 ps at 1.25 ns in a rebuild of the tag
 for this release). Its sign-off's ``lock`` check compares the checkout with
@@ -389,7 +394,8 @@ describe them.
 Rebuilding
 ----------
 
-Check out the tag, link ``build/`` to an empty folder and run::
+Check out commit 907c695 (the tag ``v1.0``, where the clone carries tags), link
+``build/`` to an empty folder and run::
 
     make signoff PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
 
