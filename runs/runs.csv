@@ -103,3 +103,8 @@ clean-18fe065,18fe065,cluster,sign-off,0.1819,0.0,0.0126,0,0,6069,make signoff f
 clean-18fe065,18fe065,engine_900,sign-off,0.0424,0.0,0.0096,0,0,6135,make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)
 clean-18fe065,18fe065,cluster_900,sign-off,0.0429,0.0,0.0126,0,0,6069,"make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); own checks all pass with own-four-state-netlist-900; 85 minutes; make exit 0"
 ci-997035f,997035f,both,ci,,,,,,,"CI 29 of 29 passed in 963 s, empty HOME, fresh clone"
+spares-1,ac920fc,engine,finished layout,0.0202,0.0,0.0122,0,0,9803,"37 spare groups (740 cells, 22 for the reach and 15 for the 2% count); own layout report passes, farthest cell 22.19 um from an unused AO22; flow's final report at 1.111 ns"
+spares-1,before ac920fc,cluster,finished layout,0.0890,0.0,0.0121,0,0,,"67 groups at 21 um reach; own layout report fails: input and hold buffers at the stream pins 34.2 um from a spare"
+spares-2,before ac920fc,cluster,finished layout,0.0799,0.0,0.0125,0,0,,"68 groups, signal pins covered too; fails: a clock buffer in the open spine 27.1 um from a spare"
+spares-3,before ac920fc,cluster,finished layout,0.0661,0.0,0.0121,0,0,,"85 groups at 18 um reach; fails: a strip cell 25.13 um from the far end of a wide group"
+spares-4,ac920fc,cluster,finished layout,0.0703,0.0,0.0121,0,0,88710,"86 groups (1,806 cells), strips at 22 um, groups in rows of 4 um, redundant groups taken out; own layout report passes at 23.51 um"
