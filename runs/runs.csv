@@ -108,3 +108,9 @@ spares-1,before ac920fc,cluster,finished layout,0.0890,0.0,0.0121,0,0,,"67 group
 spares-2,before ac920fc,cluster,finished layout,0.0799,0.0,0.0125,0,0,,"68 groups, signal pins covered too; fails: a clock buffer in the open spine 27.1 um from a spare"
 spares-3,before ac920fc,cluster,finished layout,0.0661,0.0,0.0121,0,0,,"85 groups at 18 um reach; fails: a strip cell 25.13 um from the far end of a wide group"
 spares-4,ac920fc,cluster,finished layout,0.0703,0.0,0.0121,0,0,88710,"86 groups (1,806 cells), strips at 22 um, groups in rows of 4 um, redundant groups taken out; own layout report passes at 23.51 um"
+dev-ce2c7f3,ce2c7f3,engine,sign-off,0.1667,0.0,0.0120,0,0,6325,"signoff run with --record on the spare layouts: SIGNOFF PASS (28 passed); first run failed only record (cell area 6325.5 against 6134.6 recorded)"
+dev-ce2c7f3,ce2c7f3,cluster,sign-off,0.2124,0.0,0.0121,0,0,6236,"signoff run with --record: SIGNOFF PASS (29 passed)"
+dev-ce2c7f3,ce2c7f3,engine_900,sign-off,0.0277,0.0,0.0120,0,0,6325,"signoff run with --record: SIGNOFF PASS (28 passed)"
+dev-ce2c7f3,ce2c7f3,cluster_900,sign-off,0.0734,0.0,0.0121,0,0,6236,"signoff run with --record: SIGNOFF PASS (29 passed); own checks all pass, boundary skew 22.4 ps at SS"
+dev-ce2c7f3,ce2c7f3,cluster_rev_b,sign-off (logic decks placement routing gatesim),,,,0,0,6236,"--only run on the revision B layout: 11 passed, frozen with cells added, removed, resized and moved 0 and 8 nets rerouted"
+ci-17ab0a2,17ab0a2,both,ci,,,,,,,"CI 30 of 30 passed in 1126 s, empty HOME, fresh clone; engine placement with spares, spare report on it"

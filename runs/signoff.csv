@@ -4,68 +4,68 @@ cluster,bench_cycles,22719
 cluster,bench_input_bytes_per_cycle,16
 cluster,bench_near_full_bytes_per_cycle,16
 cluster,bench_stored_bytes_per_cycle,16
-cluster,cell_area_um2,6069.17
+cluster,cell_area_um2,6235.53
 cluster,core_area_um2,54517.5
 cluster,die_area_um2,123077
 cluster,excepted_endpoints,1672
 cluster,exceptions,14
-cluster,hold_slack_ns,0.012593
+cluster,hold_slack_ns,0.012116
 cluster,max_delays_ns,1.25
 cluster,period_ns,1.25
-cluster,power_mw,505.948
-cluster,setup_slack_ns,0.181889
+cluster,power_mw,507.681
+cluster,setup_slack_ns,0.212435
 cluster,synth_cells,26151
 cluster,timed_endpoints,26957
-cluster,wire_length_um,548550
+cluster,wire_length_um,557922
 cluster_900,bench_clash_bytes_per_cycle,16
 cluster_900,bench_cycles,23048
 cluster_900,bench_input_bytes_per_cycle,16
 cluster_900,bench_near_full_bytes_per_cycle,16
 cluster_900,bench_stored_bytes_per_cycle,16
-cluster_900,cell_area_um2,6069.17
+cluster_900,cell_area_um2,6235.53
 cluster_900,core_area_um2,54517.5
 cluster_900,die_area_um2,123077
 cluster_900,excepted_endpoints,1672
 cluster_900,exceptions,14
-cluster_900,hold_slack_ns,0.012593
+cluster_900,hold_slack_ns,0.012116
 cluster_900,max_delays_ns,2.361
 cluster_900,period_ns,1.111
-cluster_900,power_mw,541.777
-cluster_900,setup_slack_ns,0.042888
+cluster_900,power_mw,543.71
+cluster_900,setup_slack_ns,0.073435
 cluster_900,synth_cells,26151
 cluster_900,timed_endpoints,26957
-cluster_900,wire_length_um,548550
+cluster_900,wire_length_um,557922
 engine,bench_clash_bytes_per_cycle,16
 engine,bench_cycles,22719
 engine,bench_input_bytes_per_cycle,16
 engine,bench_near_full_bytes_per_cycle,16
 engine,bench_stored_bytes_per_cycle,16
-engine,cell_area_um2,6134.61
+engine,cell_area_um2,6325.49
 engine,core_area_um2,15757.2
 engine,die_area_um2,16319.2
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.009565
+engine,hold_slack_ns,0.01198
 engine,period_ns,1.25
-engine,power_mw,102.037
-engine,setup_slack_ns,0.181414
+engine,power_mw,102.329
+engine,setup_slack_ns,0.166691
 engine,synth_cells,34921
 engine,timed_endpoints,20322
-engine,wire_length_um,312363
+engine,wire_length_um,314217
 engine_900,bench_clash_bytes_per_cycle,16
 engine_900,bench_cycles,23048
 engine_900,bench_input_bytes_per_cycle,16
 engine_900,bench_near_full_bytes_per_cycle,16
 engine_900,bench_stored_bytes_per_cycle,16
-engine_900,cell_area_um2,6134.61
+engine_900,cell_area_um2,6325.49
 engine_900,core_area_um2,15757.2
 engine_900,die_area_um2,16319.2
 engine_900,excepted_endpoints,0
 engine_900,exceptions,2
-engine_900,hold_slack_ns,0.009565
+engine_900,hold_slack_ns,0.01198
 engine_900,period_ns,1.111
-engine_900,power_mw,109.9
-engine_900,setup_slack_ns,0.042414
+engine_900,power_mw,110.224
+engine_900,setup_slack_ns,0.027691
 engine_900,synth_cells,34921
 engine_900,timed_endpoints,20322
-engine_900,wire_length_um,312363
+engine_900,wire_length_um,314217
