@@ -114,3 +114,9 @@ dev-ce2c7f3,ce2c7f3,engine_900,sign-off,0.0277,0.0,0.0120,0,0,6325,"signoff run 
 dev-ce2c7f3,ce2c7f3,cluster_900,sign-off,0.0734,0.0,0.0121,0,0,6236,"signoff run with --record: SIGNOFF PASS (29 passed); own checks all pass, boundary skew 22.4 ps at SS"
 dev-ce2c7f3,ce2c7f3,cluster_rev_b,sign-off (logic decks placement routing gatesim),,,,0,0,6236,"--only run on the revision B layout: 11 passed, frozen with cells added, removed, resized and moved 0 and 8 nets rerouted"
 ci-17ab0a2,17ab0a2,both,ci,,,,,,,"CI 30 of 30 passed in 1126 s, empty HOME, fresh clone; engine placement with spares, spare report on it"
+release-02230d7,02230d7,engine,sign-off,0.1667,0.0,0.0120,0,0,6325,"make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)"
+release-02230d7,02230d7,cluster,sign-off,0.2124,0.0,0.0121,0,0,6236,"make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed)"
+release-02230d7,02230d7,engine_900,sign-off,0.0277,0.0,0.0120,0,0,6325,"make signoff from a clean clone with the release bars: SIGNOFF PASS (29 passed)"
+release-02230d7,02230d7,cluster_900,sign-off,0.0734,0.0,0.0121,0,0,6236,"make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); own checks all pass; 80 minutes; make exit 0"
+release-02230d7,02230d7,cluster_rev_b,sign-off,,,,,,,"make signoff-rev-b with the release bars refused: the configurations had no recorded figures (SIGNOFF ERROR); run again with --record"
+ci-02230d7,02230d7,both,ci,,,,,,,"CI 30 of 30 passed in 1029 s, empty HOME, fresh clone"
