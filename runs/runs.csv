@@ -120,3 +120,5 @@ release-02230d7,02230d7,engine_900,sign-off,0.0277,0.0,0.0120,0,0,6325,"make sig
 release-02230d7,02230d7,cluster_900,sign-off,0.0734,0.0,0.0121,0,0,6236,"make signoff from a clean clone with the release bars: SIGNOFF PASS (30 passed); own checks all pass; 80 minutes; make exit 0"
 release-02230d7,02230d7,cluster_rev_b,sign-off,,,,,,,"make signoff-rev-b with the release bars refused: the configurations had no recorded figures (SIGNOFF ERROR); run again with --record"
 ci-02230d7,02230d7,both,ci,,,,,,,"CI 30 of 30 passed in 1029 s, empty HOME, fresh clone"
+rev-b-02230d7,02230d7,cluster_rev_b,sign-off,0.2124,0.0,0.0121,0,0,6236,"make signoff-rev-b with --record in the release clone after make signoff: SIGNOFF PASS (30 passed); cells added, removed, resized, moved 0; 8 nets rerouted"
+rev-b-02230d7,02230d7,cluster_rev_b_900,sign-off,0.0734,0.0,0.0121,0,0,6236,"the same run: SIGNOFF PASS (30 passed); 44 minutes for both, make exit 0"

@@ -35,6 +35,42 @@ cluster_900,setup_slack_ns,0.073435
 cluster_900,synth_cells,26151
 cluster_900,timed_endpoints,26957
 cluster_900,wire_length_um,557922
+cluster_rev_b,bench_clash_bytes_per_cycle,16
+cluster_rev_b,bench_cycles,22719
+cluster_rev_b,bench_input_bytes_per_cycle,16
+cluster_rev_b,bench_near_full_bytes_per_cycle,16
+cluster_rev_b,bench_stored_bytes_per_cycle,16
+cluster_rev_b,cell_area_um2,6235.53
+cluster_rev_b,core_area_um2,54517.5
+cluster_rev_b,die_area_um2,123077
+cluster_rev_b,excepted_endpoints,1672
+cluster_rev_b,exceptions,14
+cluster_rev_b,hold_slack_ns,0.012116
+cluster_rev_b,max_delays_ns,1.25
+cluster_rev_b,period_ns,1.25
+cluster_rev_b,power_mw,507.681
+cluster_rev_b,setup_slack_ns,0.212435
+cluster_rev_b,synth_cells,26233
+cluster_rev_b,timed_endpoints,26957
+cluster_rev_b,wire_length_um,557967
+cluster_rev_b_900,bench_clash_bytes_per_cycle,16
+cluster_rev_b_900,bench_cycles,23048
+cluster_rev_b_900,bench_input_bytes_per_cycle,16
+cluster_rev_b_900,bench_near_full_bytes_per_cycle,16
+cluster_rev_b_900,bench_stored_bytes_per_cycle,16
+cluster_rev_b_900,cell_area_um2,6235.53
+cluster_rev_b_900,core_area_um2,54517.5
+cluster_rev_b_900,die_area_um2,123077
+cluster_rev_b_900,excepted_endpoints,1672
+cluster_rev_b_900,exceptions,14
+cluster_rev_b_900,hold_slack_ns,0.012116
+cluster_rev_b_900,max_delays_ns,2.361
+cluster_rev_b_900,period_ns,1.111
+cluster_rev_b_900,power_mw,543.71
+cluster_rev_b_900,setup_slack_ns,0.073435
+cluster_rev_b_900,synth_cells,26233
+cluster_rev_b_900,timed_endpoints,26957
+cluster_rev_b_900,wire_length_um,557967
 engine,bench_clash_bytes_per_cycle,16
 engine,bench_cycles,22719
 engine,bench_input_bytes_per_cycle,16
