@@ -8,7 +8,134 @@ offload chip, built on ASAP7 as two hardened levels: the engine
 the chip places eight times. Release 1.0 runs at 800 MHz. Release 1.1 adds a
 900 MHz speed grade from the same RTL and one layout of each level, and
 release 1.1.1 signs that grade off. Release 1.1.2 holds a page's first beat
-at the pins while a short page ahead of it is padded.
+at the pins while a short page ahead of it is padded. Release 1.2 puts spare
+cells into both levels and adds a metal-only ECO stage, qualified on
+revision B of the cluster.
+
+Release 1.2
+===========
+
+Release 1.2 is commit 02230d7 of the repository, with the annotated tag
+``v1.2`` on a later commit. The RTL, the testbench, the constraints, the
+specification's limits, both outlines, the macro and pin placement, the
+power grid, the clock structure and the scan chains are those of release
+1.1.2. CI (``.ci/run`` in a fresh clone with an empty HOME) passed 30 of 30 checks on commit 02230d7.
+
+What changed
+------------
+
+- Both levels carry groups of spare cells in their base layers: 37 groups of
+  20 cells in the engine and 86 groups of 21 in the cluster, every spare
+  within the restricted list and RVT (Keelback-CMP design plan, section
+  Spare cells). Every placed standard cell lies within 25 um of an unused
+  spare of each function. The own layout report counts them and measures
+  that distance, and the hand-off lists them by group, function and place.
+- Both levels were laid out again with the spares and closed at 900 MHz
+  (run record *Spare cells in both levels' layouts*).
+- The metal-only ECO stage (``make eco-NAME``) connects spares from a
+  netlist patch on a routed level and routes only the changed nets on M2 to
+  M4 (Keelback-CMP metal-only ECO).
+- Revision B of the cluster, which reads ``0x4B430002`` in ``ID``, is built
+  from this release's routed cluster by that stage and signed off at both
+  grades (``make signoff-rev-b``). It is not released: this release reads
+  ``0x4B430001``.
+- The cluster's configurations name their layout files themselves, so that
+  revision B can share the cluster's layout settings.
+
+Rebuilding
+----------
+
+Check out commit 02230d7 (the tag ``v1.2``, where the clone carries tags),
+link ``build/`` to an empty folder and run::
+
+    make signoff PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
+    make signoff-rev-b PNR_THREADS=8 SIGNOFF_ARGS="-j 14"
+
+The first command took 80 minutes on this machine and ended with exit code 0.
+The second builds revision B from the first one's routed cluster and signs it
+off at both grades. On commit 02230d7 revision B's figures are not yet in
+``runs/signoff.csv``, so its first run needs ``--record`` in place of the
+release bars, which the sign-off command refuses to combine with recording.
+
+Sign-off
+--------
+
+The release run gave SIGNOFF PASS on all four configurations, and every own
+check passed (run record *Release sign-off run of release 1.2*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS
+     - Hold at FF
+     - Power (estimate)
+     - IR drop
+     - Verdict
+   * - ``engine``
+     - +166.7 ps
+     - +12.0 ps
+     - 102.3 mW
+     - 0.31%
+     - SIGNOFF PASS (29 passed)
+   * - ``cluster``
+     - +212.4 ps
+     - +12.1 ps
+     - 507.7 mW
+     - 0.98%
+     - SIGNOFF PASS (30 passed)
+   * - ``engine_900``
+     - +27.7 ps
+     - +12.0 ps
+     - 110.2 mW
+     - 0.34%
+     - SIGNOFF PASS (29 passed)
+   * - ``cluster_900``
+     - +73.4 ps
+     - +12.1 ps
+     - 543.7 mW
+     - 1.06%
+     - SIGNOFF PASS (30 passed)
+
+Flat timing across the hierarchy met setup (+159.2 ps at 1.25 ns, +20.2 ps
+at 1.111 ns) and hold (+12.1 ps), with the engines' port registers within
+22.4 ps of the cluster's at SS and 17.0 ps at FF. The engine has 41,473
+instances (18.40% SLVT) and the cluster 37,371 (0.73% SLVT), with no
+withdrawn cell. The engine's utilization is 58.0% at the floorplan and 62.2%
+after routing, in the outline of 16,319 um2.
+
+Revision B, built by ``make signoff-rev-b`` in the same clone from that
+run's routed cluster, gave SIGNOFF PASS on ``cluster_rev_b`` and
+``cluster_rev_b_900`` (30 passed each) in its first run, with ``--record``
+(run record *Revision B of the cluster*). Its ``[frozen]`` check against the
+release cluster gave 0 cells added, removed, resized and moved and 8 nets
+rerouted, on M2 to M4 and V1 to V3. Its timing equals the release's (setup
++212.4 ps at 1.25 ns and +73.4 ps at 1.111 ns, hold +12.1 ps).
+
+Known limitations
+-----------------
+
+Those of release 1.1.2 below still stand. These are added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Effect
+     - Record
+   * - spare share of the cluster
+     - The cluster's logic is spread thinly over its spine, so the 25 um
+       rule needs 86 groups, 4.8% of its instances, against the plan's 2%.
+     - run record *Spare cells in both levels' layouts*
+   * - boundary skew
+     - The engines' port registers are up to 22.4 ps from the cluster's at
+       SS (17.0 ps at FF), against 11.9 ps in release 1.1.2, within the 24 ps
+       limit.
+     - own check ``own-flat-timing``
+   * - ECO limits
+     - The stage stops on a cut net that has wiring above M4, and it has no
+       antenna check of its own beyond the router's.
+     - Keelback-CMP metal-only ECO
 
 Release 1.1.2
 =============

@@ -87,4 +87,31 @@ the run within a minute::
 Revision B's two configurations had no recorded figures yet, and a release
 run may not write them. ``make signoff-rev-b`` was run again in the same
 clone with ``SIGNOFF_ARGS="--record -j 14"``, which is then the first run of
-both configurations. Its verdicts follow below.
+both configurations. It ended with exit code 0 after 44 minutes::
+
+  SIGNOFF PASS cluster_rev_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS cluster_rev_b_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+  rev-b: both grades pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS
+     - Hold at FF
+     - Cells added, removed, resized, moved
+     - Nets rerouted
+   * - ``cluster_rev_b``
+     - +212.4 ps
+     - +12.1 ps
+     - 0, 0, 0, 0
+     - 8
+   * - ``cluster_rev_b_900``
+     - +73.4 ps
+     - +12.1 ps
+     - 0, 0, 0, 0
+     - 8
+
+Its figures were then committed to ``runs/signoff.csv`` (commit 0323d16),
+and ``make signoff-rev-b`` was run once more in the same clone, checked out
+at that commit, with the release bars.
