@@ -49,13 +49,14 @@ Check out commit 02230d7 (the tag ``v1.2``, where the clone carries tags),
 link ``build/`` to an empty folder and run::
 
     make signoff PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
-    make signoff-rev-b PNR_THREADS=8 SIGNOFF_ARGS="-j 14"
+    make signoff-rev-b PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
 
 The first command took 80 minutes on this machine and ended with exit code 0.
 The second builds revision B from the first one's routed cluster and signs it
-off at both grades. On commit 02230d7 revision B's figures are not yet in
-``runs/signoff.csv``, so its first run needs ``--record`` in place of the
-release bars, which the sign-off command refuses to combine with recording.
+off at both grades in 44 minutes. On commit 02230d7 revision B's figures are
+not yet in ``runs/signoff.csv``, so there its run needs ``--record`` in place
+of the release bars, which the sign-off command refuses to combine with
+recording. From commit 0323d16 on the release bars apply.
 
 Sign-off
 --------
@@ -110,7 +111,10 @@ run's routed cluster, gave SIGNOFF PASS on ``cluster_rev_b`` and
 (run record *Revision B of the cluster*). Its ``[frozen]`` check against the
 release cluster gave 0 cells added, removed, resized and moved and 8 nets
 rerouted, on M2 to M4 and V1 to V3. Its timing equals the release's (setup
-+212.4 ps at 1.25 ns and +73.4 ps at 1.111 ns, hold +12.1 ps).
++212.4 ps at 1.25 ns and +73.4 ps at 1.111 ns, hold +12.1 ps). With those
+figures committed (commit 0323d16), ``make signoff-rev-b`` in the same clone
+with the release bars gave SIGNOFF PASS on both (31 passed each) and ended
+with exit code 0.
 
 Known limitations
 -----------------

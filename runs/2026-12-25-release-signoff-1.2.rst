@@ -114,4 +114,11 @@ both configurations. It ended with exit code 0 after 44 minutes::
 
 Its figures were then committed to ``runs/signoff.csv`` (commit 0323d16),
 and ``make signoff-rev-b`` was run once more in the same clone, checked out
-at that commit, with the release bars.
+at that commit, with the release bars. The layout stages were up to date, so
+the revision was not built again. It ended with exit code 0 after 44
+minutes, and the clone had no changed file afterwards::
+
+  SIGNOFF PASS cluster_rev_b: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS cluster_rev_b_900: 31 passed; not applicable: antenna, rebuilt, faults
+  rev-b: both grades pass
+  make signoff-rev-b exit 0 after 44 minutes
