@@ -19,7 +19,8 @@ Release 1.2 is commit 02230d7 of the repository, with the annotated tag
 ``v1.2`` on a later commit. The RTL, the testbench, the constraints, the
 specification's limits, both outlines, the macro and pin placement, the
 power grid, the clock structure and the scan chains are those of release
-1.1.2. CI (``.ci/run`` in a fresh clone with an empty HOME) passed 30 of 30 checks on commit 02230d7.
+1.1.2. CI (``.ci/run`` in a fresh clone with an empty HOME) passed 30 of 30
+checks on commits 02230d7 and a755edd.
 
 What changed
 ------------

@@ -125,3 +125,4 @@ rev-b-02230d7,02230d7,cluster_rev_b_900,sign-off,0.0734,0.0,0.0121,0,0,6236,"the
 ci-ee7b5ea,ee7b5ea,both,ci,,,,,,,"CI 29 of 30 in 1165 s: signoff-cluster-bench ended in ERROR at mutants, the bench did not start (prlimit: Text file busy on the sign-off command's own run script), run beside a sign-off run at 14 cores; commits since 02230d7 change documents and run records only"
 release-0323d16,0323d16,cluster_rev_b,sign-off,0.2124,0.0,0.0121,0,0,6236,"make signoff-rev-b with the release bars in the release clone: SIGNOFF PASS (31 passed); frozen: 0 cells added, removed, resized, moved; 8 nets rerouted"
 release-0323d16,0323d16,cluster_rev_b_900,sign-off,0.0734,0.0,0.0121,0,0,6236,"the same run: SIGNOFF PASS (31 passed); 44 minutes; make exit 0"
+ci-a755edd,a755edd,both,ci,,,,,,,"CI 30 of 30 passed in 938 s, empty HOME, fresh clone, no other run beside it"
