@@ -90,3 +90,9 @@ min = 15.9
 [[goal]]
 figure = "bench_clash_bytes_per_cycle"
 min = 15.9
+
+# Cluster die: 107,000 um2 planned with the spine's macros in four columns of three; this bound keeps the
+# die under the chip's 350 um pitch for clusters
+[[goal]]
+figure = "die_area_um2"
+max = 110000
