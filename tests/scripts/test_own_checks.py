@@ -17,6 +17,7 @@ def checks(args):
     flat = CASES / "flat"
     layout = CASES / "layout"
     spares = CASES / "spares"
+    zones = CASES / "zones"
     out = Path(args.out)
     simulate_scan = args.simulate.replace("{top}", "scan_shift_tb")
     simulate_reset = args.simulate.replace("{top}", "four_state_tb")
@@ -43,6 +44,10 @@ def checks(args):
     def spare_case(level, def_file):
         return ["layout_targets.py", level, str(spares / def_file), "--lef", str(spares / "cells.lef"),
                 "--settings", str(spares / ("%s_settings.tcl" % level))]
+
+    def zone_case(def_file, *options):
+        return ["zone_fill.py", str(zones / def_file), "--lef", str(zones / "cells.lef"),
+                "--settings", str(zones / "settings.tcl")] + list(options)
 
     return [
         ("scan shift, four good chains", scan_case("scan_good", "chains.txt"), 0,
@@ -99,6 +104,25 @@ def checks(args):
          ["channel between u_engine1 and u_engine3 is 12.00 um"]),
         ("layout, missing DEF", layout_case("cluster", "missing.def"), 1,
          ["FAIL: cannot run: missing input"]),
+        ("zone fill, two macro columns a side", zone_case("zones.def", "--csv", str(out / "zones" / "zones.csv")), 0,
+         ["zone_fill: 8 macros in 4 columns over y 10.800-43.200 um, 12 zones",
+          "zone_fill: units: 646 by name, 44 by their loads, 2 by their drivers, 1 on clock nets, "
+          "1 reaching only ports, 1 ties broken by the nearest named cell",
+          "centre column            43.200-64.800     10.800-43.200         699.84      59.41      0.00    8.5%",
+          "east column 2 gap 2      64.800-70.200     35.100-43.200          43.74       0.15      0.00    0.3%",
+          "spine                    21.600-86.400     0.000-54.000         3032.64      86.78     11.66    2.9%",
+          "  u_gamma                      201      58.39    8.3%",
+          "  u_stage.g_ram[1]               2       0.15    0.3%",
+          "  west column 1    g_pagebuf[2].u_pagebuf.g_buf[1].u_ram.u_macro    10.800-21.600         83",
+          "  east column 2    u_stage.g_ram[1].u_ram.u_macro                   24.300-35.100          1",
+          "zone_fill: PASS: zones.def, spine row utilization 2.9% (die 2.9%), fullest zone centre column at 8.5%"]),
+        ("zone fill, east band 1 over 80%", zone_case("zones_crowded.def"), 1,
+         ["east band 1              70.200-75.600     10.800-43.200         174.96     151.63      0.00   86.7%",
+          "zone_fill: problem: east band 1 is 86.7% full, over 80.0%"]),
+        ("zone fill, a gate not placed", zone_case("zones_unplaced.def"), 1,
+         ["zone_fill: FAIL: cannot run: 1 component is not placed, such as _40_"]),
+        ("zone fill, no spine macros", zone_case("zones_no_macros.def"), 1,
+         ["zone_fill: FAIL: cannot run: no fakeram_256x128 macro in the layout"]),
     ]
 
 
@@ -109,9 +133,13 @@ def main():
     parser.add_argument("--timer", required=True, help="timer command with {log}, running scripts/flat_timing.tcl")
     parser.add_argument("--libs-SS", required=True)
     parser.add_argument("--libs-FF", required=True)
+    parser.add_argument("--only", help="run only the cases whose label contains this text")
     args = parser.parse_args()
 
-    cases = checks(args)
+    cases = [case for case in checks(args) if not args.only or args.only in case[0]]
+    if not cases:
+        print("test_own_checks: FAIL: no case matches %r" % args.only)
+        sys.exit(1)
     failures = 0
     for label, command, expected, lines in cases:
         print("test_own_checks: %s" % label, flush=True)
