@@ -745,31 +745,112 @@ Cluster
 The engines stand in the four corners, the east pair R0 and the west pair MY,
 so that every engine's pin edge faces the spine. The two engines on a side
 face each other with their short edges, which carry no pins, so the channel
-between them needs only about 4 um (at most 10 um).
+between them needs only 2.16 um (at most 10 um). The die's height is set by
+the two engines on a side and that channel, so only the spine's width is
+free.
 
-The spine holds, from each engine's pins towards the centre:
+The spine holds the twelve 256x128 macros (16.72 um by 84 um each) in four
+columns of three, two columns on each side of a centre column. Each column
+spans both engines of its side, and every macro's pin edge faces the centre
+column. A side is, from the engine's pins towards the centre:
 
-#. a strip of about 5 um for the cluster's boundary registers of that engine;
-#. the engine's group of three 256x128 macros (16.72 um by 84 um each), side
-   by side at the height of the engine's pins, with their pin edges facing the
-   centre and a pin channel of about 5 um in front of each of the two outer
-   macros, about 60 um in all;
-#. the centre column, shared by both halves.
+#. the boundary strip, which holds the cluster's port registers of both
+   engines of that side;
+#. the outer column, with its pins facing the band;
+#. the band, which holds the logic on the outer column's pin side;
+#. the inner column, with its pins facing the centre column.
 
-The centre column carries the input bus (about 135 wires) up from the south
-edge and, if the six macros of each half share one 128-bit read bus, two
-read buses down to the emitter. About 390 wires on M5 and M7 then fill about
-45% of their tracks in a column of 24 um. The spine is then about
-2 x 5 + 2 x 60 + 24 = 154 um wide. The first estimate, with engines of
-24,000 cells, gave a die of about 340 um by 295 um. With the engines of the
-RTL freeze and the spine's bands sized from the top's own cells, the die is
-377.4 um by 326.2 um (0.123 mm2).
+The inner column holds the two staging buffers of its side at the heights of
+their engines' pins, because their write queues (about 544 flops each) need
+the centre column's rows. The page buffers take the outer column and the
+middle row. The columns are read from south to north:
 
-The emitter and the stream slices sit in the spine at the south edge, below
-the southern groups, and the register port at the north edge. The south edge
-carries the two streams, ``clk_core`` and ``rst_core_n`` (283 pins), and the
-north edge the register port, ``clk_reg``, ``rst_reg_n`` and scan (118 pins).
-Top signal routing uses M1 to M7.
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - South row
+     - Middle row
+     - North row
+   * - inner
+     - staging buffer of the south engine
+     - page buffer 1 of the north engine
+     - staging buffer of the north engine
+   * - outer
+     - page buffer 0 of the south engine
+     - page buffer 1 of the south engine
+     - page buffer 0 of the north engine
+
+The three macros of a column take 3 x 84 um with two gaps of 3.5 um, 259 um
+of the core's 324 um, stacked about the die's mid-height. That puts each
+staging buffer 6 um off its engine's mid-height, within its engine's pin
+span, and leaves end zones of 32.5 um at the south edge for the emitter, the
+stream slices and the input stage, and at the north edge for the register
+port.
+
+Each zone's width is its halos plus its rows. Rows are cut 2 um from every
+vertical macro and engine edge, so a zone of width W keeps W - 4 um of rows.
+The widths were fixed on a placed trial of the floorplan, which gives the
+fill of every zone by unit (``make zone-fill-cluster``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Width
+     - Rows
+     - What it holds
+     - Fill at placement
+   * - boundary strip
+     - 8 um
+     - 4 um
+     - the port registers of two engines, their inverters, the page and
+       staging streams' last stages
+     - 29%
+   * - band
+     - 10 um
+     - 6 um
+     - the pin logic of the outer column's three page buffers and part of the
+       input bus
+     - 56% to 57%
+   * - centre column
+     - 24 um
+     - 20 um
+     - the staging write queues, the inner column's pin logic, the input bus
+       up the spine and the emitter's read buses down it
+     - 46%
+
+An 8 um band was tried first. Its cells filled it to 59.6%, the placement's
+density target, and the global route after the clock tree then had two gcell
+edges over their adjusted capacity, where the band's logic spilled round the
+inner column's south end and in the centre column beside the middle row. At
+10 um the band is as full as the centre column and every edge is within its
+capacity. The strip keeps 8 um, since at 6 um (2 um of rows) the port
+registers alone would fill 69% of it. The run record "Cluster area
+recovery" gives the trial's fill by unit.
+
+The spine is then 2 x (8 + 16.72 + 10 + 16.72) + 24 = 126.88 um wide, and
+the die is 331.884 um by 326.160 um (108,247 um2), 1.6% under the 110,000 um2
+goal. At the chip, clusters stand at multiples of 50 um, so the die takes a
+350 um pitch with 18 um to spare. The spine's rows are 34.6% utilized at
+placement, against 19.7% on the same basis in release 1.2.
+
+M5 and M7 are vertical and M6 horizontal, so the nets that cross a column
+from east to west use M6 above it. The inner columns carry the most: up to
+544 nets cross the east inner column beside its middle macro, about 53% of
+the roughly 1,020 M6 tracks over 84 um that the straps and the router's 10%
+reserve leave. The outer columns carry at most 111.
+
+The emitter and the stream slices stand in the south end zone, and the
+register port in the north. The south edge carries the two streams,
+``clk_core`` and ``rst_core_n`` (283 pins), and the north edge the register
+port, ``clk_reg``, ``rst_reg_n`` and scan (118 pins), both within the spine's
+126.9 um. Top signal routing uses M1 to M7.
+
+Releases up to 1.2 stood the macros in four groups of three, side by side
+beside each engine's pins, with a band of 8 um on the pin side of each of
+the two outer macros. That spine was 172.3 um wide and its rows about 20%
+utilized, and the die was 377.4 um by 326.2 um (123,077 um2).
 
 Spare cells
 -----------

@@ -40,7 +40,7 @@ LAYOUT_TARGETS := floorplan-engine place-engine route-check-engine ir-engine abs
                   floorplan-cluster ir-floorplan-cluster place-cluster route-check-cluster ir-cluster \
                   cts-cluster global-route-cluster route-cluster eco-cluster finish-cluster abstract-cluster \
                   netlists-engine netlists-cluster
-.PHONY: $(LAYOUT_TARGETS) gds-engine gds-cluster handoff pictures layout-pictures check-floorplan check-floorplan-engine check-floorplan-cluster
+.PHONY: $(LAYOUT_TARGETS) power-sources-cluster gds-engine gds-cluster handoff pictures layout-pictures check-floorplan check-floorplan-engine check-floorplan-cluster zone-fill-cluster zone-fill-cluster-final
 
 # Give each layout run its own thread count, which synthesis before it does not inherit
 $(LAYOUT_TARGETS) handoff: private THREADS = $(PNR_THREADS)
@@ -290,6 +290,10 @@ ir-cluster: place-cluster ir-engine
 	  flow/cluster/settings.tcl $(CLUSTER_SDC) $(CLUSTER_PNR)/4_place.odb $(ENGINE_PNR)/power_mw.txt,\
 	  $(CLUSTER_PNR)/power_sources.toml)
 
+# Write the cluster's feed points into its sign-off settings, after the outline or the grid changes
+power-sources-cluster: ir-cluster
+	python3 scripts/power_sources.py $(CLUSTER_PNR)/power_sources.toml signoff/cluster_layout.toml
+
 # Pictures of both placements, drawn by the open tools, where narrower ones leave the cluster's cells out
 
 pictures: place-engine place-cluster
@@ -324,6 +328,19 @@ check-floorplan-cluster: place-cluster
 	$(call check_floorplan,cluster,$(CLUSTER_PNR)/4_place.def,placed,$(ENGINE_PNR)/cmp_engine.lef)
 
 check-floorplan: check-floorplan-engine check-floorplan-cluster
+
+# Fill of the cluster spine's strips, bands, columns and end zones by unit, and the nets that cross each
+# column, on the placement or on the finished layout
+zone_fill = python3 scripts/zone_fill.py $(1) --lef $(CHECK_LEFS) $(ENGINE_PNR)/cmp_engine.lef \
+            --settings flow/cluster/settings.tcl --csv $(2)
+
+zone-fill-cluster: place-cluster
+	$(call zone_fill,$(CLUSTER_PNR)/4_place.def,$(CLUSTER_PNR)/zone_fill_place.csv) > $(CLUSTER_PNR)/zone_fill_place.txt; \
+	  status=$$?; cat $(CLUSTER_PNR)/zone_fill_place.txt; exit $$status
+
+zone-fill-cluster-final: finish-cluster
+	$(call zone_fill,$(CLUSTER_PNR)/final.def,$(CLUSTER_PNR)/zone_fill_final.csv) > $(CLUSTER_PNR)/zone_fill_final.txt; \
+	  status=$$?; cat $(CLUSTER_PNR)/zone_fill_final.txt; exit $$status
 
 # Worst setup paths by class at SS, on a level's finished layout or on the database and parasitics given
 # as PATH_DATABASE and PATH_SPEF, such as a sign-off run's, against PATH_SDC

@@ -25,6 +25,7 @@ TARGETS = {
     },
     "cluster": {
         "engine_gap_um": 10.0,
+        "die_area_um2": 110000.0,
         "chains": {"clk_core": [16, 17, 18], "clk_reg": [19]},
         "engine_chains": 4,
         "pin_edges": {
@@ -496,28 +497,71 @@ def check_cluster_floorplan(report, layout, settings):
             gap = pair[1][1] - pair[0][3]
             report.check(0 <= gap <= targets["engine_gap_um"], "%s engines %.2f um apart (at most %.0f)" % (side, gap, targets["engine_gap_um"]))
 
-    # Each engine's group beside its pins, pin edges facing the centre column
+    # Die within the chip's pitch for clusters
+    die_area = (layout.die[2] - layout.die[0]) * (layout.die[3] - layout.die[1])
+    report.check(die_area <= targets["die_area_um2"], "die %.0f um2 (at most %.0f)" % (die_area, targets["die_area_um2"]))
+
+    # Two columns of three buffers a side, in the order the settings give, pin edges facing the centre
     rams = layout.of_master(settings["ram_master"])
     report.check(len(rams) == 12, "%d %s macros" % (len(rams), settings["ram_master"]))
+    roles = {}
+    for ram in rams:
+        staging = re.search(settings["staging_regexp"], ram)
+        page = re.search(settings["page_buffer_regexp"], ram)
+        if staging:
+            roles[("staging", staging.group(1))] = ram
+        elif page:
+            roles[("page" + page.group(2), page.group(1))] = ram
+    at = {place: re.search(r"(\d+)$", name).group(1) for name, place in places.items()}
+    columns = tcl_list(settings["spine_columns"])
+    edges = {}
+    for side in ("west", "east"):
+        for column, stack in zip(columns[0::2], columns[1::2]):
+            names = []
+            for place in tcl_list(stack):
+                role, half = place.split(":")
+                names.append(roles.get((role, at.get((side, half)))))
+            if None in names:
+                report.check(False, "%s %s column has every buffer the settings list" % (side, column))
+                continue
+            boxes = [layout.box(name) for name in names]
+            wanted = "FN" if side == "west" else "N"
+            facing = all(layout.design["components"][name]["orientation"] == wanted for name in names)
+            lefts = {round(box[0], 3) for box in boxes}
+            bottoms = [box[1] for box in boxes]
+            report.check(facing and len(lefts) == 1 and bottoms == sorted(bottoms),
+                         "%s %s column: %s stacked from south to north at one x, pin edges facing the centre" % (
+                             side, column, ", ".join(tcl_list(stack))))
+            edges[(side, column)] = (boxes[0][0], boxes[0][2])
+
+    # Zone widths from the engines to the centre column
+    widths = {"strip": float(settings["channel_width"]), "band": float(settings["band_width"]),
+              "centre": float(settings["centre_width"])}
+    if len(edges) == 4 and len(engine_boxes) == 4:
+        west_engine = max(engine_boxes[name][2] for name, place in places.items() if place[0] == "west")
+        east_engine = min(engine_boxes[name][0] for name, place in places.items() if place[0] == "east")
+        zones = [
+            ("west strip", edges[("west", "outer")][0] - west_engine, "strip"),
+            ("west band", edges[("west", "inner")][0] - edges[("west", "outer")][1], "band"),
+            ("centre column", edges[("east", "inner")][0] - edges[("west", "inner")][1], "centre"),
+            ("east band", edges[("east", "outer")][0] - edges[("east", "inner")][1], "band"),
+            ("east strip", east_engine - edges[("east", "outer")][1], "strip"),
+        ]
+        for zone, width, kind in zones:
+            report.check(abs(width - widths[kind]) < 0.06, "%s %.2f um wide (%.1f planned)" % (zone, width, widths[kind]))
+
+    # Staging buffers at the heights of their engines' pins, on their engines' halves
     for name, (side, half) in sorted(places.items()):
         if name not in engine_boxes:
             continue
-        index = re.search(r"(\d+)$", name).group(1)
-        group = []
-        for ram in rams:
-            match = re.search(settings["staging_regexp"], ram) or re.search(settings["page_buffer_regexp"], ram)
-            if match and match.group(1) == index:
-                group.append(ram)
-        report.check(len(group) == 3, "%s has %d macros in its group" % (name, len(group)))
+        ram = roles.get(("staging", at[(side, half)]))
+        if ram is None:
+            report.check(False, "%s has a staging buffer" % name)
+            continue
         engine = engine_boxes[name]
-        engine_middle = (engine[1] + engine[3]) / 2
-        for ram in group:
-            box = layout.box(ram)
-            wanted = "FN" if side == "west" else "N"
-            between = engine[2] <= box[0] and box[2] <= middle if side == "west" else middle <= box[0] and box[2] <= engine[0]
-            level = abs((box[1] + box[3]) / 2 - engine_middle) <= 1.0
-            report.check(layout.design["components"][ram]["orientation"] == wanted and between and level,
-                         "%s %s between %s and the centre, at the height of its pins" % (ram, "MY" if wanted == "FN" else "R0", name))
+        box = layout.box(ram)
+        offset = (box[1] + box[3]) / 2 - (engine[1] + engine[3]) / 2
+        report.check(abs(offset) <= 0.1 * (box[3] - box[1]), "%s %.1f um from the mid-height of %s" % (ram, offset, name))
 
     # Engine chains pass straight through the cluster's ports
     for engine_index in range(4):

@@ -41,9 +41,10 @@ foreach index {0 1 2 3} {
   }
 }
 
-# Size the die around the four engines and the spine between them
-set group_width [expr {$channel_width + 3 * $ram_width + 2 * $band_width}]
-set spine_width [expr {2 * $group_width + $centre_width}]
+# Size the die around the four engines and the spine, whose sides each hold a strip beside the
+# engines, the outer column, a band and the inner column, which faces the centre column
+set side_width [expr {$channel_width + 2 * $ram_width + $band_width}]
+set spine_width [expr {2 * $side_width + $centre_width}]
 set core_width [expr {ceil((2 * $engine_width + $spine_width) / $site_width) * $site_width}]
 set core_height [expr {ceil((2 * $engine_height + $engine_gap) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -52,11 +53,13 @@ initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "Floorplan: die %.3f x %.3f um, spine %.3f um" $die_width $die_height $spine_width]
+puts [format "Floorplan: die %.3f x %.3f um (%.0f um2), spine %.3f um" $die_width $die_height \
+  [expr {$die_width * $die_height}] $spine_width]
 
 # Put the engines in the corners, the west pair mirrored so that every engine's pins face the spine,
 # each on the M4 track grid so that its pins meet the cluster's tracks
 set centre [expr {$die_width / 2}]
+set engine_at [dict create]
 foreach {name place} $engine_places {
   lassign $place side half
   set inst [$block findInst $name]
@@ -70,14 +73,17 @@ foreach {name place} $engine_places {
     set y [snap [expr {$die_height - $core_margin - $engine_height}] $track_pitch]
   }
   place_macro -macro_name $name -location [list $x $y] -orientation [expr {$side eq "west" ? "MY" : "R0"}] -exact
-
-  # Stand the engine's group beside its pins, the staging buffer at the centre column and then the page
-  # buffers, with every pin edge facing the centre column
   regexp {(\d+)$} $name -> index
-  set group_y [snap [expr {$y + ($engine_height - $ram_height) / 2}] $track_pitch]
-  set offset [expr {$centre_width / 2}]
-  foreach role {staging page0 page1} {
-    set ram_inst [dict get $groups $index $role]
+  dict set engine_at $side $half $index
+}
+
+# Stack each column's three buffers about the die's mid-height, with every pin edge facing the centre
+# column. The inner column holds the staging buffers at the heights of their engines' pins.
+set middle [expr {$die_height / 2}]
+set offsets [dict create inner [expr {$centre_width / 2}] outer [expr {$centre_width / 2 + $ram_width + $band_width}]]
+foreach side {west east} {
+  foreach {column stack} $spine_columns {
+    set offset [dict get $offsets $column]
     if {$side eq "east"} {
       set x [snap [expr {$centre + $offset}] $site_width $core_margin]
       set orientation R0
@@ -85,8 +91,14 @@ foreach {name place} $engine_places {
       set x [snap [expr {$centre - $offset - $ram_width}] $site_width $core_margin]
       set orientation MY
     }
-    place_macro -macro_name [$ram_inst getName] -location [list $x $group_y] -orientation $orientation -exact
-    set offset [expr {$offset + $ram_width + $band_width}]
+    set level -1
+    foreach place $stack {
+      lassign [split $place :] role half
+      set index [dict get $engine_at $side $half]
+      set y [snap [expr {$middle - $ram_height / 2 + $level * ($ram_height + $column_gap)}] $track_pitch]
+      place_macro -macro_name [[dict get $groups $index $role] getName] -location [list $x $y] -orientation $orientation -exact
+      incr level
+    }
   }
 }
 

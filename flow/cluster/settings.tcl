@@ -19,14 +19,23 @@ set tap_distance 25
 set unread_block_pins {u_engine*/cmp_last}
 
 # Spine
-# Each engine has a group of its staging buffer, at the centre column facing the partner's, and its
-# two page buffers. Every buffer has a logic band on its pin side.
+# Each side has two columns of three buffers, listed from south to north. The inner column faces the
+# centre column and holds the staging buffers at the heights of their engines' pins, because their write
+# queues need the centre column's rows. The page buffers take the outer column and the middle row. A
+# strip of channel_width beside the engines, and a band between the columns, hold the logic on the
+# outer column's pin side and the boundary registers.
 set ram_master fakeram_256x128
 set staging_regexp {u_stage\..*g_ram\[(\d+)\]}
 set page_buffer_regexp {g_pagebuf\[(\d+)\].*g_buf\[(\d+)\]}
+set spine_columns {
+  inner {staging:south page1:north staging:north}
+  outer {page0:south page1:south page0:north}
+}
 set centre_width 24.0
-set band_width 8.0
+# At 8 um the band filled to the placement density on a placed trial, so it keeps 6 um of rows
+set band_width 10.0
 set channel_width 8.0
+set column_gap 3.5
 set macro_side_halo 2.0
 set macro_end_halo 1.0
 
