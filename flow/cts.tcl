@@ -14,6 +14,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports
 detailed_placement
 
+# Take the spare flops off their clocks while the tree is built, where the settings ask for it. Left on,
+# they join the leaves of the blocks' port registers and deepen that side of the tree, whose placement
+# estimate then errs by more than that of the block pins' short branches.
+set spare_flops {}
+if {[info exists spare_flops_after_tree] && $spare_flops_after_tree} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${spare_prefix}*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set iterm [$inst findITerm CLK]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend spare_flops [list $inst [[$iterm getNet] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+
 # Ask for the macros' lead as a latency on their clock pins, which the tree builds as skew and then drops
 set macro_pins [macro_clock_pins $macro_clock_pins]
 set_clock_latency -$macro_advance $macro_pins
@@ -58,6 +74,75 @@ for {set build 1} {[llength $block_pins] > 0 && $build < $clock_tree_builds} {in
   clock_tree_synthesis -buf_list [library_cells $clock_cells] -latency_as_skew
 }
 report_cts
+
+# Hang each spare flop on the nearest leaf of its clock that clocks no block and no block's port register
+if {[llength $spare_flops] > 0} {
+  set port_leaves [dict create]
+  dict for {name pins} $registers {
+    foreach pin [concat [get_pins $name] $pins] {
+      dict set port_leaves [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> root]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $port_leaves [[$iterm getNet] getName]]} {
+        lassign [$inst getLocation] x y
+        dict lappend leaves $root [list $x $y [$iterm getNet]]
+      }
+    }
+  }
+  foreach entry $spare_flops {
+    lassign $entry inst root
+    if {![dict exists $leaves $root]} {
+      error "Clock: no leaf of $root for the spare flop [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set nearest 1e30
+    foreach leaf [dict get $leaves $root] {
+      set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best [lindex $leaf 2]
+      }
+    }
+    [$inst findITerm CLK] connect $best
+  }
+  puts "Clock: [llength $spare_flops] spare flops hung on the nearest leaves without blocks or port registers"
+}
+
+# Size each block pin's own clock buffer for the least boundary skew at both corners. A tree built again
+# lands up to 14 ps away, where one size step moves the block's pin by a few ps.
+foreach pin $block_pins {
+  set name [get_full_name $pin]
+  set pins [get_pins -of_objects [get_nets -of_objects $pin]]
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set inst [get_cells -of_objects $driver]
+  if {[llength $pins] != 2 || ![string match BUF* [get_property $inst ref_name]]} {
+    puts "Clock: $name shares its driver, left as built"
+    continue
+  }
+  set built [get_property $inst ref_name]
+  set best $built
+  set least 1e30
+  foreach cell [library_cells $block_pin_drivers] {
+    replace_cell $inst $cell
+    estimate_parasitics -placement
+    set slow [block_clock_skew $pin [dict get $registers $name] SS]
+    set fast [block_clock_skew $pin [dict get $registers $name] FF]
+    set widest [expr {max([dict get $slow widest], [dict get $fast widest])}]
+    if {$widest < $least - 0.05} {
+      set least $widest
+      set best $cell
+    }
+  }
+  replace_cell $inst $best
+  puts [format "Clock: %s driven by %s, built as %s, widest %.1f ps" $name $best $built $least]
+}
 
 # Time the tree and read the constraints again
 estimate_parasitics -placement

@@ -133,6 +133,11 @@ set block_skew_limit 24
 # 20 ps apart on the placement's estimate, which leaves room for the change that extraction brings
 set block_skew_goal 20
 set clock_tree_builds 6
+# Leave the spare flops out of the tree and hang each on the nearest leaf without port registers after
+# it, because on the port registers' leaves they deepened the register side of each engine's boundary
+set spare_flops_after_tree 1
+# Sizes tried for the buffer that drives each engine's clock pin alone
+set block_pin_drivers {BUFx*_ASAP7_75t_L}
 
 # Timing repair
 set setup_margin 15
