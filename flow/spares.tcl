@@ -110,25 +110,57 @@ proc strip_of {row} {
   return [list $x0 $low $x1 $high]
 }
 
+# Cover every strip along its whole length as well as its placed cells where the settings ask for it,
+# because the tree and the repairs put buffers beside the blocks' pins where placement left a strip empty
+set strip_points {}
+set strips_seen {}
+if {![info exists spare_strip_cover]} {
+  set spare_strip_cover 0
+}
+if {!$spare_strip_cover} {
+  set rows_to_cover {}
+} else {
+  set rows_to_cover $rows_by_key
+}
+dict for {key segments} $rows_to_cover {
+  foreach segment $segments {
+    if {![is_narrow $segment]} {
+      continue
+    }
+    set strip [strip_of $segment]
+    if {$strip in $strips_seen} {
+      continue
+    }
+    lappend strips_seen $strip
+    lassign $strip x0 low x1 high
+    for {set y [expr {$low + 1.0}]} {$y < $high} {set y [expr {$y + 2.0}]} {
+      lappend strip_points [list [expr {($x0 + $x1) / 2}] $y $spare_strip_reach]
+    }
+  }
+}
+set targets [concat $cells $strip_points]
+puts [format "Spares: %d strips, %d points along them to cover" [llength $strips_seen] [llength $strip_points]]
+
 # Return the distance from each cell to the nearest of its old groups and one new group
 proc nearer {distances new} {
   lassign $new nx ny
-  return [lmap cell $::cells distance $distances {
+  return [lmap cell $::targets distance $distances {
     expr {min($distance, hypot([lindex $cell 0] - $nx, [lindex $cell 1] - $ny))}
   }]
 }
 
 # Cover the logic first, taking the farthest cell each time. A cell in a band gets a group at the centre
 # of the cells around it that no group reaches yet. A cell in a narrow strip beside the macros gets one
-# group at the strip's mid-height, and once the strip has one, a group at the strip's nearer end. A
-# strip's cells and its group legalize only along the strip, so they are given a longer reach.
+# group at the strip's mid-height, and once the strip has one, a group at the strip's nearer end, or,
+# where whole strips are covered, a group just short of the reach from the cell towards the strip's
+# middle. A strip's cells and its group legalize only along the strip, so they are given a longer reach.
 set centres {}
-set distances [lrepeat [llength $cells] 1e9]
+set distances [lrepeat [llength $targets] 1e9]
 set strips_used {}
 while {1} {
   set far 0.0
   set far_cell {}
-  foreach cell $cells distance $distances {
+  foreach cell $targets distance $distances {
     if {$distance - [lindex $cell 2] > $far} {
       set far [expr {$distance - [lindex $cell 2]}]
       set far_cell $cell
@@ -149,6 +181,9 @@ while {1} {
     if {$strip ni $strips_used} {
       lappend strips_used $strip
       set new [list $middle [expr {($low + $high) / 2}]]
+    } elseif {$spare_strip_cover} {
+      set step [expr {($y < ($low + $high) / 2 ? 1 : -1) * ($spare_strip_reach - 2.0)}]
+      set new [list $middle [expr {min($high, max($low, $y + $step))}]]
     } else {
       set ends [list [list $middle [expr {$high + $row_height}]] [list $middle [expr {$low - $row_height}]]]
       set ends [lsort -real -index 1 [lmap end $ends {
@@ -160,7 +195,7 @@ while {1} {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
-    foreach cell $cells distance $distances {
+    foreach cell $targets distance $distances {
       lassign $cell cx cy reach
       if {$distance > $reach && hypot($cx - $x, $cy - $y) <= $spare_centre_reach} {
         set sum_x [expr {$sum_x + $cx}]
@@ -169,6 +204,12 @@ while {1} {
       }
     }
     set new [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+
+    # Keep the group off the macros where whole strips are covered, since a centre between a band and
+    # a strip legalizes into one of them, out of the other's reach
+    if {$spare_strip_cover && [row_at {*}$new] eq "NULL"} {
+      set new [list $x $y]
+    }
   }
   lappend centres $new
   set distances [nearer $distances $new]
@@ -176,9 +217,9 @@ while {1} {
 # Take out groups whose every cell another group also reaches, since the farthest-cell order places
 # early groups that later ones make redundant
 set members [lrepeat [llength $centres] {}]
-set covers [lrepeat [llength $cells] 0]
+set covers [lrepeat [llength $targets] 0]
 set index 0
-foreach cell $cells {
+foreach cell $targets {
   lassign $cell x y reach
   set group 0
   foreach centre $centres {
