@@ -667,7 +667,21 @@ the mean clock arrival at the engine's port registers, counted from its
 ``clk_core`` pin at the pin's slew, in a clock view written beside each
 Liberty model. The cluster's layout script builds the tree, measures the
 skew at both corners, and builds it again with each engine's pin led so that
-the skew is of the same size at SS and FF.
+the skew is of the same size at SS and FF, until the widest gap between two
+port registers across a boundary is within 20 ps on the placement's
+estimate. A tree built over the last one lands up to 14 ps away for the
+same leads, so a first tree within the goal is kept.
+
+The spare flops are left out of the tree while it is built, and each is
+then hung on the nearest leaf of its clock that clocks neither an engine nor
+an engine's port registers. On the port registers' leaves they made the
+cluster's side of each boundary one buffer deeper, and the placement
+estimate, on which the tree is balanced, reads that deep side further from
+the routed delay than the engine pin's short branch. A leaf whose parent
+also drives an engine's pin or its port registers' leaves takes no spare
+flop either, so that the spares' load moves neither side of a boundary.
+Last, the buffer that drives an engine's clock pin alone is sized for the
+least skew at both corners on the placement's estimate.
 The script checks after the tree that each engine's port registers and the
 cluster's registers at that engine are clocked within 24 ps of each other at
 FF and at SS, and stops when they are not. Paths from the cluster into an

@@ -33,7 +33,6 @@ if {[info exists spare_flops_after_tree] && $spare_flops_after_tree} {
 # Ask for the macros' lead as a latency on their clock pins, which the tree builds as skew and then drops
 set macro_pins [macro_clock_pins $macro_clock_pins]
 set_clock_latency -$macro_advance $macro_pins
-clock_tree_synthesis -buf_list [library_cells $clock_cells] -latency_as_skew
 
 # Build the tree again with each block's clock pin led so that its port registers are as far from the
 # cluster's at SS as at FF, until every block is within the goal. A block's own tree scales less from SS
@@ -47,6 +46,68 @@ foreach pin $block_pins {
   dict set registers [get_full_name $pin] [block_port_registers $pin]
   dict set leads [get_full_name $pin] 0.0
 }
+
+# Hang each spare flop on the nearest leaf of its clock whose branch clocks no block and no block's
+# port register, so that the spares' load moves neither side of a boundary
+proc hang_spare_flops {spare_flops registers} {
+  if {[llength $spare_flops] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set port_branches [dict create]
+  dict for {name pins} $registers {
+    foreach pin [concat [get_pins $name] $pins] {
+      set driver [[[$block findNet [get_full_name [get_nets -of_objects $pin]]] getFirstOutput] getInst]
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          dict set port_branches [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> root]} {
+      continue
+    }
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      } elseif {[$iterm isInputSignal]} {
+        set input [[$iterm getNet] getName]
+      }
+    }
+    if {$output ne "" && ![dict exists $port_branches $input]} {
+      lassign [$inst getLocation] x y
+      dict lappend leaves $root [list $x $y $output]
+    }
+  }
+  foreach entry $spare_flops {
+    lassign $entry inst root
+    if {![dict exists $leaves $root]} {
+      error "Clock: no leaf of $root for the spare flop [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set nearest 1e30
+    foreach leaf [dict get $leaves $root] {
+      set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best [lindex $leaf 2]
+      }
+    }
+    [$inst findITerm CLK] connect $best
+  }
+  puts "Clock: [llength $spare_flops] spare flops hung on the nearest leaves off the blocks' branches"
+}
+
+clock_tree_synthesis -buf_list [library_cells $clock_cells] -latency_as_skew
 for {set build 1} {[llength $block_pins] > 0 && $build < $clock_tree_builds} {incr build} {
   estimate_parasitics -placement
   read_tree_constraints $::env(SDC)
@@ -73,47 +134,8 @@ for {set build 1} {[llength $block_pins] > 0 && $build < $clock_tree_builds} {in
   }
   clock_tree_synthesis -buf_list [library_cells $clock_cells] -latency_as_skew
 }
+hang_spare_flops $spare_flops $registers
 report_cts
-
-# Hang each spare flop on the nearest leaf of its clock that clocks no block and no block's port register
-if {[llength $spare_flops] > 0} {
-  set port_leaves [dict create]
-  dict for {name pins} $registers {
-    foreach pin [concat [get_pins $name] $pins] {
-      dict set port_leaves [get_full_name [get_nets -of_objects $pin]] 1
-    }
-  }
-  set leaves [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> root]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $port_leaves [[$iterm getNet] getName]]} {
-        lassign [$inst getLocation] x y
-        dict lappend leaves $root [list $x $y [$iterm getNet]]
-      }
-    }
-  }
-  foreach entry $spare_flops {
-    lassign $entry inst root
-    if {![dict exists $leaves $root]} {
-      error "Clock: no leaf of $root for the spare flop [$inst getName]"
-    }
-    lassign [$inst getLocation] x y
-    set best ""
-    set nearest 1e30
-    foreach leaf [dict get $leaves $root] {
-      set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set best [lindex $leaf 2]
-      }
-    }
-    [$inst findITerm CLK] connect $best
-  }
-  puts "Clock: [llength $spare_flops] spare flops hung on the nearest leaves without blocks or port registers"
-}
 
 # Size each block pin's own clock buffer for the least boundary skew at both corners. A tree built again
 # lands up to 14 ps away, where one size step moves the block's pin by a few ps.

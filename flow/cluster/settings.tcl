@@ -115,10 +115,14 @@ set spare_cells {
 }
 set spare_share 0.02
 set spare_centre_reach 18.0
-set spare_strip_reach 22.0
+set spare_strip_reach 19.0
 set spare_group_width 4.0
 set spare_strip_width 12.0
 set spare_group_limit 120
+# Cover the strips over their whole length, because repair put buffers 28 um from the nearest group in a
+# stretch of strip that held no logic at placement. A strip's groups then stand up to twice the reach
+# apart and spread along the strip once legalized, and at 22 um a cell between two came 26 um from both.
+set spare_strip_cover 1
 
 # Clock tree
 # The page and staging buffers are clocked ahead of their flops as in the engine. The engines' registers
