@@ -583,3 +583,65 @@ change needs.
      - Each strip and outer pin channel takes one group at mid-height where
        the distance needs it, and at most one.
      - the own layout report's largest distance at each level
+
+Cluster area recovery (release 1.3)
+===================================
+
+Before release 1.3 the plan to stand the spine's twelve buffers in four
+columns of three was reviewed with the requirements, the whole plan, the
+built layout of release 1.2 (floorplan, grid, IR and spare scripts, run
+records and integration notes) and the macro and technology LEFs. Findings
+A1 to A3 come from that review. The review found these points right: end
+zones of about 32.5 um hold several times the rows that the emitter, the
+stream slices, the input stage and the register port need, the 283 south and
+118 north pins fit the spine's edges, the power density rises by about 14%
+while the pads for each rail fall from 42 to 36, which keeps the IR drop
+well inside the 2.5% share, the spare rule is tight but not shown to fail,
+the emitter's longest staging read gets shorter, and revision B's patch
+names synthesized cells that the new floorplan does not touch. The boundary
+skew could not be derived without a tree build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The flow cuts rows 2 um from both vertical edges of every macro and
+       engine, so a 6 um strip keeps 2 um of rows. The boundary strip of one
+       engine holds about 270 port registers with their output inverters
+       (about 103 um2) against 150 um2 of rows beside its pins, and a
+       staging buffer's write queue (about 544 flops, 198 um2) does not fit
+       a 6 um band at all.
+     - high
+     - Each zone is its halos plus its rows. The boundary strip stays 8 um,
+       the staging buffers face the centre column, and the widths are fixed
+       on a placed trial with the fill of every zone by unit. The trial put
+       the 8 um band at its placement density (59.6%), so the band takes
+       10 um.
+     - ``make zone-fill-cluster`` on the placed trials and the release
+       layout, in the run record "Cluster area recovery"
+   * - A2
+     - At the die's height the 110,000 um2 goal allows 337.26 um of width.
+       The first widths left 1.6% under it, less than one step back to the
+       8 um zones.
+     - high
+     - The plan takes the layout with the most margin. The 10 um band that
+       the placed trial asked for gives 331.9 um and 108,247 um2, 1.6% under
+       the goal and 18 um under the chip's 350 um pitch.
+     - ``die_area_um2`` in ``cluster`` and ``cluster_900``, and the pitch in
+       the integration notes
+   * - A3
+     - M5 and M7 are vertical, so the buses that cross a column from east to
+       west use M6 alone. About 545 nets cross an inner column in one row,
+       against about 1,020 M6 tracks over 84 um after the straps and the
+       router's 10% reserve.
+     - low
+     - Corrected in the plan, with the crossings counted per macro on the
+       placement.
+     - global route overflow 0 and the M6 crossings of
+       ``make zone-fill-cluster``, in the run record "Cluster area recovery"

@@ -14,7 +14,7 @@ gds = "build/pnr/cluster_rev_b/final.gds"
 start = "build/pnr/cluster/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "revision B is a metal-only change of the release 1.2 cluster, which connects spare cells on M4 and the layers below it"
+reason = "revision B is a metal-only change of the release 1.3 cluster, which connects spare cells on M4 and the layers below it"
 
 [[macro]]
 name = "cmp_engine"
