@@ -138,9 +138,9 @@ edge on every side.
        pads along the straps to places that the grid was not signed off with.
    * - distance between copies
      - origins a whole multiple of 50 um apart in x and in y, so at least
-       400 um in x and 350 um in y between origins
+       350 um in x and 350 um in y between origins
      - Every copy must see the same pad phase. This leaves a channel of
-       22.648 um between copies side by side and 23.840 um between copies
+       18.116 um between copies side by side and 23.840 um between copies
        above each other.
    * - halo for your standard cells
      - 2 um on the north and south edges, 1 um on the east and west edges
@@ -199,8 +199,8 @@ Routing layers
        10 um a rail, 32 a rail
    * - M9
      - vertical supply straps from y = 1.071 um to 325.089 um, 1.6 um wide,
-       every 7.143 um a rail with the two rails alternating (52 of VDD, 53
-       of VSS); these are the block's supply pins
+       every 7.143 um a rail with the two rails alternating (46 of each);
+       these are the block's supply pins
 
 Clocks
 ======
@@ -329,18 +329,18 @@ coordinates (R0) the pad centres are:
      - y (um)
      - Pads over the block
    * - ``VDD``
-     - 26.176 + 50 i, i = 0 to 7
+     - 3.442 + 50 i, i = 0 to 6
      - 0.580 + 50 j, j = 0 to 6
-     - 56 (42 whole, 13 cut by the die edge, 1 in a corner)
+     - 49 (36 whole, 12 cut by the die edge, 1 in a corner)
    * - ``VSS``
-     - 1.176 + 50 i, i = 0 to 7
+     - 28.442 + 50 i, i = 0 to 6
      - 25.580 + 50 j, j = 0 to 6
-     - 56 (42 whole, 13 cut by the die edge, 1 in a corner)
+     - 49 (36 whole, 12 cut by the die edge, 1 in a corner)
 
 That is, ``VDD`` pads sit 12.5 um south-west and ``VSS`` pads 12.5 um
 north-east of the die centre, plus whole multiples of 50 um. The sign-off
 configuration of the cluster lists the feed points, 8 points 2 um apart
-along each of the two straps under a pad (fewer under a cut pad), 780 a
+along each of the two straps under a pad (fewer under a cut pad), 676 a
 rail. The other rail's straps also pass under each pad, so your pad must
 drop only onto its own rail's straps.
 
@@ -509,7 +509,7 @@ and their outputs are open. Spare flops are clocked from the tree of the
 logic around them (``clk_core``, or ``clk_reg`` beside the register port),
 with their data, scan, set and reset inputs tied, and are on no scan chain.
 The engine has 37 groups (740 cells, 1.8% of its instances after routing)
-and the cluster 86 groups (1,806 cells, 4.8%). Every placed standard cell of
+and the cluster 67 groups (1,407 cells, 3.7%). Every placed standard cell of
 either level lies within 25 um of an unused spare of each function, as the
 project's own layout report measures.
 
@@ -534,7 +534,7 @@ No cell is added, moved, removed or resized, fill included, and no wire or
 via on M5 and above changes, so a revision needs new masks for M1 to M4 and
 V1 to V3 only. Revision B of the cluster, which reads ``0x4B430002`` in the
 ``ID`` register, qualifies the stage and is not released. A block built from
-release 1.2 reads ``0x4B430001``.
+release 1.3 reads ``0x4B430001``.
 
 Output forms as firmware sees them
 ==================================

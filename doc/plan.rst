@@ -1094,16 +1094,18 @@ twice that in hand.
      -
      - 204 mW
 
-The macros alone draw 291 mA at 0.7 V, about 1.7 W/mm2 over the cluster's
-0.123 mm2 and 2.2 W/mm2 (36 mW) over an engine's 16,319 um2. The die has
-about 36 to 42 pads of each rail, about 8 mA each for the macros.
+The macros alone draw 291 mA at 0.7 V, about 1.9 W/mm2 over the cluster's
+0.108 mm2 (1.7 W/mm2 over the 0.123 mm2 of releases up to 1.2) and
+2.2 W/mm2 (36 mW) over an engine's 16,319 um2. The die has 36 whole pads of
+each rail and 13 cut by its edges, about 8 mA each for the macros.
 
 Measurements on this kit at 1.6 W/mm2 with pads 50 um apart gave about 1.3% of
 drop with feed points along the straps under a 16 um pad, and 2.7% with a
-single point for each pad. Scaled to 1.7 W/mm2 that is about 1.4% and 2.9%, so
-the cluster needs the feed points along the straps, and about 0.9% of its
+single point for each pad. Scaled to 1.9 W/mm2 that is about 1.5% and 3.2%, so
+the cluster needs the feed points along the straps, and about 1.0% of its
 share is left for the logic's power, which the workload run gives. The M8 and
-M9 strap widths are sized from an IR run on the first cluster floorplan.
+M9 strap widths were sized from an IR run on the first cluster floorplan and
+kept for the four-column floorplan, whose flow IR run reads 1.3% of drop.
 
 Timing budget
 =============
