@@ -206,7 +206,7 @@ port and shape by shape for every net, special nets included:
 ``final_paths.rpt`` holds the worst setup and hold paths through the new
 nets at SS and FF, with parasitics extracted by the kit's rules.
 
-Revision B on the release 1.2 cluster gave these figures:
+Revision B on the release 1.3 cluster gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -214,22 +214,23 @@ Revision B on the release 1.2 cluster gave these figures:
    * - Figure
      - Result
    * - spares taken
-     - ``spare_0_or2``, ``spare_0_inv_0``, ``spare_0_and2``, 8.0 to 10.9 um from their pins
+     - ``spare_0_or2``, ``spare_0_inv_0``, ``spare_0_and2``, 1.0 to 2.9 um from their pins
    * - nets rerouted
      - 8: the two cut nets, the identifier term (a branch), three new nets and group 0's two tie nets
    * - layers changed
      - V1, M2, V2, M3, V3, M4
    * - cells changed, shapes above M4 changed
-     - 0, 0 (of 235,947 shapes)
+     - 0, 0 (of 259,690 shapes)
    * - router markers, wiring faults
      - 0, 0
    * - worst setup slack (SS) and hold slack (FF)
-     - +88.95 ps and +12.13 ps, against +88.95 ps and +12.10 ps in the release
+     - +21.56 ps and +12.33 ps, as in the release
    * - paths through the new nets
-     - at least +897 ps of setup slack and +64.5 ps of hold slack
-   * - run time on 4 threads
-     - 65 s: patch 5 s, scratch route 9 s, splice 3 s, finish 13 s, comparison
-       10 s, abstract 2 s, GDS 22 s
+     - at least +862 ps of setup slack and +46.2 ps of hold slack
+
+On the release 1.2 cluster the same patch took the same three spares 8.0 to
+10.9 um from their pins, and changed the same layers. No net that the patch
+cuts has wiring above M4 on either layout.
 
 The revision's database is read from the spliced DEF, so it holds what DEF
 carries. The stage sets ``dont_touch`` again on the spare gates, tie cells

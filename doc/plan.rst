@@ -937,6 +937,14 @@ group:
 #. a cell in a strip gets one group at the strip's mid-height, and once the
    strip has one, a group just beyond the strip's nearer end.
 
+In the cluster every strip and band is also covered over its whole length,
+because setup repair put buffers 28 um from the nearest group in a stretch
+of strip beside ``u_engine0`` that held no logic at placement. Points every
+2 um along each strip count as cells there, a strip's further groups stand
+just short of the reach from the uncovered point towards the strip's middle,
+and a band group whose centre falls over a macro stands at the cell that
+asked for it, since it would otherwise legalize into the next band.
+
 Groups whose every cell another group also reaches are then taken out.
 Groups are added until they are 2% of the standard cells, where the most
 logic lies farthest from a group, and these added groups are moved to the
@@ -963,16 +971,17 @@ add cells after the spares are placed:
      - 1.98%
    * - cluster
      - 18 um
-     - 22 um
-     - 86 (84 for the reach, 2 for the pins)
-     - 5.19%
+     - 19 um
+     - 67 (66 for the reach, 1 for the pins)
+     - 4.16%
 
 In the engine, whose logic fills three bands of about 21 um, the 2% count
-decides. In the cluster, whose logic is spread thinly over the spine and
-its twelve strips, the distance rule decides. At 21 um a clock buffer of the
-cluster's tree came 27 um from the nearest spare, so the cluster keeps 7 um
-in hand. The strips that the bands' groups do not reach each take one group
-at mid-height, beside their engine's group of buffers. The project's own
+decides. In the cluster, whose logic stands in four strips, four bands, the
+centre column and two end zones, the distance rule decides. At 21 um a clock
+buffer of the cluster's tree came 27 um from the nearest spare, so the
+cluster keeps 7 um in hand in its bands, and at 22 um in its strips a cell
+between two strip groups came 26 um from both. Release 1.2 had 86 groups
+(5.19%) in the spine of four groups of three buffers. The project's own
 layout report gives the spares by kind, their share of the instances, and
 the largest distance from a placed standard cell to the nearest unused spare
 of each kind, and fails over 25 um.
