@@ -300,6 +300,14 @@ for example::
 The GDS streams differ only in their BGNLIB and BGNSTR dates; the open
 tool's ``strmcmp`` finds no difference between them.
 
+The cluster's first recording sign-off run read the engines' sign-off
+reports of the release 1.2 clean build and failed the levels check alone,
+because those reports judged a GDS stream with other dates. Without the
+engines' runs its recorded power also left the engines out (98.5 mW). The
+run was made again with that build's engine GDS in place of this build's,
+so that the engine reports judged the very file, and passed. The release
+run of 1.3 judges every level afresh.
+
 Layout runs
 ===========
 

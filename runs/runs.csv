@@ -126,3 +126,22 @@ ci-ee7b5ea,ee7b5ea,both,ci,,,,,,,"CI 29 of 30 in 1165 s: signoff-cluster-bench e
 release-0323d16,0323d16,cluster_rev_b,sign-off,0.2124,0.0,0.0121,0,0,6236,"make signoff-rev-b with the release bars in the release clone: SIGNOFF PASS (31 passed); frozen: 0 cells added, removed, resized, moved; 8 nets rerouted"
 release-0323d16,0323d16,cluster_rev_b_900,sign-off,0.0734,0.0,0.0121,0,0,6236,"the same run: SIGNOFF PASS (31 passed); 44 minutes; make exit 0"
 ci-a755edd,a755edd,both,ci,,,,,,,"CI 30 of 30 passed in 938 s, empty HOME, fresh clone, no other run beside it"
+trial-band8,1abfb21,cluster,global route,,,,2 edges,,,"working tree of 1abfb21 with 8 um bands and the release 1.2 tree and spares: die 106,944 um2, placement +26.5 ps at 1.111 ns, placement route check 0 edges, global route after the tree 2 edges over the adjusted capacity, stopped; a scratch copy routed on: 0 DRC, +65.7 / +12.2 ps, skew 17.6 ps"
+trial-band10,1abfb21,cluster,finish,0.0667,0.0,0.0122,0,0,,"10 um bands, die 108,247 um2: global route 0, skew 19.7 ps at SS with the spare flops in the tree"
+tree-1,01c8d2d,cluster,finish,0.0543,0.0,0.0123,0,0,,"spare flops hung after the tree on the nearest leaf without port registers: skew 16.2 ps at SS, 14.4 ps at FF"
+tree-2,01c8d2d,cluster,global route,,,,1 edge,,,"loop goal 12 ps: six builds from 12.7 to 24.2 ps on the estimate, kept the sixth at 23.3 ps; global route 1 edge over, stopped"
+tree-3,01c8d2d,cluster,finish,0.0458,0.0,0.0141,0,0,,"engine pin buffer sized for the least skew: 15.9 ps"
+tree-4,01c8d2d,cluster,finish,0.0622,0.0,0.0120,0,0,,"no spare flop on an engine pin's own leaf: skew 16.0 ps; spares 28.77 um at three repair buffers in the west strip, failed"
+spares-1,01c8d2d,cluster,clock tree,,,,,,,"whole strips covered at 22 um: the macros led the registers by 29.4 ps at FF (35 planned), stopped"
+spares-2,01c8d2d,cluster,finish,,,,0,0,,"every build from the first netlist: spares 26.19 um, failed"
+spares-3,01c8d2d,cluster,placement,,,,,,,"strip reach 19 um: the further-group rule placed the same group until the 120-group limit, stopped"
+spares-4,01c8d2d,cluster,global route,,,,1 edge,,,"further strip groups short of the reach, spare flops hung in every build: global route 1 edge over, stopped"
+spares-5,01c8d2d,cluster,finish,,,,0,0,,"spare flops hung once off the engines' branches: spares 27.09 um, failed"
+spares-6,2d409ab,cluster,finish,0.0216,0.0,0.0123,0,0,6579,"band groups kept off the macros: every layout check passed, skew 19.4 ps at SS, spares 21.43 um, 67 groups"
+tree-5,2d409ab,cluster,clock tree,,,,,,,"loop goal 14 ps with the best of six built again: the rebuilt tree read 41.6 ps, stopped (twice)"
+final-1.3,2d409ab,cluster,finish,0.0216,0.0,0.0123,0,0,6579,"spares-6 without the rebuild code: same final DEF, netlist and SPEF (SHA-256)"
+dev-cluster-1,5d07d3b,cluster,sign-off,0.1709,0.0,0.0123,0,0,6271,"--record with the release 1.2 run's engine report: SIGNOFF FAIL on levels alone (that run judged a GDS stream whose dates differ from this build's), and the recorded power left the engines out (98.5 mW); rerun with that run's engine GDS in place"
+dev-cluster,5d07d3b,cluster,sign-off,0.1709,0.0,0.0123,0,0,6271,"--record, engine runs of the release 1.2 clean build on identical engine views: SIGNOFF PASS (29 passed), IR 1.14%, 507.8 mW, die 108,247 um2"
+dev-cluster_900,5d07d3b,cluster_900,sign-off,0.0319,0.0,0.0123,0,0,6271,"--record: SIGNOFF PASS (29 passed), IR 1.25%, 543.8 mW"
+dev-cluster_rev_b,5d07d3b,cluster_rev_b,sign-off,0.1709,0.0,0.0123,0,0,6271,"--record on the ECO of the 1.3 cluster: SIGNOFF PASS (30 passed); frozen: 0 cells added, removed, resized, moved; 8 nets rerouted on M2 to M4 and V1 to V3"
+dev-cluster_rev_b_900,5d07d3b,cluster_rev_b_900,sign-off,0.0319,0.0,0.0123,0,0,6271,"--record: SIGNOFF PASS (30 passed)"

@@ -4,73 +4,73 @@ cluster,bench_cycles,22719
 cluster,bench_input_bytes_per_cycle,16
 cluster,bench_near_full_bytes_per_cycle,16
 cluster,bench_stored_bytes_per_cycle,16
-cluster,cell_area_um2,6235.53
-cluster,core_area_um2,54517.5
-cluster,die_area_um2,123077
+cluster,cell_area_um2,6270.95
+cluster,core_area_um2,39785.9
+cluster,die_area_um2,108247
 cluster,excepted_endpoints,1672
 cluster,exceptions,14
-cluster,hold_slack_ns,0.012116
+cluster,hold_slack_ns,0.012344
 cluster,max_delays_ns,1.25
 cluster,period_ns,1.25
-cluster,power_mw,507.681
-cluster,setup_slack_ns,0.212435
+cluster,power_mw,507.806
+cluster,setup_slack_ns,0.170919
 cluster,synth_cells,26151
 cluster,timed_endpoints,26957
-cluster,wire_length_um,557922
+cluster,wire_length_um,578557
 cluster_900,bench_clash_bytes_per_cycle,16
 cluster_900,bench_cycles,23048
 cluster_900,bench_input_bytes_per_cycle,16
 cluster_900,bench_near_full_bytes_per_cycle,16
 cluster_900,bench_stored_bytes_per_cycle,16
-cluster_900,cell_area_um2,6235.53
-cluster_900,core_area_um2,54517.5
-cluster_900,die_area_um2,123077
+cluster_900,cell_area_um2,6270.95
+cluster_900,core_area_um2,39785.9
+cluster_900,die_area_um2,108247
 cluster_900,excepted_endpoints,1672
 cluster_900,exceptions,14
-cluster_900,hold_slack_ns,0.012116
+cluster_900,hold_slack_ns,0.012344
 cluster_900,max_delays_ns,2.361
 cluster_900,period_ns,1.111
-cluster_900,power_mw,543.71
-cluster_900,setup_slack_ns,0.073435
+cluster_900,power_mw,543.843
+cluster_900,setup_slack_ns,0.031918
 cluster_900,synth_cells,26151
 cluster_900,timed_endpoints,26957
-cluster_900,wire_length_um,557922
+cluster_900,wire_length_um,578557
 cluster_rev_b,bench_clash_bytes_per_cycle,16
 cluster_rev_b,bench_cycles,22719
 cluster_rev_b,bench_input_bytes_per_cycle,16
 cluster_rev_b,bench_near_full_bytes_per_cycle,16
 cluster_rev_b,bench_stored_bytes_per_cycle,16
-cluster_rev_b,cell_area_um2,6235.53
-cluster_rev_b,core_area_um2,54517.5
-cluster_rev_b,die_area_um2,123077
+cluster_rev_b,cell_area_um2,6270.95
+cluster_rev_b,core_area_um2,39785.9
+cluster_rev_b,die_area_um2,108247
 cluster_rev_b,excepted_endpoints,1672
 cluster_rev_b,exceptions,14
-cluster_rev_b,hold_slack_ns,0.012116
+cluster_rev_b,hold_slack_ns,0.012344
 cluster_rev_b,max_delays_ns,1.25
 cluster_rev_b,period_ns,1.25
-cluster_rev_b,power_mw,507.681
-cluster_rev_b,setup_slack_ns,0.212435
+cluster_rev_b,power_mw,507.806
+cluster_rev_b,setup_slack_ns,0.170919
 cluster_rev_b,synth_cells,26233
 cluster_rev_b,timed_endpoints,26957
-cluster_rev_b,wire_length_um,557967
+cluster_rev_b,wire_length_um,578573
 cluster_rev_b_900,bench_clash_bytes_per_cycle,16
 cluster_rev_b_900,bench_cycles,23048
 cluster_rev_b_900,bench_input_bytes_per_cycle,16
 cluster_rev_b_900,bench_near_full_bytes_per_cycle,16
 cluster_rev_b_900,bench_stored_bytes_per_cycle,16
-cluster_rev_b_900,cell_area_um2,6235.53
-cluster_rev_b_900,core_area_um2,54517.5
-cluster_rev_b_900,die_area_um2,123077
+cluster_rev_b_900,cell_area_um2,6270.95
+cluster_rev_b_900,core_area_um2,39785.9
+cluster_rev_b_900,die_area_um2,108247
 cluster_rev_b_900,excepted_endpoints,1672
 cluster_rev_b_900,exceptions,14
-cluster_rev_b_900,hold_slack_ns,0.012116
+cluster_rev_b_900,hold_slack_ns,0.012344
 cluster_rev_b_900,max_delays_ns,2.361
 cluster_rev_b_900,period_ns,1.111
-cluster_rev_b_900,power_mw,543.71
-cluster_rev_b_900,setup_slack_ns,0.073435
+cluster_rev_b_900,power_mw,543.843
+cluster_rev_b_900,setup_slack_ns,0.031918
 cluster_rev_b_900,synth_cells,26233
 cluster_rev_b_900,timed_endpoints,26957
-cluster_rev_b_900,wire_length_um,557967
+cluster_rev_b_900,wire_length_um,578573
 engine,bench_clash_bytes_per_cycle,16
 engine,bench_cycles,22719
 engine,bench_input_bytes_per_cycle,16
