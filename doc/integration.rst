@@ -84,9 +84,9 @@ Where the figures come from
 ===========================
 
 Every measured figure below comes from the release sign-off run of release
-1.2, one ``make signoff`` run from a clean clone of commit 02230d7 with the
+1.3, one ``make signoff`` run from a clean clone of commit fb7714d with the
 release bars, which is recorded in the run record *Release sign-off run of
-release 1.2*. The sign-off command gives SIGNOFF PASS at both levels at
+release 1.3*. The sign-off command gives SIGNOFF PASS at both levels at
 both grades. The clock, power and drop figures
 are those of the 800 MHz configurations, and the port slack is given for
 both grades. The tables are written from that run's build folder by

@@ -10,7 +10,138 @@ the chip places eight times. Release 1.0 runs at 800 MHz. Release 1.1 adds a
 release 1.1.1 signs that grade off. Release 1.1.2 holds a page's first beat
 at the pins while a short page ahead of it is padded. Release 1.2 puts spare
 cells into both levels and adds a metal-only ECO stage, qualified on
-revision B of the cluster.
+revision B of the cluster. Release 1.3 brings the cluster's die from
+123,077 um2 to 108,247 um2, so that the chip can place its clusters 350 um
+apart.
+
+Release 1.3
+===========
+
+Release 1.3 is commit fb7714d of the repository, with the annotated tag
+``v1.3`` on a later commit. The RTL, the testbench, the constraints, the
+engines (layout, outline, pins, abstract and timing views), the clock and
+scan structure, the spare mix and its 25 um rule and the IR split are those
+of release 1.2. The specification's limits for ``cluster`` and
+``cluster_900`` gained one goal, ``die_area_um2`` at most 110,000. CI
+(``.ci/run`` in a fresh clone with an empty HOME) runs are listed in the runs
+table (``runs/runs.csv``).
+
+What changed
+------------
+
+- The cluster's twelve buffers stand in four columns of three, two a side,
+  each column spanning both engines of its side. The inner columns hold the
+  staging buffers at the heights of their engines' pins and face the 24 um
+  centre column, and the page buffers take the outer columns and the middle
+  row (Keelback-CMP design plan, section Floorplan, Cluster). The die is
+  331.884 um by 326.160 um (108,247 um2), against 377.352 um by 326.160 um
+  (123,077 um2). The spine is 126.88 um wide, with 8 um boundary strips and
+  10 um bands, and its rows are 34.6% utilized at placement (19.7% in
+  release 1.2).
+- The widths were fixed on placed trials, whose fill of every zone by unit
+  the new report ``make zone-fill-cluster`` gives (run record *Cluster area
+  recovery*). The power grid and the feed points under the bumps follow the
+  new outline (``make power-sources-cluster``), with the M9 straps in phase
+  with the pads.
+- The cluster's clock tree is built without the spare flops, which are then
+  hung on leaves that clock no engine and no port register. In release 1.2
+  they had joined the port registers' leaves, which raised the boundary
+  skew from 11.9 ps to 22.4 ps. It is now 16.8 ps at SS and 12.2 ps at
+  FF.
+- The cluster's spare groups cover every strip over its whole length: 67
+  groups (3.7% of its instances) against 86 (4.8%), every placed cell within
+  21.4 um of an unused spare of each function.
+- Revision B is built by the same ECO stage and patch from this release's
+  cluster (8 nets rerouted on M2 to M4 and V1 to V3, no cell changed).
+- The integration notes give the new outline, the 350 um pitch, the pad
+  phase and the spare list, and the hand-off views are those of the new
+  outline.
+
+Rebuilding
+----------
+
+Check out commit fb7714d (the tag ``v1.3``, where the clone carries tags),
+link ``build/`` to an empty folder and run::
+
+    make signoff PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
+    make signoff-rev-b PNR_THREADS=8 SIGNOFF_ARGS="--release -j 14"
+
+The first command took 79 minutes on this machine and ended with exit
+code 0, and the second 43 minutes.
+
+The lock changed after release 1.2: the cluster's limits now hold the
+``die_area_um2`` goal of at most 110,000 um2. Rebuilding release 1.2 or any
+earlier release from its commit therefore fails the lock check (``signoff
+lock``, and the lock item of every configuration), and its cluster of
+123,077 um2 fails the die goal, because those commits carry the older
+limits and the older die. Their figures stand as recorded in their own
+release notes.
+
+Sign-off
+--------
+
+The release run gave SIGNOFF PASS on all four configurations, and every own
+check passed (run record *Release sign-off run of release 1.3*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS
+     - Hold at FF
+     - Power (estimate)
+     - IR drop
+     - Verdict
+   * - ``engine``
+     - +166.7 ps
+     - +12.0 ps
+     - 102.3 mW
+     - 0.31%
+     - SIGNOFF PASS (29 passed)
+   * - ``cluster``
+     - +170.9 ps
+     - +12.3 ps
+     - 507.8 mW
+     - 1.14%
+     - SIGNOFF PASS (30 passed)
+   * - ``engine_900``
+     - +27.7 ps
+     - +12.0 ps
+     - 110.2 mW
+     - 0.34%
+     - SIGNOFF PASS (29 passed)
+   * - ``cluster_900``
+     - +31.9 ps
+     - +12.3 ps
+     - 543.8 mW
+     - 1.25%
+     - SIGNOFF PASS (30 passed)
+
+The cluster's die is 108,247 um2 at both grades, within the goal of
+110,000 um2. Flat timing across the hierarchy met setup (+159.2 ps at
+1.25 ns, +20.2 ps at 1.111 ns) and hold (+12.2 ps), with the engines' port
+registers within 16.8 ps of the cluster's at SS and 12.2 ps at FF. The
+cluster has 38,043 instances (1.12% SLVT) with no withdrawn cell, and the
+engine's figures are those of release 1.2.
+
+Revision B, built by ``make signoff-rev-b`` in the same clone from that
+run's routed cluster, gave SIGNOFF PASS on ``cluster_rev_b`` and
+``cluster_rev_b_900`` with the release bars (31 passed each) and ended with
+exit code 0 (run record *Revision B of the cluster*). Its ``[frozen]`` check
+against the release cluster gave 0 cells added, removed, resized and moved
+and 8 nets rerouted, on M2 to M4 and V1 to V3, and its timing equals the
+release's.
+
+Known limitations
+-----------------
+
+- The boundary skew (16.8 ps at SS) is not back at the 11.9 ps of release
+  1.1.2. A tree built again for the same leads lands up to 14 ps away, so the
+  loop that leads the engines' pins keeps the first tree within 20 ps on the
+  placement's estimate (run record *Cluster area recovery*).
+- The die's margin under the goal is 1.6%, since the band takes 10 um where
+  the plan had 8 um.
+- The limitations of release 1.2 stand.
 
 Release 1.2
 ===========

@@ -63,3 +63,57 @@ patched RTL before the layout existed and passed (bench 16 of 16, coverage
 3 of 3, mutants 26 of 30 and 20 of 20 control). The full sign-off of both
 configurations, SIGNOFF PASS on both with 30 checks passed each, is in the
 run record *Release sign-off run of release 1.2*.
+
+Revision B on the release 1.3 cluster
+=====================================
+
+Revision B was built again by the same stage and patch from the routed
+cluster of release 1.3, whose buffers stand in four columns of three. The
+patch names synthesized cells and nets, which the floorplan does not change,
+and it applied as it stands. The stage took the same three spares of group
+0, now 1.0 to 2.9 um from their pins, rerouted 8 nets and changed V1, M2,
+V2, M3, V3 and M4 alone. No net that the patch cuts has wiring above M4, so
+the stage needed no change and the ``[frozen]`` table still holds M5 to M9
+and V4 to V8::
+
+  cells_changed 0
+  ports_changed 0
+  nets_rerouted 8
+  layers_changed V1 M2 V2 M3 V3 M4
+  shapes_above_M4_kept 259690
+  shapes_above_M4_changed 0
+  metal_eco_check: PASS
+
+Recording runs of ``cluster_rev_b`` and ``cluster_rev_b_900`` with
+``--record`` in the development build gave SIGNOFF PASS (30 passed each),
+with cells added, removed, resized and moved all 0 and 8 nets rerouted.
+With those figures committed (commit fb7714d), ``make signoff-rev-b`` with
+the release bars in the release clone of that commit, after its ``make
+signoff``, gave::
+
+  SIGNOFF PASS cluster_rev_b: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS cluster_rev_b_900: 31 passed; not applicable: antenna, rebuilt, faults
+  rev-b: both grades pass
+  make signoff-rev-b exit 0 after 43 minutes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS
+     - Hold at FF
+     - Cells added, removed, resized, moved
+     - Nets rerouted
+     - Verdict
+   * - ``cluster_rev_b``
+     - +170.9 ps
+     - +12.3 ps
+     - 0, 0, 0, 0
+     - 8
+     - SIGNOFF PASS (31 passed)
+   * - ``cluster_rev_b_900``
+     - +31.9 ps
+     - +12.3 ps
+     - 0, 0, 0, 0
+     - 8
+     - SIGNOFF PASS (31 passed)

@@ -145,3 +145,6 @@ dev-cluster,5d07d3b,cluster,sign-off,0.1709,0.0,0.0123,0,0,6271,"--record, engin
 dev-cluster_900,5d07d3b,cluster_900,sign-off,0.0319,0.0,0.0123,0,0,6271,"--record: SIGNOFF PASS (29 passed), IR 1.25%, 543.8 mW"
 dev-cluster_rev_b,5d07d3b,cluster_rev_b,sign-off,0.1709,0.0,0.0123,0,0,6271,"--record on the ECO of the 1.3 cluster: SIGNOFF PASS (30 passed); frozen: 0 cells added, removed, resized, moved; 8 nets rerouted on M2 to M4 and V1 to V3"
 dev-cluster_rev_b_900,5d07d3b,cluster_rev_b_900,sign-off,0.0319,0.0,0.0123,0,0,6271,"--record: SIGNOFF PASS (30 passed)"
+release-fb7714d,fb7714d,both,sign-off,,,,0,0,,"make signoff from a fresh clone with the release bars: SIGNOFF PASS on engine, cluster, engine_900, cluster_900 (29, 30, 29, 30 passed), own checks all pass, exit 0 in 79 minutes; cluster final DEF equal to the development build's"
+release-fb7714d,fb7714d,cluster_rev_b,sign-off,0.1709,0.0,0.0123,0,0,6271,"make signoff-rev-b with the release bars in the release clone: SIGNOFF PASS (31 passed); frozen: 0 cells added, removed, resized, moved; 8 nets rerouted"
+release-fb7714d,fb7714d,cluster_rev_b_900,sign-off,0.0319,0.0,0.0123,0,0,6271,"the same run: SIGNOFF PASS (31 passed); 43 minutes; make exit 0"
