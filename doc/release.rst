@@ -23,8 +23,8 @@ engines (layout, outline, pins, abstract and timing views), the clock and
 scan structure, the spare mix and its 25 um rule and the IR split are those
 of release 1.2. The specification's limits for ``cluster`` and
 ``cluster_900`` gained one goal, ``die_area_um2`` at most 110,000. CI
-(``.ci/run`` in a fresh clone with an empty HOME) runs are listed in the runs
-table (``runs/runs.csv``).
+(``.ci/run`` in a fresh clone with an empty HOME) passed 30 of 30 checks on
+commit e14b900.
 
 What changed
 ------------
@@ -141,7 +141,8 @@ Known limitations
   placement's estimate (run record *Cluster area recovery*).
 - The die's margin under the goal is 1.6%, since the band takes 10 um where
   the plan had 8 um.
-- The limitations of release 1.2 stand.
+- The other limitations of release 1.2 stand, with the cluster's spare
+  share now 3.7% of its instances (67 groups) against the plan's 2%.
 
 Release 1.2
 ===========

@@ -148,3 +148,4 @@ dev-cluster_rev_b_900,5d07d3b,cluster_rev_b_900,sign-off,0.0319,0.0,0.0123,0,0,6
 release-fb7714d,fb7714d,both,sign-off,,,,0,0,,"make signoff from a fresh clone with the release bars: SIGNOFF PASS on engine, cluster, engine_900, cluster_900 (29, 30, 29, 30 passed), own checks all pass, exit 0 in 79 minutes; cluster final DEF equal to the development build's"
 release-fb7714d,fb7714d,cluster_rev_b,sign-off,0.1709,0.0,0.0123,0,0,6271,"make signoff-rev-b with the release bars in the release clone: SIGNOFF PASS (31 passed); frozen: 0 cells added, removed, resized, moved; 8 nets rerouted"
 release-fb7714d,fb7714d,cluster_rev_b_900,sign-off,0.0319,0.0,0.0123,0,0,6271,"the same run: SIGNOFF PASS (31 passed); 43 minutes; make exit 0"
+ci-e14b900,e14b900,both,ci,,,,,,,"CI 30 of 30 passed in 944 s, empty HOME, fresh clone, no other run beside it"
