@@ -100,7 +100,7 @@ SHORT_PAGES := build/short_pages
 .PHONY: test-short-pages
 test-short-pages:
 	mkdir -p $(SHORT_PAGES)
-	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tb/token_decoder.sv tb/cmp_cluster_tb.sv \
+	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tests/models/*.sv tb/token_decoder.sv tb/cmp_cluster_tb.sv \
 	  > $(SHORT_PAGES)/files.f
 	$(call simulate,$(SHORT_PAGES)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.25 +cases=tests/cases/short_pages)
 	$(call simulate,$(SHORT_PAGES)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.111 +cases=tests/cases/short_pages)
@@ -115,7 +115,7 @@ test-reset-900:
 	sed 's/localparam int RESET_CORE_MIN = 33;/localparam int RESET_CORE_MIN = 37;/' tb/cmp_cluster_tb.sv > $(RESET_900)/cmp_cluster_tb.sv
 	grep -q "RESET_CORE_MIN = 37;" $(RESET_900)/cmp_cluster_tb.sv || { echo "reset-900: the core reset minimum was not found in the testbench"; exit 1; }
 	test "$$(diff tb/cmp_cluster_tb.sv $(RESET_900)/cmp_cluster_tb.sv | grep -c '^[<>]')" = 2 || { echo "reset-900: the copy differs in more than one line"; exit 1; }
-	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tb/token_decoder.sv > $(RESET_900)/files.f
+	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tests/models/*.sv tb/token_decoder.sv > $(RESET_900)/files.f
 	echo $(abspath $(RESET_900))/cmp_cluster_tb.sv >> $(RESET_900)/files.f
 	@set -e; for run in $(RESET_900_RUNS); do \
 	  echo "reset-900: run $${run%:*}, seed $${run#*:}, 1.111 ns, core reset 37 cycles"; \
@@ -132,7 +132,7 @@ LITERAL_INJECT := build/literal_inject
 .PHONY: known-miss-literal-inject
 known-miss-literal-inject:
 	mkdir -p $(LITERAL_INJECT)
-	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tb/token_decoder.sv tb/cmp_cluster_tb.sv \
+	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tests/models/*.sv tb/token_decoder.sv tb/cmp_cluster_tb.sv \
 	  > $(LITERAL_INJECT)/files.f
 	$(call simulate,$(LITERAL_INJECT)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.111 +cases=tests/cases/literal_inject)
 
@@ -142,6 +142,6 @@ FULL_LIMIT := build/full_limit
 .PHONY: known-miss-full-limit
 known-miss-full-limit:
 	mkdir -p $(FULL_LIMIT)
-	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tb/token_decoder.sv tb/cmp_cluster_tb.sv \
+	ls rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv rtl/macros/*.sv tb/models/*.sv tests/models/*.sv tb/token_decoder.sv tb/cmp_cluster_tb.sv \
 	  > $(FULL_LIMIT)/files.f
 	$(call simulate,$(FULL_LIMIT)/files.f,cmp_cluster_tb,+test=inject +seed=3 +period_ns=1.111 +cases=tests/cases/full_limit)

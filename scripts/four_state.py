@@ -9,8 +9,9 @@ from check_common import ROOT, Check, cell_models, main_wrapper
 
 BENCH = ROOT / "scripts/four_state_tb.sv"
 MACRO_MODELS = [ROOT / "rtl/macros/fakeram_256x128.sv", ROOT / "rtl/macros/fakeregfile_128x64.sv"]
-CLOCK_GATE_MODEL = ROOT / "tb/models/ICGx1_ASAP7_75t_R.sv"
+CLOCK_GATE_MODELS = [ROOT / "tb/models/ICGx1_ASAP7_75t_R.sv", ROOT / "tests/models/ICGx5_ASAP7_75t_L.sv"]
 OUTPUT_COUNT = 6 + 4 * 8
+COUNTERS = 10
 
 
 def rtl_files():
@@ -20,7 +21,7 @@ def rtl_files():
         if not found:
             raise FileNotFoundError("no RTL in %s" % folder)
         files += found
-    return files + MACRO_MODELS + [CLOCK_GATE_MODEL]
+    return files + MACRO_MODELS + CLOCK_GATE_MODELS
 
 
 def body(check):
@@ -91,6 +92,14 @@ def body(check):
     else:
         latest = max((int(cycle), name) for name, cycle in known.items())
         check.say("every output known from core cycle %d after the reset (last: %s)" % latest)
+    counters = re.findall(r"four_state_tb: counter (0x[0-9a-f]+) reads (\S+) after reset", log)
+    if len(counters) != COUNTERS:
+        check.stop("the bench read %d counters, expected %d" % (len(counters), COUNTERS))
+    wrong = ["%s reads %s" % (address, value) for address, value in counters if value != "00000000"]
+    if wrong:
+        check.problem("%d counters are not zero after reset: %s" % (len(wrong), ", ".join(wrong)))
+    else:
+        check.say("every counter reads zero after reset")
     design = "netlist %s" % args.netlist[0] if args.netlist else "RTL"
     check.finish("%s, %d control outputs, %d samples after both resets at their minimum lengths (core %s ns)" % (
         design, outputs, samples, held.group(1)))

@@ -111,6 +111,31 @@ module four_state_tb;
     endcase
   endfunction
 
+  // Read one register, with a request held until the acknowledge and a wait for its return
+  localparam int COUNTERS = 10;
+  int counter_misses = 0;
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] value);
+    @(posedge clk_reg);
+    #1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_req = 1'b1;
+    value = 'x;
+    for (int waited = 0; waited < 50; waited++) begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b1) begin
+        value = reg_rdata;
+        break;
+      end
+    end
+    #1;
+    reg_req = 1'b0;
+    for (int waited = 0; waited < 50 && reg_ack !== 1'b0; waited++) begin
+      @(posedge clk_reg);
+    end
+  endtask
+
   // Sample every output and note the first cycle from which it stays known
   task automatic sample(int cycle, bit judged);
     for (int index = 0; index < outputs.size(); index++) begin
@@ -184,6 +209,18 @@ module four_state_tb;
       @(negedge clk_core);
       sample(cycle, $realtime > JUDGED_FROM && cycle > 8);
     end
+
+    // Read every counter over the register port. Their halves are clocked only when they change, so
+    // each must have taken its reset value from the unknown start through its gate.
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      logic [31:0] value;
+      register_read(8'(8'h20 + 4 * counter), value);
+      $display("four_state_tb: counter 0x%02h reads %h after reset", 8'h20 + 4 * counter, value);
+      if (value !== 32'd0) begin
+        counter_misses++;
+      end
+    end
+    $display("four_state_tb: %0d of %0d counters not zero after reset", counter_misses, COUNTERS);
 
     foreach (outputs[index]) begin
       $display("four_state_tb: output %s known from cycle %0d", outputs[index].name,

@@ -3,6 +3,7 @@
 module cl_csr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Request from the register port, held stable while it is raised
   input  logic        request,
@@ -188,19 +189,48 @@ module cl_csr (
     assign low_sum    = 17'(counter_low[i]) + 17'(increment[i]);
     assign counter[i] = {counter_high[i] + 16'(carry[i]), counter_low[i]};
 
-    always_ff @(posedge clk) begin
+    // Clock each half only in the cycles in which it changes. Both gates open on the reset too, so that
+    // a counter clears under a reset in which no event comes.
+    logic low_clk;
+    logic high_clk;
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (!rst_n || clear[i] || increment[i] != 7'd0),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (!rst_n || clear[i] || carry[i]),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
       if (!rst_n) begin
-        counter_low[i]  <= 16'd0;
-        counter_high[i] <= 16'd0;
-        carry[i]        <= 1'b0;
+        counter_low[i] <= 16'd0;
       end else if (clear[i]) begin
-        counter_low[i]  <= 16'(increment[i]);
-        counter_high[i] <= 16'd0;
-        carry[i]        <= 1'b0;
+        counter_low[i] <= 16'(increment[i]);
       end else begin
-        counter_low[i]  <= low_sum[15:0];
+        counter_low[i] <= low_sum[15:0];
+      end
+    end
+
+    always_ff @(posedge high_clk) begin
+      if (!rst_n || clear[i]) begin
+        counter_high[i] <= 16'd0;
+      end else begin
         counter_high[i] <= counter_high[i] + 16'(carry[i]);
-        carry[i]        <= low_sum[16];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear[i]) begin
+        carry[i] <= 1'b0;
+      end else begin
+        carry[i] <= low_sum[16];
       end
     end
   end

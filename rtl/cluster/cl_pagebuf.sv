@@ -320,6 +320,7 @@ module cl_pagebuf (
 
     sram_sp_256x128 u_ram (
       .clk        (clk),
+      .test_enable (scan_en),
       .enable     (cmd_enable[b]),
       .write      (cmd_write[b]),
       .address    (cmd_address[b]),

@@ -298,6 +298,7 @@ module cl_stage (
     // The entry under write stays at the head until its cycle ends
     sram_sp_256x128 u_ram (
       .clk        (clk),
+      .test_enable (scan_en),
       .enable     (cmd_enable),
       .write      (cmd_write),
       .address    (cmd_address),

@@ -396,6 +396,7 @@ module cmp_cluster (
   cl_csr u_csr (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .request           (core_request),
     .request_write     (core_write),
     .request_address   (core_address),

@@ -1,7 +1,8 @@
-// Single-port 256x128 SRAM wrapper
+// Single-port 256x128 SRAM wrapper, clocked only in the cycles in which it is enabled
 
 module sram_sp_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -9,8 +10,19 @@ module sram_sp_256x128 (
   output logic [127:0] read_data
 );
 
+  logic gated_clk;
+
+  // The macro acts only under its chip enable and holds its read data while that is low, so a gate
+  // on exactly that enable changes no function
+  macro_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

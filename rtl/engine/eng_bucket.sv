@@ -97,6 +97,7 @@ module eng_bucket #(
   for (genvar k = 0; k < 4; k++) begin : g_hash_bank
     sram_1r1w_128x64 u_ram (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (advance && bank_used[k]),
       .read_address  (bank_row[k]),
       .read_data     (macro_data[k]),
@@ -161,18 +162,25 @@ module eng_bucket #(
   // Clear the valid bits as group 0 of a pass enters the read stage
   assign clear_valid = advance && hash_valid && hash_index == 10'd0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush || clear_valid) begin
-      for (int k = 0; k < 4; k++) begin
+  // Clock each bank's valid bits only in the cycles in which they clear or take an entry. The gate
+  // opens on the reset too, so that the bits still clear under it.
+  for (genvar k = 0; k < 4; k++) begin : g_valid_bank
+    logic valid_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || flush || clear_valid || (advance && read_valid && read_used[k])),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      if (!rst_n || flush || clear_valid) begin
         for (int r = 0; r < 128; r++) begin
           valid_bits[k][r] <= '0;
         end
-      end
-    end else if (advance && read_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        if (read_used[k]) begin
-          valid_bits[k][read_row[k]] <= CANDIDATES'({entry_valid[k], 1'b1});
-        end
+      end else if (advance && read_valid && read_used[k]) begin
+        valid_bits[k][read_row[k]] <= CANDIDATES'({entry_valid[k], 1'b1});
       end
     end
   end

@@ -991,6 +991,7 @@ module eng_decomp (
   for (genvar b = 0; b < 4; b++) begin : g_dwin_bank
     sram_1r1w_128x64 u_ram (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (bank_read[b]),
       .read_address  (bank_row[b]),
       .read_data     (bank_data[b]),

@@ -205,6 +205,7 @@ module eng_fetch #(
   for (genvar k = 0; k < 4; k++) begin : g_cwin_bank
     sram_1r1w_128x64 u_ram (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (advance && taken[k]),
       .read_address  (taken_row[k]),
       .read_data     (window_data[64*k +: 64]),

@@ -32,6 +32,7 @@ module tb_cl_csr;
   cl_csr dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .request           (request),
     .request_write     (request_write),
     .request_address   (request_address),
@@ -251,6 +252,24 @@ module tb_cl_csr;
       repeat (2) step();
     end
     expect_all("after the last clear");
+
+    // Each counter half is clocked only when it changes, so a core reset in which no event comes must
+    // still clear it
+    $display("tb_cl_csr: a core reset with no event clears every counter");
+    pages(5, 0);
+    ev_candidate_drop = {4{5'd31}};
+    repeat (3) step();
+    ev_candidate_drop = 20'd0;
+    repeat (4) step();
+    expect_read("PAGES_COMPRESSED before the reset", 8'h20, 5);
+    expect_read("DROPPED_CANDIDATES before the reset", 8'h3C, 3 * 124);
+    rst_n = 1'b0;
+    repeat (4) step();
+    rst_n = 1'b1;
+    step();
+    for (int i = 0; i < COUNTERS; i++) begin
+      expect_read($sformatf("counter 0x%0h after the second reset", 8'h20 + 4 * i), 8'(8'h20 + 4 * i), 0);
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

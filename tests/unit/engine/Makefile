@@ -7,10 +7,11 @@ include $(ROOT)/tools/tools.mk
 BUILD := $(ROOT)/build/unit/engine
 VECTORS := $(HERE)/vectors
 
-SOURCES := $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
+SOURCES := $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv $(ROOT)/tests/models/ICGx5_ASAP7_75t_L.sv \
            $(ROOT)/rtl/macros/fakeregfile_128x64.sv \
            $(ROOT)/rtl/common/sram_1r1w_128x64.sv \
            $(ROOT)/rtl/common/clock_gate.sv \
+           $(ROOT)/rtl/common/macro_clock_gate.sv \
            $(sort $(wildcard $(ROOT)/rtl/engine/*.sv)) \
            $(HERE)/tb_cmp_engine.sv
 

@@ -7,8 +7,9 @@ include $(ROOT)/tools/tools.mk
 BUILD := $(ROOT)/build/unit/stage
 SEED ?= 1
 
-SUPPORT := $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
+SUPPORT := $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv $(ROOT)/tests/models/ICGx5_ASAP7_75t_L.sv \
            $(ROOT)/rtl/common/clock_gate.sv \
+           $(ROOT)/rtl/common/macro_clock_gate.sv \
            $(ROOT)/rtl/macros/fakeram_256x128.sv \
            $(ROOT)/rtl/common/sram_sp_256x128.sv
 
