@@ -346,8 +346,13 @@ zone-fill-cluster-final: finish-cluster
 # as PATH_DATABASE and PATH_SPEF, such as a sign-off run's, against PATH_SDC
 PATH_SLACK_LIMIT ?= 400
 ENGINE_THROUGH := {candidate from the window macros} *g_cwin_bank*/rdata_out* {decompressor window read} *g_dwin_bank*/rdata_out* \
-                  {bucket read} *g_hash_bank*/rdata_out*
-CLUSTER_THROUGH := {page buffer read} *g_pagebuf*/rd_out* {staging buffer read} *u_stage*/rd_out*
+                  {bucket read} *g_hash_bank*/rdata_out* {bucket read gate enable} *g_hash_bank*u_read_gate*/ENA \
+                  {bucket write gate enable} *g_hash_bank*u_write_gate*/ENA \
+                  {window read gate enable} *g_cwin_bank*u_read_gate*/ENA {window write gate enable} *g_cwin_bank*u_write_gate*/ENA \
+                  {decompressor read gate enable} *g_dwin_bank*u_read_gate*/ENA \
+                  {decompressor write gate enable} *g_dwin_bank*u_write_gate*/ENA
+CLUSTER_THROUGH := {page buffer read} *g_pagebuf*/rd_out* {staging buffer read} *u_stage*/rd_out* \
+                   {page buffer gate enable} *g_pagebuf*u_ram.u_gate*/ENA {staging buffer gate enable} *u_stage*u_ram.u_gate*/ENA
 .PHONY: path-classes-engine path-classes-cluster
 path-classes-engine: private THREADS = $(PNR_THREADS)
 path-classes-engine:

@@ -2,7 +2,14 @@
 
 source $::env(FLOW_DIR)/read_libraries.tcl
 read_db $::env(DATABASE)
-read_spef $::env(SPEF)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the extracted parasitics, or estimate them from the placement for a database before routing
+if {$::env(SPEF) ne "none"} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 

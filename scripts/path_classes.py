@@ -9,6 +9,8 @@ import sys
 # Classes by level, first match wins, each with start and end patterns
 CLASSES = {
     "engine": [
+        ("macro clock gate enable", r"", r"u_ram\.u_(read|write)_gate\.u_cell/ENA"),
+        ("register clock gate enable", r"", r"/ENA$"),
         ("decompressor parser", r"^u_decomp\.u_queue\.", r"^u_decomp\.(u_literals\.|u_queue\.|parse_|slot_|u_slot_gate)"),
         ("decompressor word queue", r"^u_decomp\.u_words\.", r""),
         ("decompressor word queue", r"", r"^u_decomp\.u_words\."),
@@ -20,6 +22,8 @@ CLASSES = {
         ("bucket and fetch", r"^u_(bucket|fetch|hash|intake)\.", r"^u_(bucket|fetch|hash|intake)\."),
     ],
     "cluster": [
+        ("macro clock gate enable", r"", r"u_ram\.u_gate\.u_cell/ENA"),
+        ("register clock gate enable", r"", r"/ENA$"),
         ("AXI input", r"^s_axis_|^m_axis_tready", r""),
         ("AXI output", r"", r"^m_axis_|^s_axis_tready"),
         ("engine boundary", r"^u_engine\d", r""),
