@@ -18,6 +18,7 @@ def checks(args):
     layout = CASES / "layout"
     spares = CASES / "spares"
     zones = CASES / "zones"
+    power = ROOT / "tests/cases/power_reports"
     out = Path(args.out)
     simulate_scan = args.simulate.replace("{top}", "scan_shift_tb")
     simulate_reset = args.simulate.replace("{top}", "four_state_tb")
@@ -27,8 +28,8 @@ def checks(args):
                 "--chains", str(scan / chains), "--chain-count", "4", "--out", str(out / name),
                 "--simulate", simulate_scan]
 
-    def reset_case(name, engine):
-        return ["four_state.py", "--netlist", str(four_state / "cluster.sv"), str(four_state / engine),
+    def reset_case(name, engine, cluster="cluster.sv"):
+        return ["four_state.py", "--netlist", str(four_state / cluster), str(four_state / engine),
                 "--out", str(out / name), "--simulate", simulate_reset]
 
     def flat_case(name, engine, spef, constraints, clocks):
@@ -49,6 +50,14 @@ def checks(args):
         return ["zone_fill.py", str(zones / def_file), "--lef", str(zones / "cells.lef"),
                 "--settings", str(zones / "settings.tcl")] + list(options)
 
+    def breakdown_case(*runs):
+        return ["power_breakdown.py", "--limits", str(power / "limits.toml")] + [
+            option for run in runs for option in ("--run", "%s=%s" % (run, power / run))]
+
+    def duty_case(run, *options):
+        return ["port_duty.py", str(power / run)] + list(options)
+    priced = ["--lib", str(power / "macros.lib"), "--period-ns", "1.25"]
+
     return [
         ("scan shift, four good chains", scan_case("scan_good", "chains.txt"), 0,
          ["scan_shift: PASS: engine, 4 of 4 chains shift correctly"]),
@@ -61,9 +70,12 @@ def checks(args):
         ("scan shift, missing chain file", scan_case("scan_missing", "chains_missing.txt"), 1,
          ["FAIL: cannot run: missing input"]),
         ("four state, every output reset", reset_case("reset_good", "engine.sv"), 0,
-         ["four_state: 38 of 38 outputs unknown before the reset", "four_state: PASS"]),
+         ["four_state: 38 of 38 outputs unknown before the reset", "every counter reads zero after reset",
+          "four_state: PASS"]),
         ("four state, pk_valid without reset", reset_case("reset_unreset", "engine_unreset.sv"), 1,
          ["4 outputs still unknown at the end: u_engine0.pk_valid", "four_state: FAIL"]),
+        ("four state, a counter without reset", reset_case("reset_counter", "engine.sv", "cluster_counter.sv"), 1,
+         ["10 counters are not zero after reset: 0x20 reads xxxxxxxx", "four_state: FAIL"]),
         ("flat timing, met with propagated clocks",
          flat_case("flat_good", "engine.v", "engine.spef", "constraints", "propagated"), 0,
          ["flat_timing: PASS: func setup", "engine port register skew 0.0 ps at SS and 0.0 ps at FF"]),
@@ -123,6 +135,39 @@ def checks(args):
          ["zone_fill: FAIL: cannot run: 1 component is not placed, such as _40_"]),
         ("zone fill, no spine macros", zone_case("zones_no_macros.def"), 1,
          ["zone_fill: FAIL: cannot run: no fakeram_256x128 macro in the layout"]),
+        ("power breakdown, engine and cluster reconciled",
+         breakdown_case("engine", "cluster") + ["--out", str(out / "power/breakdown.rst"), "--csv", str(out / "power/breakdown.csv")], 0,
+         ["u_bucket      3   4.140        0.005  0.001       0.000  0.000  4.146",
+          "engine blocks, 2 x 14.342 mW (run engine)  28.685",
+          "macro rows + fixed + engines = macro                51.355     51.355       0.000  reconciled",
+          "power_breakdown: PASS: sums of engine (14.342 mW), cluster (51.380 mW) against their reports"]),
+        ("power breakdown, engine power from the cluster report's note", breakdown_case("cluster"), 0,
+         ["engine blocks, 2 x 14.300 mW (the power check's note)  28.600", "51.270     51.355      -0.085  reconciled"]),
+        ("power breakdown, macro figure 1 mW over its parts", breakdown_case("engine", "cluster_off"), 1,
+         ["power_breakdown: problem: cluster_off: macro rows + fixed + engines = macro is off by -1.000 mW"]),
+        ("power breakdown, leakage column missing", breakdown_case("engine_no_column"), 1,
+         ["power_breakdown: FAIL: cannot run:", "instances.tsv has no column leakage_w"]),
+        ("power breakdown, instance row cut short", breakdown_case("engine_short_row"), 1,
+         ["power_breakdown: FAIL: cannot run:", "instances.tsv line 4 cannot be read (5 fields)"]),
+        ("port duty, engine priced from the macro Liberty", duty_case("engine", *priced), 0,
+         ["engine  u_fetch.g_cwin_bank[1].u_ram.u_macro   read   rclk   ren_in  0.1000      50.00   2.000      1.800",
+          "port_duty: PASS: engine, 4 macro ports, clock gates on the enables would save 5.900 of 8.000 mW"]),
+        ("port duty, cluster with two engines",
+         duty_case("cluster", "--engine-folder", str(power / "engine"), *priced,
+                   "--out", str(out / "power/duty.rst"), "--csv", str(out / "power/duty.csv")), 0,
+         ["cluster  u_stage.g_ram[2].u_ram.u_macro                 access  clk    ce_in   0.2000     240.00   2.400      1.920",
+          "cluster, 2 engines and own       7          11  23.200     16.840  72.6%",
+          "port_duty: PASS: cluster, 10 macro ports, clock gates on the enables would save 16.840 of 23.200 mW"]),
+        ("port duty, pin power given", duty_case("engine", "--pin-mw", "2.152"), 0,
+         ["port_duty: PASS: engine, 4 macro ports, clock gates on the enables would save 6.348 of 8.608 mW"]),
+        ("port duty, read enable missing from the activity", duty_case("engine_missing_net", *priced), 1,
+         ["port_duty: FAIL: cannot run:", "lacks 1 macro port net: u_fetch.g_cwin_bank[1].u_ram.u_macro.ren_in"]),
+        ("port duty, activity line without braces", duty_case("engine_bad_line", *priced), 1,
+         ["port_duty: FAIL: cannot run:", "activity.tcl line 4 cannot be read"]),
+        ("port duty, leakage column missing", duty_case("engine_no_column", *priced), 1,
+         ["port_duty: FAIL: cannot run:", "instances.tsv has no column leakage_w"]),
+        ("port duty, cluster without its engine run", duty_case("cluster", *priced), 1,
+         ["port_duty: FAIL: cannot run: cluster holds 2 engine blocks, give their run with --engine-folder"]),
     ]
 
 
