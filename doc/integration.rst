@@ -87,8 +87,8 @@ Every measured figure below comes from the release sign-off run of release
 1.3, one ``make signoff`` run from a clean clone of commit fb7714d with the
 release bars, which is recorded in the run record *Release sign-off run of
 release 1.3*. The sign-off command gives SIGNOFF PASS at both levels at
-both grades. The clock, power and drop figures
-are those of the 800 MHz configurations, and the port slack is given for
+both grades. The clock figures are those of the 800 MHz configurations,
+and the port slack, power, supply current and drop figures are given for
 both grades. The tables are written from that run's build folder by
 ``scripts/integration_figures.py``, and you can write them again from any
 later build with ``make integration-figures BUILD=folder COMMIT=hash``. Each
@@ -108,6 +108,9 @@ table names its part of the run with one of the short names below.
      - the sign-off command on the engine (``build/signoff/engine``)
    * - cluster sign-off
      - the sign-off command on the cluster (``build/signoff/cluster``)
+   * - engine_900 sign-off
+     - the sign-off command on the engine at 900 MHz
+       (``build/signoff/engine_900``)
    * - cluster_900 sign-off
      - the sign-off command on the cluster at 900 MHz
        (``build/signoff/cluster_900``)
@@ -348,19 +351,24 @@ Workload power
 --------------
 
 The power below is sign-off's figure at TT on the activity of the
-testbench's workload run (``test=workload``), whose length and input rate the
-table gives. The macros have typical-only Liberty views, and sign-off adds
-the planned figure of each macro (3 mW for each 128x64 register file, 5 mW
-for each 256x128 buffer) to the power that those views give on the run's
-activity. The cluster counts each engine with the figure of the engine's
-own run. Every figure is therefore an estimate.
+testbench's workload run (``test=workload``) at each grade, whose length and
+input rate the first table gives. The macros have typical-only Liberty
+views, and sign-off adds the planned figure of each macro (3 mW for each
+128x64 register file, 5 mW for each 256x128 buffer) to the power that those
+views give on the run's activity, so every figure is an estimate. The views
+charge the macros' clock pins and little else. The clock tree, flops and
+logic are the report's clock, sequential and combinational groups less their
+leakage, and the leakage part holds the leakage of the standard cells and
+the macros together. The cluster counts each engine with the total of the
+engine's run at the same grade, leakage included. Each part is rounded on
+its own, so a column can differ from its total by 0.1 mW.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: workload power
    :end-before: .. end of figures
 
 The supply current of one copy and of eight follows from the cluster's total
-at 0.7 V:
+at 0.7 V at each grade:
 
 .. include:: integration_figures.rst
    :start-after: .. figures: supply current
@@ -372,9 +380,9 @@ Static IR drop
 The 3% static drop limit of each rail is shared between the levels, because
 their drops add: 0.5% inside the engine and 2.5% at the cluster, as the
 Keelback-CMP design plan derives (section Power). Sign-off holds each level
-to its share with ideal supplies at its feed points (the cluster at the
-feed points above, the engine at its M6 pins). The drop in your bumps,
-package and supply comes on top, outside the block's 3%.
+to its share at both grades with ideal supplies at its feed points (the
+cluster at the feed points above, the engine at its M6 pins). The drop in
+your bumps, package and supply comes on top, outside the block's 3%.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: IR drop

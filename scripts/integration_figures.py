@@ -9,7 +9,8 @@ import re
 import sys
 from pathlib import Path
 
-from check_common import CheckFailed, read_chains
+from check_common import ROOT, Check, read_chains
+from power_breakdown import ENGINE_CELL, read_fixed_power, read_instances
 
 CORNERS = ("SS", "TT", "FF")
 EDGES = ("south", "north", "west", "east")
@@ -25,6 +26,11 @@ PIN_GROUPS = (
 )
 MACRO_NAMES = {"fakeregfile_128x64": "register files", "fakeram_256x128": "buffers"}
 CLUSTER_CHAIN_FLOPS = {"clk_core": "the cluster's own core flops", "clk_reg": "the register port's flops"}
+
+GRADES = (("800 MHz", 1.25, "engine", "cluster"), ("900 MHz", 1.111, "engine_900", "cluster_900"))
+ENGINES = 4
+RAILS = ("VDD", "VSS")
+POWER_TOLERANCE_MW = 0.05
 
 # Chip-level figures of the pad plan and the scan shift mode
 COPIES = 8
@@ -324,95 +330,134 @@ def slack_table(report, where, grade):
                       ["Check", "Mode", "Corner", "Slack", "Worst path"], rows)
 
 
-def power_split(folder):
-    """Power of the standard cells and of each macro kind from their views, in mW."""
-    path = need_file(folder / "power/instances.tsv")
-    cells = 0.0
-    macros = {}
-    with open(path) as handle:
-        rows = csv.DictReader(handle, delimiter="\t")
-        if rows.fieldnames is None or "cell" not in rows.fieldnames or "total_w" not in rows.fieldnames:
-            raise Unreadable("%s has no cell or total_w column" % path)
-        for number, row in enumerate(rows, 2):
-            try:
-                power = float(row["total_w"]) * 1000.0
-            except (TypeError, ValueError):
-                raise Unreadable("%s line %d cannot be read: %r" % (path, number, row)) from None
-            if row["cell"] in MACRO_NAMES or row["cell"] == "cmp_engine":
-                count, total = macros.get(row["cell"], (0, 0.0))
-                macros[row["cell"]] = (count + 1, total + power)
-            else:
-                cells += power
-    return cells, macros
+def instance_sums(check, folder):
+    """Count and internal, switching, leakage and total power in mW of the cells, each macro kind and the engines."""
+    sums = {}
+    for _, cell, *powers in read_instances(check, need_file(folder / "power/instances.tsv")):
+        kind = cell if cell in MACRO_NAMES or cell == ENGINE_CELL else "cells"
+        entry = sums.setdefault(kind, [0, 0.0, 0.0, 0.0, 0.0])
+        entry[0] += 1
+        for position, value in enumerate(powers, 1):
+            entry[position] += value
+    return sums
 
 
-def power_tables(engine, cluster, folders):
-    rows = []
+def power_parts(check, name, report, folder, fixed, engine_mw):
+    """Parts of a run's workload power that add up to its total, as (value, text) in mW."""
+    where = "%s sign-off" % name
+    total = figure(report, "power_mw", where)
+    sums = instance_sums(check, folder)
+    engines = sums.pop(ENGINE_CELL, [0])[0]
+    cells = sums.pop("cells", [0, 0.0, 0.0, 0.0, 0.0])
+    if len(sums) != 1:
+        raise Unreadable("%s has macro kinds %s, not one" % (where, sorted(sums)))
+    kind, (count, internal, switching, leakage, _) = sums.popitem()
+    if kind not in fixed:
+        raise Unreadable("the limits give no fixed power for %s" % kind)
+
+    # Engines of the cluster at the engine run's total
+    wanted = ENGINES if name.startswith("cluster") else 0
+    if engines != wanted:
+        raise Unreadable("%s holds %d engines, not %d" % (where, engines, wanted))
+    if engines:
+        note = [parse(r"each cmp_engine counts with the ([\d.]+) mW of its own run", text, where).group(1)
+                for text in report["checks"]["power"].get("notes", []) if text.startswith("each cmp_engine")]
+        if len(note) != 1 or abs(float(note[0]) - engine_mw) > 0.05:
+            raise Unreadable("%s counts the engine with %s mW, but its engine sign-off reads %.2f mW"
+                             % (where, note or "no figure", engine_mw))
+
+    # Check the instance rows against the report's groups
+    macro_total = figure(report, "macro_power_mw", where)
+    if abs(cells[4] - (total - macro_total)) > POWER_TOLERANCE_MW:
+        raise Unreadable("the cells of %s/power/instances.tsv add up to %.3f mW, not the %.3f mW of the report"
+                         % (folder, cells[4], total - macro_total))
+    all_leakage = figure(report, "leakage_power_mw", where)
+    if abs(cells[3] + leakage - all_leakage) > POWER_TOLERANCE_MW:
+        raise Unreadable("the leakage of %s/power/instances.tsv adds up to %.3f mW, not the %.3f mW of the report"
+                         % (folder, cells[3] + leakage, all_leakage))
+
+    # Split the total and check that the parts add up to it
+    own = sum(figure(report, group, where) for group in ("clock_power_mw", "sequential_power_mw",
+                                                           "combinational_power_mw")) - cells[3]
+    engine_text = "%.1f mW (%d x %.1f mW)" % (engines * engine_mw, engines, engine_mw) if engines else "none"
+    parts = [
+        (count * fixed[kind], "%.1f mW (%d x %g mW)" % (count * fixed[kind], count, fixed[kind])),
+        (internal, "%.1f mW (%d %s)" % (internal, count, MACRO_NAMES[kind])),
+        (switching, "%.1f mW" % switching),
+        (own, "%.1f mW" % own),
+        (all_leakage, "%.1f mW" % all_leakage),
+        (engines * engine_mw, engine_text),
+    ]
+    added = sum(value for value, _ in parts)
+    if abs(added - total) > POWER_TOLERANCE_MW:
+        raise Unreadable("the parts of %s add up to %.3f mW (%s), not its total of %.3f mW"
+                         % (where, added, ", ".join("%.3f" % value for value, _ in parts), total))
+    say("%s: parts add up to %.3f mW against a total of %.3f mW" % (where, added, total))
+    return parts + [(total, "%.1f mW" % total)]
+
+
+def power_tables(check, reports, folders, fixed):
+    columns = []
+    runs = []
     totals = {}
-    engine_mw = figure(engine, "power_mw", "engine sign-off")
-    for level, report in (("engine", engine), ("cluster", cluster)):
-        where = "%s sign-off" % level
-        total = figure(report, "power_mw", where)
-        macro_total = figure(report, "macro_power_mw", where)
-        run = parse(r"[\d.]+ mW on the run (\S+?),seed=\d+, mode (\S+), corner (\S+)$",
-                    item_text(report, "power", "total", where), "%s power total" % where)
-        if run.group(3) != "TT":
-            raise Unreadable("%s reads power at %s, not TT" % (where, run.group(3)))
-        cells, macros = power_split(folders[level])
-        engines = macros.pop("cmp_engine", (0, 0.0))[0]
-        if engines:
-            note = [parse(r"each cmp_engine counts with the ([\d.]+) mW of its own run", text, where).group(1)
-                    for text in report["checks"]["power"]["notes"] if text.startswith("each cmp_engine")]
-            if len(note) != 1 or abs(float(note[0]) - engine_mw) > 0.05:
-                raise Unreadable("%s counts the engine with %s mW, but the engine sign-off reads %.2f mW"
-                                 % (where, note or "no figure", engine_mw))
-        if len(macros) != 1:
-            raise Unreadable("%s has macro kinds %s, not one" % (where, sorted(macros)))
-        kind, (count, from_views) = macros.popitem()
-        planned = macro_total - from_views - engines * engine_mw
-        other = ["%.1f mW of engines" % (engines * engine_mw)] if engines else []
-        if abs(cells - (total - macro_total)) > 0.05:
-            raise Unreadable("the cells of %s/power/instances.tsv add up to %.2f mW, not the %.2f mW of the report"
-                             % (folders[level], cells, total - macro_total))
-        other.append("%.1f mW of cells" % (total - macro_total))
-        length = grouped(round(figure(report, "workload_ns", where)))
-        rate = figure(report, "bench_input_bytes_per_cycle", where)
-        rows.append([level, "%.1f mW" % total, "%.1f mW (%d %s)" % (from_views, count, MACRO_NAMES[kind]),
-                     "%.1f mW" % planned, ", ".join(other),
-                     "%s sign-off, %s, %s ns at %.1f input bytes a cycle" % (level, run.group(1), length, rate)])
-        totals[level] = total
-    workload = list_table("Workload power at TT (engine and cluster sign-off)",
-                          ["Level", "Total", "Macros, from their views", "Macros, planned figure", "Other",
-                           "Run and workload length"], rows)
+    for grade, period, engine, cluster in GRADES:
+        engine_mw = figure(reports[engine], "power_mw", "%s sign-off" % engine)
+        for name in (engine, cluster):
+            report = reports[name]
+            where = "%s sign-off" % name
+            if abs(figure(report, "period_ns", where) - period) > 0.001:
+                raise Unreadable("%s runs at %g ns, not the %g ns of %s" % (where, report["figures"]["period_ns"],
+                                                                          period, grade))
+            run = parse(r"[\d.]+ mW on the run (\S+?),seed=\d+, mode (\S+), corner (\S+)$",
+                        item_text(report, "power", "total", where), "%s power total" % where)
+            if run.group(3) != "TT":
+                raise Unreadable("%s reads power at %s, not TT" % (where, run.group(3)))
+            columns.append(power_parts(check, name, report, folders[name], fixed, engine_mw))
+            runs.append([where, grade, run.group(1), grouped(round(figure(report, "workload_ns", where))) + " ns",
+                         "%.1f bytes" % figure(report, "bench_input_bytes_per_cycle", where)])
+        totals[grade] = figure(reports[cluster], "power_mw", "%s sign-off" % cluster)
+    workload = list_table("Workload runs of the power figures",
+                          ["Run", "Grade", "Workload", "Length", "Input a cycle"], runs)
+
+    # One row a part, one column a run
+    labels = ["Fixed macro adder of the limits",
+              "Macro clock pins (internal power from the macros' Liberty views)",
+              "Nets driven by the macros (switching power)",
+              "Clock tree, flops and logic, without leakage",
+              "Leakage, macros included",
+              "Engines, each at the total of the engine run",
+              "Total"]
+    rows = [[label] + [column[number][1] for column in columns] for number, label in enumerate(labels)]
+    header = ["Part"] + ["%s, %s" % (name, grade) for grade, *_ in GRADES for name in ("engine", "cluster")]
+    power = list_table("Workload power at TT by part (engine, cluster, engine_900 and cluster_900 sign-off)",
+                       header, rows)
 
     # Supply current of the cluster
     rows = []
-    for copies in (1, COPIES):
-        power = totals["cluster"] * copies
-        current = power / SUPPLY_V
-        rows.append([copies, "%.1f mW" % power if copies == 1 else "%.2f W" % (power / 1000.0),
-                     "{:,.0f} mA".format(current), "%.1f mA" % (current / (PADS_PER_RAIL * copies))])
-    supply = list_table("Supply current of cmp_cluster at %g V (cluster sign-off)" % SUPPLY_V,
-                        ["Copies", "Power", "Current on each rail", "Mean current per pad (%d pads a rail per copy)"
-                         % PADS_PER_RAIL], rows)
-    return workload, supply
+    for grade, *_ in GRADES:
+        for copies in (1, COPIES):
+            total = totals[grade] * copies
+            current = total / SUPPLY_V
+            rows.append([grade, copies, "%.1f mW" % total if copies == 1 else "%.2f W" % (total / 1000.0),
+                         "{:,.0f} mA".format(current), "%.1f mA" % (current / (PADS_PER_RAIL * copies))])
+    supply = list_table("Supply current of cmp_cluster at %g V (cluster and cluster_900 sign-off)" % SUPPLY_V,
+                        ["Grade", "Copies", "Power", "Current on each rail",
+                         "Mean current per pad (%d pads a rail per copy)" % PADS_PER_RAIL], rows)
+    return workload + [""] + power, supply
 
 
-def ir_table(engine, cluster):
+def ir_table(reports):
     rows = []
-    for level, report in (("engine", engine), ("cluster", cluster)):
-        where = "%s sign-off" % level
-        names = sorted(item["name"] for item in report["checks"].get("ir", {}).get("items", [])
-                       if item["name"].startswith("drop/"))
-        if not names:
-            raise Unreadable("%s has no IR drop" % where)
-        for name in names:
-            match = parse(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at ", item_text(report, "ir", name, where),
-                          "%s %s" % (where, name))
-            rows.append([level, "``%s``" % name.split("/")[1], "%.2f%% (%s mV)" % (float(match.group(1)), match.group(3)),
-                         "%s%%" % match.group(2), "%s sign-off" % level])
-    return list_table("Static IR drop at TT (engine and cluster sign-off)",
-                      ["Level", "Rail", "Drop", "Limit", "Run"], rows)
+    for grade, _, engine, cluster in GRADES:
+        for level, name in (("engine", engine), ("cluster", cluster)):
+            where = "%s sign-off" % name
+            for rail in RAILS:
+                match = parse(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at ",
+                              item_text(reports[name], "ir", "drop/" + rail, where), "%s drop/%s" % (where, rail))
+                rows.append([level, grade, "``%s``" % rail, "%.2f%% (%s mV)" % (float(match.group(1)), match.group(3)),
+                             "%s%%" % match.group(2), where])
+    return list_table("Static IR drop at TT (engine, cluster, engine_900 and cluster_900 sign-off)",
+                      ["Level", "Grade", "Rail", "Drop", "Limit", "Run"], rows)
 
 
 # Scan chains
@@ -479,15 +524,18 @@ def main():
         say("build of commit %s" % commit)
         size, pins = read_abstract(build / "pnr/cluster/cmp_cluster.lef")
         signal, supply_pins = pin_tables(size, pins)
-        engine = read_report(build / "signoff/engine/report.json")
-        cluster = read_report(build / "signoff/cluster/report.json")
-        cluster_900 = read_report(build / "signoff/cluster_900/report.json")
-        insertion, slew = clock_tables(cluster, "cluster sign-off")
-        slack = slack_table(cluster, "cluster sign-off", "800 MHz")
-        slack_900 = slack_table(cluster_900, "cluster_900 sign-off", "900 MHz")
-        workload, supply = power_tables(engine, cluster, {"engine": build / "signoff/engine",
-                                                           "cluster": build / "signoff/cluster"})
-        drop = ir_table(engine, cluster)
+        names = [name for grade in GRADES for name in grade[2:]]
+        folders = {name: build / "signoff" / name for name in names}
+        reports = {name: read_report(folders[name] / "report.json") for name in names}
+        insertion, slew = clock_tables(reports["cluster"], "cluster sign-off")
+        slack = slack_table(reports["cluster"], "cluster sign-off", "800 MHz")
+        slack_900 = slack_table(reports["cluster_900"], "cluster_900 sign-off", "900 MHz")
+
+        # Read the fixed macro power from the limits of the four configurations
+        check = Check("integration_figures")
+        fixed = read_fixed_power(check, [need_file(ROOT / "signoff" / ("%s.limits.toml" % name)) for name in names])
+        power, supply = power_tables(check, reports, folders, fixed)
+        drop = ir_table(reports)
         chains, load = scan_tables(build)
     except Exception as error:  # noqa: BLE001
         say("FAIL: %s: %s" % (type(error).__name__, error))
@@ -501,7 +549,7 @@ def main():
     ]
     for name, table in (("outline", outline_table(size)), ("signal pins", signal), ("supply pins", supply_pins),
                         ("insertion delay", insertion), ("clock slew", slew), ("port slack", slack), ("port slack 900", slack_900),
-                        ("workload power", workload), ("supply current", supply), ("IR drop", drop),
+                        ("workload power", power), ("supply current", supply), ("IR drop", drop),
                         ("scan chains", chains), ("scan load", load)):
         lines += block(name, table)
     Path(args.out).write_text("\n".join(lines))
