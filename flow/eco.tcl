@@ -14,7 +14,8 @@ report_figures
 
 # Repair what extraction shows, route the changed nets again and extract anew, keeping only rounds that gain
 lassign [split $signal_layers -] bottom top
-repair_timing_after_route $setup_margin $hold_margin $rules $bottom $top
+set margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+repair_timing_after_route $margin $hold_margin $rules $bottom $top
 
 # Count what the router's checker finds after the edits
 check_detailed_routes $::env(RESULTS)/8_eco_drc.rpt

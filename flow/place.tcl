@@ -10,6 +10,28 @@ stop_on_unconstrained Placement
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Hold each macro clock gate at its size, because the tree and repair size clock gates by load, which
+# for one 25 fF macro pin brought the gates down to ICGx1 and the pin's slew over the clock pin limit
+set macro_masters [dict keys [dict create {*}$macro_clock_pins]]
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $macro_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
+      $inst setDoNotTouch 1
+      incr held
+      break
+    }
+  }
+}
+puts "Placement: $held macro clock gates held at their size"
+
 # Pad the cells of crowded units, so that their wires find room in the gcells around them
 if {[info exists padded_cells]} {
   foreach {pattern sites} $padded_cells {

@@ -146,6 +146,10 @@ set block_pin_drivers {BUFx*_ASAP7_75t_L}
 # Timing repair
 set setup_margin 15
 set hold_margin 10
+# The routed ECO's slew repair splits the input bus's select trees along the west band and leaves their
+# paths just above a 15 ps margin, so the ECO repairs setup up to 70 ps. In release 1.3 that class fell
+# from +229.6 ps routed to +21.6 ps after the ECO, and came to +77.2 ps with this margin.
+set eco_setup_margin 70
 
 # Finish
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
