@@ -49,9 +49,14 @@ set clock_layers M4-M6
 set layer_adjustments {M2-M4 0.25 M5-M6 0.10}
 set place_density 0.70
 # Pad the decompressor's token queue, whose stored flops, read multiplexers and the hold buffers on their
-# scan links left eight gcell edges one track over near the top of its band when closed at 1.111 ns
-set padded_cells {u_decomp.u_queue.* 2}
+# scan links left eight gcell edges one track over near the top of its band when closed at 1.111 ns. With
+# the macro clock gates, two sites a side still left one edge there one track over, so three are kept.
+set padded_cells {u_decomp.u_queue.* 3}
 set chain_ports {clk_core {0 1 2 3}}
+# Keep the flops behind each clock gate together in the chains, as in the cluster, because the links
+# between gates' branches took most of the engine's 1,460 hold buffers, 96 of them on the valid bits'
+# new gates, and left two gcell edges one track over at global route
+set chain_by_gate 1
 
 # Spare cells
 # Each group holds the small fixes' gates, the level's own most used gate, a flop of each kind and a tie
