@@ -632,9 +632,12 @@ therefore bounds every crossing path in both directions, and no crossing path
 has a hold check.
 
 The clock trees use LVT buffers and inverters. Flops and clock gates are LVT
-or RVT, since the SLVT ones are withdrawn. Clock gates sit behind
-``clock_gate``, whose test enable is ``scan_en``, so every gate is open in
-``shift`` mode.
+or RVT, since the SLVT ones are withdrawn. Register clock gates sit behind
+``clock_gate`` (``ICGx1``, RVT) and each macro clock pin's gate behind
+``macro_clock_gate`` (``ICGx5``, LVT). The test enable of both is
+``scan_en``, so every gate is open in ``shift`` mode. A gate in front of
+registers with a reset also opens while the reset is asserted, so that those
+registers still take their reset value.
 
 Macro clock advance
 -------------------
@@ -652,6 +655,15 @@ delay at SS (``BUFx12f`` 15 ps against 24 ps). It is set to 35 ps at FF,
 which leaves 8 ps for skew and is about 60 ps at SS. Read paths out of the
 macros gain the advance, and address and data paths into them lose it, as the
 timing budget below counts.
+
+Each macro clock pin is driven by its own gate (see Workload power), and the
+tree's sink is then the gate's clock pin. The tree builder counts the delay
+behind a gate when it balances, so the lead is still asked as a latency on the
+macro pins, and the tree places the gate's clock pin ahead by the advance and
+the gate's delay (about 55 ps at SS). The layout script checks the advance
+at the macro pins themselves. A latency asked on the gate's clock pin is not
+built, because that pin is not a register clock pin, and the first trial lost
+the whole lead that way (run record *Power recovery*).
 
 Engine clock balance
 --------------------
@@ -1115,6 +1127,173 @@ the cluster needs the feed points along the straps, and about 1.0% of its
 share is left for the logic's power, which the workload run gives. The M8 and
 M9 strap widths were sized from an IR run on the first cluster floorplan and
 kept for the four-column floorplan, whose flow IR run reads 1.3% of drop.
+
+Workload power
+--------------
+
+Sign-off gives the workload power at TT from the sustained workload run of
+the final netlist. The macros have only typical Liberty views, and the
+specification's limits add a fixed 3 mW for each ``fakeregfile_128x64`` and
+5 mW for each ``fakeram_256x128``, which no design change moves, so every
+figure here is an estimate. The views charge 1.345 pJ on each rise and each
+fall of a macro clock pin, whatever its enable, and nothing for an access. A
+clock pin that toggles every cycle therefore costs 2.152 mW at 800 MHz and
+2.421 mW at 900 MHz.
+
+Release 1.3 drew 102.3 mW in an engine and 507.8 mW in the cluster with its
+engines at 800 MHz (110.2 and 543.8 mW at 900 MHz). The breakdown of its
+sign-off runs (``scripts/power_breakdown.py``) is:
+
+.. list-table:: Workload power of release 1.3 at 800 MHz, TT
+   :header-rows: 1
+
+   * - Part
+     - Engine
+     - Cluster's own
+   * - Fixed macro adder
+     - 36.0 mW
+     - 60.0 mW
+   * - Macro clock pins, free-running
+     - 51.7 mW (24 pins)
+     - 25.8 mW (12 pins)
+   * - Macro leakage and other pins
+     - 1.6 mW
+     - 2.0 mW
+   * - Clock tree and gates
+     - 3.2 mW
+     - 2.7 mW
+   * - Flops
+     - 5.2 mW
+     - 4.6 mW
+   * - Logic
+     - 4.7 mW
+     - 3.4 mW
+   * - Total
+     - 102.3 mW
+     - 98.5 mW, 507.8 mW with four engines
+
+Half of an engine, and 46% of the cluster with its engines, is spent on
+macro clock pins that toggle in every cycle. The tree, flops and logic of an
+engine spend only about 13 mW, so the 10% target needs the macro ports.
+
+The duty of each port, the share of cycles in which its enable is high, comes
+from the activity of the same workload run (``scripts/port_duty.py``).
+Clocking a port only in those cycles saves the rest of its pin's power:
+
+.. list-table:: Macro port duty in the workload, release 1.3 at 800 MHz
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - Duty
+     - Saving each
+     - Saving
+   * - hash bank read and write-back (``ren_in``, ``wen_in``)
+     - 8 an engine
+     - 0.51 to 0.53
+     - 1.01 to 1.06 mW
+     - 8.3 mW
+   * - compressor window read (``ren_in``)
+     - 4 an engine
+     - 0.12
+     - 1.89 mW
+     - 7.6 mW
+   * - compressor window write (``wen_in``)
+     - 4 an engine
+     - 0.19
+     - 1.74 mW
+     - 7.0 mW
+   * - decompressor window read (``ren_in``)
+     - 4 an engine
+     - 0.07
+     - 2.00 mW
+     - 8.0 mW
+   * - decompressor window write (``wen_in``)
+     - 4 an engine
+     - 0.15
+     - 1.82 mW
+     - 7.3 mW
+   * - page buffer (``ce_in``)
+     - 8
+     - 0.32 to 0.33
+     - 1.44 to 1.47 mW
+     - 11.6 mW
+   * - staging buffer (``ce_in``)
+     - 4
+     - 0.22
+     - 1.68 mW
+     - 6.7 mW
+
+That is 38.1 mW of an engine's 51.7 mW and 18.3 mW of the cluster's own
+25.8 mW, 170.7 mW in all at 800 MHz (193.3 mW at 900 MHz), before the gates'
+own power.
+
+Each macro port is therefore clocked through a gate of its own inside its
+SRAM wrapper: ``sram_1r1w_128x64`` gates ``rclk`` on its read enable and
+``wclk`` on its write enable, and ``sram_sp_256x128`` gates ``clk`` on its
+chip enable. The macro models act only under their enables and hold their
+read data while the read enable is low, so a gate on exactly that enable
+changes no function. A read and a write of one row in one cycle stay as
+before with separately gated clocks, because both edges still come together.
+
+A gate drives one 25 fF pin, and the tree builder does not buffer a net with
+one sink, so the gate must drive the pin itself. Into 28 fF at 20 ps of input
+slew, the kit's LVT gates give:
+
+.. list-table:: LVT clock gates into 28 fF
+   :header-rows: 1
+
+   * - Cell
+     - Delay at SS
+     - Slew at SS
+     - Slew at TT
+     - ``ENA`` setup at SS
+   * - ``ICGx1``
+     - 157 ps
+     - 325 ps
+     - 209 ps
+     - 51 ps
+   * - ``ICGx4``
+     - 58 ps
+     - 86 ps
+     - 56 ps
+     - 47 ps
+   * - ``ICGx5``
+     - 54 ps
+     - 72 ps
+     - 47 ps
+     - 51 ps
+
+Sign-off allows 60 ps of slew at a clock pin at TT. ``ICGx4`` would leave
+4 ps for the wire, so ``ICGx5`` is used, which has the same area (0.32 um2)
+and clock pin (2.1 fF). Its clock pin is led by the advance and its own
+delay, and its enable must meet the gate's setup there, so an enable path
+that ended at the macro pin before loses about one gate delay, 55 ps at SS.
+The cluster's enables come straight from registers. In the engine the
+bucket read, the window read (after the grants) and the decompressor's bank
+reads are decided in their own cycle, and the fetch address class, which the
+window read enable follows, had +98.7 ps at 900 MHz. At global route of the
+first gated engine every gate enable met 900 MHz with its own enable (worst
++52.7 ps, the decompressor's bank read), so no port falls back to the stage's
+registered valid and no port gives up any saving.
+
+Register banks come second. Of an engine's 6,990 flops, 2,149 are clocked
+straight from the tree, at 3.6 mW with their share of the tree, and of the
+cluster's 9,151, 2,976 at 5.0 mW. Two banks load in a small minority of
+cycles and have a reset, so their gates open on the reset too:
+
+* the bucket's valid bits (512 flops an engine, 0.76 mW with their tree
+  share), one gate for each bank's 128 bits, open when the bank takes an
+  entry, on a flush, at the start of a pass and in reset;
+* the ten event counters of ``cl_csr`` (320 flops, 0.49 mW), one gate for
+  each half of each counter, open on an event or carry, on a clear by write
+  and in reset.
+
+The other ungated banks each hold under 0.5 mW a level (the packer's
+assembly register, which loads in most cycles, the engines' port registers,
+the intake word, the staging capacity counts), and are left on the free
+clock. Leakage, 1.6 mW a level, is not a lever, and the Vt mix stays within
+its cap as before.
 
 Timing budget
 =============
