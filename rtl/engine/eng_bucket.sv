@@ -58,7 +58,6 @@ module eng_bucket #(
   logic [63:0]           insert_word [4];
   logic [CANDIDATES-1:0] entry_valid [4];
   logic [CANDIDATES-1:0] bank_candidate [4];
-  logic [CANDIDATES-1:0] valid_bits [4][128];
   logic [ENTRY_BITS-1:0] new_entry [4];
   logic                  clear_valid;
   logic                  stage_clk;
@@ -149,7 +148,6 @@ module eng_bucket #(
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       bucket_word[k] = read_bypass[k] ? bypass_data[k] : macro_data[k];
-      entry_valid[k] = valid_bits[k][read_row[k]];
       new_entry[k] = ENTRY_BITS'({read_tag[k], read_position[k]});
       for (int s = 0; s < CANDIDATES; s++) begin
         bank_candidate[k][s] = entry_valid[k][s]
@@ -165,7 +163,8 @@ module eng_bucket #(
   // Clock each bank's valid bits only in the cycles in which they clear or take an entry. The gate
   // opens on the reset too, so that the bits still clear under it.
   for (genvar k = 0; k < 4; k++) begin : g_valid_bank
-    logic valid_clk;
+    logic                         valid_clk;
+    logic [127:0][CANDIDATES-1:0] valid_bits;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -176,13 +175,13 @@ module eng_bucket #(
 
     always_ff @(posedge valid_clk) begin
       if (!rst_n || flush || clear_valid) begin
-        for (int r = 0; r < 128; r++) begin
-          valid_bits[k][r] <= '0;
-        end
+        valid_bits <= '0;
       end else if (advance && read_valid && read_used[k]) begin
-        valid_bits[k][read_row[k]] <= CANDIDATES'({entry_valid[k], 1'b1});
+        valid_bits[read_row[k]] <= CANDIDATES'({entry_valid[k], 1'b1});
       end
     end
+
+    assign entry_valid[k] = valid_bits[read_row[k]];
   end
 
   // Hand each lane the entries of its bank
