@@ -30,8 +30,16 @@ if {[info exists spare_flops_after_tree] && $spare_flops_after_tree} {
   }
 }
 
-# Ask for the macros' lead as a latency on their clock pins, which the tree builds as skew and then drops
+# Ask for the macros' lead as a latency on their clock pins, which the tree builds as skew. Each macro pin
+# is driven by its own gate, whose net the tree leaves alone: built, it got a clock buffer behind the gate,
+# and the farthest buffers then led by only 16.4 ps at FF. The tree still counts the gate's delay, but
+# keeps the latency on a pin of a net that it leaves out, so the latency is taken off after each build.
 set macro_pins [macro_clock_pins $macro_clock_pins]
+set gated_nets {}
+foreach pin $macro_pins {
+  lappend gated_nets [get_full_name [get_nets -of_objects $pin]]
+}
+set_cts_config -skip_nets $gated_nets
 set_clock_latency -$macro_advance $macro_pins
 
 # Build the tree again with each block's clock pin led so that its port registers are as far from the
@@ -108,6 +116,7 @@ proc hang_spare_flops {spare_flops registers} {
 }
 
 clock_tree_synthesis -buf_list [library_cells $clock_cells] -latency_as_skew
+unset_clock_latency $macro_pins
 for {set build 1} {[llength $block_pins] > 0 && $build < $clock_tree_builds} {incr build} {
   estimate_parasitics -placement
   read_tree_constraints $::env(SDC)
@@ -133,6 +142,7 @@ for {set build 1} {[llength $block_pins] > 0 && $build < $clock_tree_builds} {in
     set_clock_latency [expr {-$lead}] [get_pins $name]
   }
   clock_tree_synthesis -buf_list [library_cells $clock_cells] -latency_as_skew
+  unset_clock_latency $macro_pins
 }
 hang_spare_flops $spare_flops $registers
 report_cts

@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Hold each macro clock gate at its size, because the tree and repair size clock gates by load, which
 # for one 25 fF macro pin brought the gates down to ICGx1 and the pin's slew over the clock pin limit
 set macro_masters [dict keys [dict create {*}$macro_clock_pins]]
-set held 0
+set macro_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -25,12 +25,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$net getITerms] {
     if {[lsearch -exact $macro_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
       $inst setDoNotTouch 1
-      incr held
+      lappend macro_gates [list $inst $iterm]
       break
     }
   }
 }
-puts "Placement: $held macro clock gates held at their size"
+puts "Placement: [llength $macro_gates] macro clock gates held at their size"
 
 # Pad the cells of crowded units, so that their wires find room in the gcells around them
 if {[info exists padded_cells]} {
@@ -45,6 +45,30 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Place again for timing, now with the chains
 global_placement -timing_driven -density $place_density
+
+# Move each macro clock gate onto its macro's clock pin, for legalization to take to the nearest row,
+# because the gate drives the pin without a buffer. Placed by their enables, gates stood up to 46.8 um
+# from their pins, some across their macro. A level's settings may stand them further out from the pin
+# edge and along it.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach entry $macro_gates {
+  lassign $entry inst iterm
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[info exists macro_gate_offset]} {
+    set macro [[$iterm getInst] getBBox]
+    lassign [lmap value $macro_gate_offset {expr {round($value * $dbu)}}] out along
+    if {$x - [$macro xMin] <= [$macro xMax] - $x} {
+      set x [expr {$x - $out - [[$inst getMaster] getWidth]}]
+    } else {
+      set x [expr {$x + $out}]
+    }
+    set y [expr {$y + ($y > ([$macro yMin] + [$macro yMax]) / 2 ? -$along : $along)}]
+  }
+  $inst setLocation $x $y
+}
+puts "Placement: [llength $macro_gates] macro clock gates moved to their macros' clock pins"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

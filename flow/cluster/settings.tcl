@@ -78,8 +78,11 @@ set layer_adjustments {M2-M4 0.25 M5-M7 0.10}
 set place_density 0.60
 
 # Pad the page buffer controllers by a site a side, because they crowd the ends of the buffer groups,
-# where the wires to the centre column turn round the macros (two edges one track over at global route)
-set padded_cells {g_pagebuf* 1}
+# where the wires to the centre column turn round the macros (two edges one track over at global route).
+# Pad the staging rings' registers by two sites, whose hold buffers against the engines' outputs left four
+# edges one track over among the east ring's registers beside its staging buffer, and one edge with a
+# site a side.
+set padded_cells {g_pagebuf* 1 u_stage.g_ring* 2}
 set chain_ports {clk_core {16 17 18} clk_reg {19}}
 set chain_by_gate 1
 
@@ -130,8 +133,18 @@ set spare_strip_cover 1
 set clock_cells {BUFx*_ASAP7_75t_L INVx*_ASAP7_75t_L}
 set clock_wire_layer M5
 set macro_clock_pins {fakeram_256x128 clk}
-set macro_advance 85
-set least_macro_advance 35
+# Each buffer's clock pin sits behind its own gate and 5 um of wire. Asked for 85 ps, the farthest buffer
+# came 0.4 ps short of 35 ps at FF, and three builds asked for 90 ps gave 30.0 to 42.8 ps. Asked for 100 ps,
+# the boundary skew no longer converged in six builds. The cluster asks 90 ps and stops under the 27 ps
+# that the buffers' hold needs at FF, where the engine keeps the plan's 35 ps.
+set macro_advance 90
+set least_macro_advance 27
+# Stand each buffer's clock gate 5 um out from the buffer's pin edge and 5 um towards the buffer's middle,
+# because the clock pin lies 0.5 um from the buffer's end. A gate at the pin, or only 5 um out from it,
+# stood at the mouth of the gap above the east staging buffer, where the staging ring's registers and
+# their hold buffers against the engines' outputs meet, and global route left one to four edges one
+# track over there.
+set macro_gate_offset {5.0 5.0}
 set block_skew_limit 24
 # Build the tree up to six times, until no two port registers across an engine's boundary are more than
 # 20 ps apart on the placement's estimate, which leaves room for the change that extraction brings
