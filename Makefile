@@ -95,6 +95,23 @@ integration-figures:
 	@test -n "$(COMMIT)" || { echo "integration-figures: give COMMIT=hash of the build"; exit 1; }
 	python3 scripts/integration_figures.py --build $(BUILD) --commit $(COMMIT) --out doc/integration_figures.rst
 
+# Power by group and unit, and each macro port's duty and gating saving, from the sign-off runs in BUILD
+POWER_OUT := $(BUILD)/power
+POWER_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
+.PHONY: power-reports
+power-reports:
+	mkdir -p $(POWER_OUT)
+	python3 scripts/power_breakdown.py $(foreach run,engine cluster engine_900 cluster_900,--run $(run)=$(BUILD)/signoff/$(run)) \
+	  --out $(POWER_OUT)/breakdown.rst --csv $(POWER_OUT)/breakdown.csv
+	python3 scripts/port_duty.py $(BUILD)/signoff/engine --lib $(POWER_LIBS) --period-ns 1.25 \
+	  --out $(POWER_OUT)/duty_engine.rst --csv $(POWER_OUT)/duty_engine.csv
+	python3 scripts/port_duty.py $(BUILD)/signoff/engine_900 --lib $(POWER_LIBS) --period-ns 1.111 \
+	  --out $(POWER_OUT)/duty_engine_900.rst --csv $(POWER_OUT)/duty_engine_900.csv
+	python3 scripts/port_duty.py $(BUILD)/signoff/cluster --engine-folder $(BUILD)/signoff/engine --lib $(POWER_LIBS) \
+	  --period-ns 1.25 --out $(POWER_OUT)/duty_cluster.rst --csv $(POWER_OUT)/duty_cluster.csv
+	python3 scripts/port_duty.py $(BUILD)/signoff/cluster_900 --engine-folder $(BUILD)/signoff/engine_900 --lib $(POWER_LIBS) \
+	  --period-ns 1.111 --out $(POWER_OUT)/duty_cluster_900.rst --csv $(POWER_OUT)/duty_cluster_900.csv
+
 # Behind two one-beat pages, a page of literal runs must leave within 2,048 cycles of its first beat
 SHORT_PAGES := build/short_pages
 .PHONY: test-short-pages
