@@ -645,3 +645,78 @@ skew could not be derived without a tree build.
        placement.
      - global route overflow 0 and the M6 crossings of
        ``make zone-fill-cluster``, in the run record "Cluster area recovery"
+
+Power recovery (release 1.4)
+============================
+
+Before release 1.4 the plan to gate each macro clock pin on its enable, and
+register banks where the breakdown shows a saving, was reviewed with the
+requirements, the whole plan, the built design of release 1.3 (RTL, SRAM and
+clock gate wrappers, macro models, tree stage and run records), the sign-off
+command's documentation and the macros' and cells' Liberty views. Findings R1
+to R4 come from that review. The review found these points right: 2.152 mW
+for each clock pin at 800 MHz and 2.421 mW at 900 MHz, the four targets as
+90% of release 1.3, the macro models acting only under their enables (so a
+gate on exactly those enables changes no function), a read and a write of
+one row in one cycle staying safe with separately gated ``rclk`` and
+``wclk``, the engine's enables being low in reset, the cluster's macro
+enables coming from registers, and sign-off's power taking the clock pins'
+activity from the final netlist's workload run, so that gating shows in the
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A register gate (``ICGx1``) into one 25 fF macro clock pin gives
+       about 357 ps of slew at SS and 209 ps at TT, against the 60 ps that
+       sign-off allows at a clock pin at TT, and a lead asked at the gate's
+       clock pin is not built.
+     - high
+     - Each macro pin has its own ``ICGx5`` (LVT) behind
+       ``macro_clock_gate``, held at its size from placement on, since the
+       tree sizes clock gates by load, placed at its pin, and its net left
+       out of the tree, which otherwise put a clock buffer behind it. The
+       lead is asked on the macro pins, the tree builds it ahead of the
+       gate, and the flow checks the advance at the macro pins.
+     - the engine: sign-off's clocks and electrical checks at both grades
+       (SIGNOFF PASS), the flow's advance check (36.5 ps at FF) and the
+       macro pins' slew (at most 37.1 ps at TT); the cluster: the flow's
+       advance check only, since its layout is not closed (run record
+       "Power recovery")
+   * - R2
+     - A gate in front of registers with a synchronous reset keeps them from
+       resetting when no load comes during the reset, so a counter would
+       read its old value after a core reset.
+     - medium
+     - The bucket's valid bits and the counters' halves are behind gates
+       that open on the reset too.
+     - the counter unit test after a reset without events and its copy with
+       the reset left out of the gates (``make -C tests/unit/csr
+       mutant-reset-gate``), the four-state reset check's counter reads on
+       the RTL, and the testbench's reset runs in the engine's sign-off
+   * - R3
+     - A gate enabled by a grant of the cycle before leaves the banks of the
+       next group shut, which then compare stale words.
+     - medium
+     - Only the stage's registered valid would cover every access of a
+       cycle. Every gate enable of the engine met 900 MHz on its own enable
+       (worst +67.9 ps), so no port uses a wider one and no wrapper needs the
+       assertion. The cluster's enables come from registers.
+     - the gate-enable path classes of the engine's finished layout at
+       1.111 ns, in the run record "Power recovery"; the cluster's are not
+       measured on a routed layout
+   * - R4
+     - The first savings figures left out the fixed adder per macro, split
+       the read ports wrongly and put leakage under 1%.
+     - low
+     - The plan derives the saving of each port from its measured duty.
+     - ``scripts/power_breakdown.py`` and ``scripts/port_duty.py`` on the
+       release 1.3 runs and on the engine's runs of this work, in the run
+       record "Power recovery"

@@ -660,10 +660,24 @@ Each macro clock pin is driven by its own gate (see Workload power), and the
 tree's sink is then the gate's clock pin. The tree builder counts the delay
 behind a gate when it balances, so the lead is still asked as a latency on the
 macro pins, and the tree places the gate's clock pin ahead by the advance and
-the gate's delay (about 55 ps at SS). The layout script checks the advance
-at the macro pins themselves. A latency asked on the gate's clock pin is not
-built, because that pin is not a register clock pin, and the first trial lost
-the whole lead that way (run record *Power recovery*).
+the gate's delay (about 55 ps at SS). A latency asked on the gate's clock pin
+is not built, because that pin is not a register clock pin, and the first
+trial lost the whole lead that way (run record *Power recovery*).
+
+The tree leaves each gate's net to the macro alone. Built, that net got a
+clock buffer behind the gate, and in the cluster the buffers farthest from
+the clock root then led their registers by only 16.4 ps at FF. The layout
+script therefore places each macro gate at its macro's clock pin (in the
+cluster 5 um out from the buffer's pin edge and 5 um along it, clear of the
+wires that leave its pins and of the gap to the next buffer), holds it at its
+size, and takes the asked latency off the macro
+pins after the tree, since the tree keeps a latency on a net that it leaves
+out. The script checks the advance at the macro pins themselves. The engine
+asks 85 ps and checks the planned 35 ps. Behind their gates the cluster's
+buffers spread further, from 30.0 to 42.8 ps at FF for the farthest in three
+builds asked for 90 ps, and an ask of 100 ps kept the boundary skew from
+converging, so the cluster asks 90 ps and checks the 27 ps that the
+buffers' hold needs.
 
 Engine clock balance
 --------------------
@@ -1236,9 +1250,9 @@ read data while the read enable is low, so a gate on exactly that enable
 changes no function. A read and a write of one row in one cycle stay as
 before with separately gated clocks, because both edges still come together.
 
-A gate drives one 25 fF pin, and the tree builder does not buffer a net with
-one sink, so the gate must drive the pin itself. Into 28 fF at 20 ps of input
-slew, the kit's LVT gates give:
+A gate drives one 25 fF pin, and the tree leaves that net alone (see Macro
+clock advance), so the gate must drive the pin itself. Into 28 fF at 20 ps of
+input slew, the kit's LVT gates give:
 
 .. list-table:: LVT clock gates into 28 fF
    :header-rows: 1
@@ -1272,10 +1286,11 @@ that ended at the macro pin before loses about one gate delay, 55 ps at SS.
 The cluster's enables come straight from registers. In the engine the
 bucket read, the window read (after the grants) and the decompressor's bank
 reads are decided in their own cycle, and the fetch address class, which the
-window read enable follows, had +98.7 ps at 900 MHz. At global route of the
-first gated engine every gate enable met 900 MHz with its own enable (worst
-+52.7 ps, the decompressor's bank read), so no port falls back to the stage's
-registered valid and no port gives up any saving.
+window read enable follows, had +98.7 ps at 900 MHz. On the engine's
+finished layout every gate enable meets 900 MHz with its own enable (worst
++67.9 ps, the compressor window's read, with the fetch address class at
++40.4 ps), so no port falls back to the stage's registered valid and no port
+gives up any saving.
 
 Register banks come second. Of an engine's 6,990 flops, 2,149 are clocked
 straight from the tree, at 3.6 mW with their share of the tree, and of the

@@ -149,3 +149,33 @@ release-fb7714d,fb7714d,both,sign-off,,,,0,0,,"make signoff from a fresh clone w
 release-fb7714d,fb7714d,cluster_rev_b,sign-off,0.1709,0.0,0.0123,0,0,6271,"make signoff-rev-b with the release bars in the release clone: SIGNOFF PASS (31 passed); frozen: 0 cells added, removed, resized, moved; 8 nets rerouted"
 release-fb7714d,fb7714d,cluster_rev_b_900,sign-off,0.0319,0.0,0.0123,0,0,6271,"the same run: SIGNOFF PASS (31 passed); 43 minutes; make exit 0"
 ci-e14b900,e14b900,both,ci,,,,,,,"CI 30 of 30 passed in 944 s, empty HOME, fresh clone, no other run beside it"
+gate-lead-1,33c7fab,engine,clock tree,,,,,,,"working tree before 33c7fab: macro lead asked at the gates' clock pins, macros -5.3 ps ahead at FF, stopped"
+gate-lead-2,33c7fab,engine,clock tree,,,,,,,"gates hung higher on their branches after the tree: 4.8 to 76.8 ps at SS, -4.3 ps at FF, stopped"
+gate-lead-3,33c7fab,engine,global route,0.0024,0.0,,0,,,"lead asked on the macro pins: 72.8 to 81.2 ps at SS, 44.0 to 49.0 ps at FF; worst macro gate enable +52.7 ps at 1.111 ns"
+engine-1,a1af95e,engine,finish,0.0357,0.0,0.0119,0,0,,"working tree: the tree sized the 24 macro gates down to ICGx1 and ICGx2; not used"
+cluster-1,a1af95e,cluster,global route,,,,3 edges,,,"working tree: macro gates sized down likewise, stopped"
+engine-2,a1af95e,engine,global route,,,,2 edges,,,"gates held at ICGx5: 804 hold buffers at the tree and 657 at global route, mostly on scan links, stopped"
+engine-3,97f9b4d,engine,global route,,,,1 edge,,,"working tree, 8 threads from here on: flops kept together by gate in the chains, 1 edge over in the token queue, stopped"
+engine-4,97f9b4d,engine,finish,0.0234,0.0,0.0107,0,0,,"token queue padded by three sites; gated nets buffered by the tree"
+cluster-2,97f9b4d,cluster,clock tree,,,,,,,"buffers led by 10.4 to 90.9 ps at SS and 21.1 ps at FF, one gate 20.9 um from its pin, stopped"
+cluster-3,97f9b4d,cluster,clock tree,,,,,,,"working tree: gates moved to their pins: 16.4 ps at FF, buffers behind the gates, stopped"
+engine-5,b37f470,engine,finish,0.0188,0.0,0.0101,0,0,,"working tree: gated nets left out of the tree, gates at their pins: macros 45.3 to 51.9 ps ahead at FF"
+cluster-4,b37f470,cluster,global route,,,,2 edges,,,"working tree: as engine-5, 2 edges over at the east staging buffer's pin edge, stopped"
+cluster-5,b37f470,cluster,clock tree,,,,,,,"gates 5 um out from the pin edge: buffers 34.6 ps ahead at FF, stopped"
+cluster-6,b37f470,cluster,global route,,,,4 edges,,,"90 ps asked: 42.8 ps at FF; 4 edges over among the east ring's registers and hold buffers, stopped"
+cluster-7,b37f470,cluster,global route,,,,1 edge,,,"ring registers padded by a site, stopped"
+cluster-8,b37f470,cluster,clock tree,,,,,,,"two sites: 30.0 ps at FF, under the 35 ps then checked, stopped"
+engine-6,7c140ec,engine,finish,0.0280,0.0,0.0121,0,0,6128,"valid bits as one vector a bank; the engine of abffa3f and later commits"
+dev-engine,abffa3f,engine,sign-off,0.1722,0.0,0.0121,0,0,6128,"--record: SIGNOFF PASS (28 passed), 63.2 mW, IR 0.23%, 23 minutes at -j 7"
+dev-engine_900,abffa3f,engine_900,sign-off,0.0332,0.0,0.0121,0,0,6128,"--record: SIGNOFF PASS (28 passed), 66.0 mW, IR 0.24%"
+dev-engine-fail,b37f470,engine,sign-off,0.1688,0.0,0.0105,0,0,6127,"engine-5 with the two-dimensional valid bits: SIGNOFF FAIL on rtl (the reader made a memory of the array) and mutants (83.3%, survivors untried for that memory); 63.6 mW"
+cluster-9,7c140ec,cluster,clock tree,,,,,,,"100 ps asked: boundary skew not within 20 ps in six builds, 26.8 ps, stopped"
+cluster-10,7c140ec,cluster,global route,,,,2 edges,,,"90 ps asked, 27 ps checked: buffers 39.4 ps ahead at FF, stopped"
+cluster-11,7c140ec,cluster,global route,,,,3 edges,,,"hold buffers padded by two sites at global route, stopped"
+cluster-12,7c140ec,cluster,global route,,,,1 edge,,,"5 ps hold margin, stopped"
+cluster-13,7c140ec,cluster,clock tree,,,,,,,"rows cut in the column gaps: boundary skew 33.7 ps at FF after the spare flops were hung, stopped"
+cluster-14,7c140ec,cluster,global route,,,,1 edge,,,"22% of M2 to M4 kept at global route, stopped"
+cluster-15,7c140ec,cluster,global route,,,,4 edges,,,"the gaps' rows blocked at global route and their taps removed, stopped"
+cluster-16,abffa3f,cluster,global route,0.0470,0.0,0.0104,2 edges,,,"gates 5 um out and 5 um along the pin edge: buffers 51.9 to 65.6 ps ahead at FF; the committed flow, stopped"
+cluster-17,abffa3f,cluster,clock tree,,,,,,,"working tree: gap rows cut and spare flops hung in every build: boundary skew 42.3 ps, stopped"
+cluster-18,abffa3f,cluster,clock tree,,,,,,,"working tree: spare groups kept out of the gaps: boundary skew 38.4 ps, stopped"

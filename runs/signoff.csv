@@ -76,32 +76,32 @@ engine,bench_cycles,22719
 engine,bench_input_bytes_per_cycle,16
 engine,bench_near_full_bytes_per_cycle,16
 engine,bench_stored_bytes_per_cycle,16
-engine,cell_area_um2,6325.49
+engine,cell_area_um2,6128.4
 engine,core_area_um2,15757.2
 engine,die_area_um2,16319.2
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.01198
+engine,hold_slack_ns,0.012091
 engine,period_ns,1.25
-engine,power_mw,102.329
-engine,setup_slack_ns,0.166691
-engine,synth_cells,34921
-engine,timed_endpoints,20322
-engine,wire_length_um,314217
+engine,power_mw,63.2017
+engine,setup_slack_ns,0.172164
+engine,synth_cells,34878
+engine,timed_endpoints,19206
+engine,wire_length_um,308165
 engine_900,bench_clash_bytes_per_cycle,16
 engine_900,bench_cycles,23048
 engine_900,bench_input_bytes_per_cycle,16
 engine_900,bench_near_full_bytes_per_cycle,16
 engine_900,bench_stored_bytes_per_cycle,16
-engine_900,cell_area_um2,6325.49
+engine_900,cell_area_um2,6128.4
 engine_900,core_area_um2,15757.2
 engine_900,die_area_um2,16319.2
 engine_900,excepted_endpoints,0
 engine_900,exceptions,2
-engine_900,hold_slack_ns,0.01198
+engine_900,hold_slack_ns,0.012091
 engine_900,period_ns,1.111
-engine_900,power_mw,110.224
-engine_900,setup_slack_ns,0.027691
-engine_900,synth_cells,34921
-engine_900,timed_endpoints,20322
-engine_900,wire_length_um,314217
+engine_900,power_mw,65.9684
+engine_900,setup_slack_ns,0.033164
+engine_900,synth_cells,34878
+engine_900,timed_endpoints,19206
+engine_900,wire_length_um,308165
