@@ -261,11 +261,12 @@ buffer and the page buffer above, among the staging ring's registers, a
 spare group and some of the 2,100 to 2,350 hold buffers that repair adds
 against the engines' outputs, all with free tracks. Padding the ring's
 registers took four edges to one, but no later change brought them to none:
-padded hold buffers, a 5 ps hold margin, 22% of M2 to M4 kept at global
-route, the gaps' rows blocked at global route, and the gates moved along
-their pin edges. Changes that moved the placement itself (the gaps' rows
-cut, the spare groups kept out of the gaps) instead broke the boundary skew
-after the tree (33.7 to 42.3 ps against 24 ps). The flow as committed is
+padded hold buffers, a 5 ps hold margin, 22% or 20% of M2 to M4 kept at
+global route, the gaps' rows blocked at global route, and the gates moved
+along their pin edges. Changes that moved the placement itself (the gaps'
+rows cut, the spare groups kept out of the gaps, three sites of padding on
+the ring's registers) instead broke the boundary skew after the tree (27.6 to
+42.3 ps against 24 ps). The flow as committed is
 that of ``cluster-16``, whose tree meets every check and whose global route
 leaves two edges one track over, so the cluster is not closed.
 
@@ -403,6 +404,16 @@ leaves two edges one track over, so the cluster is not closed.
      - clock tree
      - spare groups kept out of the gaps: boundary skew 38.4 ps at SS,
        stopped
+   * - ``cluster-19``
+     - cluster
+     - global route
+     - ``cluster-16`` with a fifth of M2 to M4 kept at global route: the same
+       tree, 2 edges over in the gap, stopped
+   * - ``cluster-20``
+     - cluster
+     - clock tree
+     - ``cluster-16`` with the ring registers padded by three sites: boundary
+       skew 27.6 ps, stopped
 
 
 Results

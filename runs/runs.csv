@@ -179,3 +179,5 @@ cluster-15,7c140ec,cluster,global route,,,,4 edges,,,"the gaps' rows blocked at 
 cluster-16,abffa3f,cluster,global route,0.0470,0.0,0.0104,2 edges,,,"gates 5 um out and 5 um along the pin edge: buffers 51.9 to 65.6 ps ahead at FF; the committed flow, stopped"
 cluster-17,abffa3f,cluster,clock tree,,,,,,,"working tree: gap rows cut and spare flops hung in every build: boundary skew 42.3 ps, stopped"
 cluster-18,abffa3f,cluster,clock tree,,,,,,,"working tree: spare groups kept out of the gaps: boundary skew 38.4 ps, stopped"
+cluster-19,6580b31,cluster,global route,,,,2 edges,,,"working tree: cluster-16 with 20% of M2 to M4 kept at global route, same tree, 2 edges over in the gap, stopped"
+cluster-20,6580b31,cluster,clock tree,,,,,,,"clone of 6580b31 with the ring registers padded by three sites: boundary skew 27.6 ps, stopped"
