@@ -56,7 +56,9 @@ foreach pin $block_pins {
 }
 
 # Hang each spare flop on the nearest leaf of its clock whose branch clocks no block and no block's
-# port register, so that the spares' load moves neither side of a boundary
+# port register, so that the spares' load moves neither side of a boundary. Every net from the root to a
+# block pin or port register is kept free, and so are the leaves beside it, also behind a clock gate,
+# where a spare on the leaf that drove the gate had moved its port registers by up to 20 ps.
 proc hang_spare_flops {spare_flops registers} {
   if {[llength $spare_flops] == 0} {
     return
@@ -65,10 +67,18 @@ proc hang_spare_flops {spare_flops registers} {
   set port_branches [dict create]
   dict for {name pins} $registers {
     foreach pin [concat [get_pins $name] $pins] {
-      set driver [[[$block findNet [get_full_name [get_nets -of_objects $pin]]] getFirstOutput] getInst]
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          dict set port_branches [[$iterm getNet] getName] 1
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        dict set port_branches [$net getName] 1
+        set driver [[$net getFirstOutput] getInst]
+        set net NULL
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set port_branches [[$iterm getNet] getName] 1
+            if {[[$iterm getMTerm] getName] in {A CLK}} {
+              set net [$iterm getNet]
+            }
+          }
         }
       }
     }
@@ -90,7 +100,7 @@ proc hang_spare_flops {spare_flops registers} {
         set input [[$iterm getNet] getName]
       }
     }
-    if {$output ne "" && ![dict exists $port_branches $input]} {
+    if {$output ne "" && ![dict exists $port_branches $input] && ![dict exists $port_branches [$output getName]]} {
       lassign [$inst getLocation] x y
       dict lappend leaves $root [list $x $y $output]
     }

@@ -107,7 +107,7 @@ foreach side {west east} {
 set tap_master [well_tap]
 tapcell -distance $tap_distance \
   -tapcell_master [$tap_master getName] -endcap_master [$tap_master getName] \
-  -halo_width_x $macro_side_halo -halo_width_y $macro_end_halo
+  -halo_width_x $macro_side_halo -halo_width_y $row_end_halo
 
 # Put the streams on the south edge and the register port and scan on the north, within the spine
 set spine_low [expr {$core_margin + $engine_width}]

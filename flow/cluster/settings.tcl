@@ -38,6 +38,11 @@ set channel_width 8.0
 set column_gap 3.5
 set macro_side_halo 2.0
 set macro_end_halo 1.0
+# Cut the rows above and below the buffers and engines by half a gap, so that the gaps between a column's
+# buffers hold no cells. The 1.5 um of rows that the 1 um halo left there took a spare group, a staging
+# ring's registers and their hold buffers against the engines' outputs, and every global route of the
+# gated buffers left one to four edges one track over in the gap of the east inner column.
+set row_end_halo 1.75
 
 # Pins on the south and north edges, within the spine
 set pin_layer M5
@@ -134,11 +139,9 @@ set clock_cells {BUFx*_ASAP7_75t_L INVx*_ASAP7_75t_L}
 set clock_wire_layer M5
 set macro_clock_pins {fakeram_256x128 clk}
 # Each buffer's clock pin sits behind its own gate and 5 um of wire. Asked for 85 ps, the farthest buffer
-# came 0.4 ps short of 35 ps at FF, and three builds asked for 90 ps gave 30.0 to 42.8 ps. Asked for 100 ps,
-# the boundary skew no longer converged in six builds. The cluster asks 90 ps and stops under the 27 ps
-# that the buffers' hold needs at FF, where the engine keeps the plan's 35 ps.
+# came 0.4 ps short of 35 ps at FF, so the cluster asks 90 ps.
 set macro_advance 90
-set least_macro_advance 27
+set least_macro_advance 35
 # Stand each buffer's clock gate 5 um out from the buffer's pin edge and 5 um towards the buffer's middle,
 # because the clock pin lies 0.5 um from the buffer's end. A gate at the pin, or only 5 um out from it,
 # stood at the mouth of the gap above the east staging buffer, where the staging ring's registers and
