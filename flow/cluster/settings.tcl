@@ -123,7 +123,9 @@ set spare_cells {
 }
 set spare_share 0.02
 set spare_centre_reach 18.0
-set spare_strip_reach 19.0
+# A strip's groups legalize along it, so their cells spread over several um. At a reach of 19 um a hold
+# buffer in the west boundary strip came 25.9 um from the nearest unused DFFHQN.
+set spare_strip_reach 17.0
 set spare_group_width 4.0
 set spare_strip_width 12.0
 set spare_group_limit 120
@@ -138,9 +140,10 @@ set spare_strip_cover 1
 set clock_cells {BUFx*_ASAP7_75t_L INVx*_ASAP7_75t_L}
 set clock_wire_layer M5
 set macro_clock_pins {fakeram_256x128 clk}
-# Each buffer's clock pin sits behind its own gate and 5 um of wire. Asked for 85 ps, the farthest buffer
-# came 0.4 ps short of 35 ps at FF, so the cluster asks 90 ps.
-set macro_advance 90
+# Each buffer's clock pin sits behind its own gate and 5 um of wire, and the farthest buffer's lead varies
+# more from one build to the next than without the gates: asked for 85 ps it came 0.4 ps short of 35 ps at
+# FF, and asked for 90 ps it gave 26.3 to 50.1 ps, so the cluster asks 100 ps.
+set macro_advance 100
 set least_macro_advance 35
 # Stand each buffer's clock gate 5 um out from the buffer's pin edge and 5 um towards the buffer's middle,
 # because the clock pin lies 0.5 um from the buffer's end. A gate at the pin, or only 5 um out from it,
