@@ -55,8 +55,6 @@ module cl_csr (
   logic         access;
   logic [31:0]  read_value;
   logic [31:0]  counter   [COUNTERS];
-  logic [15:0]  counter_low  [COUNTERS];
-  logic [15:0]  counter_high [COUNTERS];
   logic [COUNTERS-1:0] carry;
   logic [6:0]   increment [COUNTERS];
   logic [COUNTERS-1:0] clear;
@@ -184,10 +182,12 @@ module cl_csr (
   // short; a read adds a carry still on its way.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [16:0] low_sum;
+    logic [15:0] counter_low;
+    logic [15:0] counter_high;
 
     assign clear[i]   = access && request_write && (request_address == 8'(8'h20 + 4 * i));
-    assign low_sum    = 17'(counter_low[i]) + 17'(increment[i]);
-    assign counter[i] = {counter_high[i] + 16'(carry[i]), counter_low[i]};
+    assign low_sum    = 17'(counter_low) + 17'(increment[i]);
+    assign counter[i] = {counter_high + 16'(carry[i]), counter_low};
 
     // Clock each half only in the cycles in which it changes. Both gates open on the reset too, so that
     // a counter clears under a reset in which no event comes.
@@ -210,19 +210,19 @@ module cl_csr (
 
     always_ff @(posedge low_clk) begin
       if (!rst_n) begin
-        counter_low[i] <= 16'd0;
+        counter_low <= 16'd0;
       end else if (clear[i]) begin
-        counter_low[i] <= 16'(increment[i]);
+        counter_low <= 16'(increment[i]);
       end else begin
-        counter_low[i] <= low_sum[15:0];
+        counter_low <= low_sum[15:0];
       end
     end
 
     always_ff @(posedge high_clk) begin
       if (!rst_n || clear[i]) begin
-        counter_high[i] <= 16'd0;
+        counter_high <= 16'd0;
       end else begin
-        counter_high[i] <= counter_high[i] + 16'(carry[i]);
+        counter_high <= counter_high + 16'(carry[i]);
       end
     end
 

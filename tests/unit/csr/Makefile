@@ -21,9 +21,9 @@ mutant-counter-index:
 	mkdir -p $(BUILD)/mutant
 	@set -e; for pair in $(NEIGHBOURS); do \
 	  counter=$${pair%:*}; other=$${pair#*:}; \
-	  sed "s/assign counter\[i\] = {counter_high\[i\] /assign counter[i] = {counter_high[(i == $$counter) ? $$other : i] /" \
+	  sed "s/assign counter\[i\] = {counter_high /assign counter[i] = {g_counter[(i == $$counter) ? $$other : i].counter_high /" \
 	    $(ROOT)/rtl/cluster/cl_csr.sv > $(BUILD)/mutant/cl_csr.sv; \
-	  grep -q "(i == $$counter) ? $$other : i" $(BUILD)/mutant/cl_csr.sv || { echo "csr: the counter read was not found"; exit 1; }; \
+	  grep -q "g_counter\[(i == $$counter) ? $$other : i\]" $(BUILD)/mutant/cl_csr.sv || { echo "csr: the counter read was not found"; exit 1; }; \
 	  printf '%s\n' $(CLOCK_GATE) $(ROOT)/rtl/common/sync_bit.sv $(BUILD)/mutant/cl_csr.sv $(HERE)/tb_cl_csr.sv > $(BUILD)/mutant/files.f; \
 	  echo "csr: counter $$counter reading the upper half of counter $$other must fail"; \
 	  if $(call simulate,$(BUILD)/mutant/files.f,tb_cl_csr,) > $(BUILD)/mutant/run_$$counter.log 2>&1; then \
