@@ -260,15 +260,40 @@ in the east inner column in and beside the 3.5 um gap between its staging
 buffer and the page buffer above, among the staging ring's registers, a
 spare group and some of the 2,100 to 2,350 hold buffers that repair adds
 against the engines' outputs, all with free tracks. Padding the ring's
-registers took four edges to one, but no later change brought them to none:
-padded hold buffers, a 5 ps hold margin, 22% or 20% of M2 to M4 kept at
-global route, the gaps' rows blocked at global route, and the gates moved
-along their pin edges. Changes that moved the placement itself (the gaps'
-rows cut, the spare groups kept out of the gaps, three sites of padding on
-the ring's registers) instead broke the boundary skew after the tree (27.6 to
-42.3 ps against 24 ps). The flow as committed is
-that of ``cluster-16``, whose tree meets every check and whose global route
-leaves two edges one track over, so the cluster is not closed.
+registers took four edges to one, but none of padded hold buffers, a 5 ps
+hold margin, 22% or 20% of M2 to M4 kept at global route, the gaps' rows
+blocked at global route, or the gates moved along their pin edges brought
+them to none. Cutting the rows in the gaps did (``cluster-21``), but every
+change that moved the placement had broken the boundary skew after the tree
+(27.6 to 42.3 ps against 24 ps).
+
+The cause of that was the spare flops. They are hung on leaves whose branch
+clocks no engine and no engine's port register, but the test took only the
+port register's own leaf and its siblings. Behind a clock gate, the leaf
+that drove the gate was not kept free, and a spare there moved the gated
+port registers: after the tree of ``cluster-20`` the cluster's port
+registers at engine 2 spread from 395.7 to 426.3 ps at SS, where the tree
+itself had kept every boundary within 17.2 ps. The flow now keeps every net
+from the root to an engine pin or a port register free of spare flops,
+through gates as well, and the leaves beside them. The first tree of
+``cluster-21`` then met the goal, and the boundaries stayed within 10 to
+16 ps after the spare flops were hung.
+
+Three more changes closed the cluster. At a strip reach of 19 um a hold buffer
+in the west boundary strip came 25.9 um from the nearest unused ``DFFHQN``,
+because a strip's group legalizes along the strip, so the strips take a
+reach of 17 um (74 groups, 4.53% of the standard cells at placement). And
+the farthest buffer's lead, 26.3 ps at FF with 90 ps asked in
+``cluster-22``, came to 50.6 ps with 100 ps asked. The release run of that
+layout (commit 1d8a506) then failed two checks of the cluster. The rtl
+check's reader made two memories of the counters' halves, two arrays now
+written from two gated processes for each counter, as it had of the bucket's
+valid bits; the halves are now local to each counter's block. And with the
+leaves beside every port path kept free as well, 98 spare flops hung up to
+80 um from a leaf's sinks and had up to 105.7 ps of clock slew at TT, where
+sign-off allows 60 ps. Leaves beside the port paths take spares again, and
+a spare joins the leaf with the nearest sink, which still left 22 clock pins
+over 60 ps (``cluster-24``).
 
 .. list-table:: Layout runs
    :header-rows: 1
@@ -414,6 +439,41 @@ leaves two edges one track over, so the cluster is not closed.
      - clock tree
      - ``cluster-16`` with the ring registers padded by three sites: boundary
        skew 27.6 ps, stopped
+   * - ``cluster-21``
+     - cluster
+     - finish
+     - the gaps' rows cut and the spare flops kept off every port path:
+       boundary skew within 16 ps, no edge over at global route; the first
+       release run of its commit 3d9facd then stopped at the spare report,
+       25.9 um at a hold buffer
+   * - ``cluster-22``
+     - cluster
+     - clock tree
+     - strip reach 17 um: buffers 26.3 ps ahead at FF, stopped
+   * - ``cluster-23``
+     - cluster
+     - finish
+     - 100 ps asked: buffers 50.6 to 68.0 ps ahead at FF, boundary skew 11 to
+       18 ps, no edge over, no ECO marker, +73.5 ps and +12.6 ps at
+       1.111 ns on the flow's extraction, spares 19.2 um (commit 1d8a506)
+   * - ``release-1d8a506``
+     - both
+     - sign-off
+     - ``make signoff`` from a fresh clone: SIGNOFF FAIL on ``cluster`` (rtl:
+       two memories of the counters; clocks: 105.7 ps of slew at a spare
+       flop); ``engine`` stopped on files that an earlier run of the
+       script, still running, had written into its folder
+   * - ``cluster-24``
+     - cluster
+     - finish
+     - counters' halves local to their blocks, leaves beside the port paths
+       open to spares: rtl, slack and electrical pass, clocks 70.4 ps at a
+       spare flop (22 pins over)
+   * - ``cluster-25``
+     - cluster
+     - clock tree
+     - spares within 20 um of no free leaf's sink take a port path's leaf:
+       104 of 216 did, boundary skew 24.4 ps, stopped
 
 
 Results

@@ -181,3 +181,10 @@ cluster-17,abffa3f,cluster,clock tree,,,,,,,"working tree: gap rows cut and spar
 cluster-18,abffa3f,cluster,clock tree,,,,,,,"working tree: spare groups kept out of the gaps: boundary skew 38.4 ps, stopped"
 cluster-19,6580b31,cluster,global route,,,,2 edges,,,"working tree: cluster-16 with 20% of M2 to M4 kept at global route, same tree, 2 edges over in the gap, stopped"
 cluster-20,6580b31,cluster,clock tree,,,,,,,"clone of 6580b31 with the ring registers padded by three sites: boundary skew 27.6 ps, stopped"
+cluster-21,3d9facd,cluster,finish,,,,0,0,,"gap rows cut, spare flops kept off every port path: boundary skew within 16 ps"
+release-3d9facd,3d9facd,both,spares,,,,0,0,,"make signoff from a fresh clone stopped at the cluster's spare report: 25.9 um from a hold buffer to the nearest unused DFFHQN"
+cluster-22,3d9facd,cluster,clock tree,,,,,,,"working tree: strip reach 17 um, buffers 26.3 ps ahead at FF, stopped"
+cluster-23,1d8a506,cluster,finish,0.0735,0.0,0.0126,0,0,,"100 ps asked: buffers 50.6 to 68.0 ps ahead at FF, spares 19.2 um, 74 groups; the release cluster"
+release-1d8a506,1d8a506,both,sign-off,,,,0,0,,"make signoff from a fresh clone: SIGNOFF FAIL cluster (rtl: two memories of the counters; clocks: 105.7 ps at a spare flop, 98 pins over); engine stopped on files an earlier run of the script had written into its folder"
+cluster-24,790ece3,cluster,finish,0.0742,0.0,0.0134,0,0,,"working tree: rtl, slack, electrical pass; clocks 70.4 ps at a spare flop, 22 pins over"
+cluster-25,790ece3,cluster,clock tree,,,,,,,"working tree: spares within 20 um of no free leaf take port leaves (104): boundary skew 24.4 ps, stopped"
