@@ -57,8 +57,10 @@ foreach pin $block_pins {
 
 # Hang each spare flop on the nearest leaf of its clock whose branch clocks no block and no block's
 # port register, so that the spares' load moves neither side of a boundary. Every net from the root to a
-# block pin or port register is kept free, and so are the leaves beside it, also behind a clock gate,
-# where a spare on the leaf that drove the gate had moved its port registers by up to 20 ps.
+# block pin or port register is kept free, also behind a clock gate, where a spare on the leaf that drove
+# the gate had moved its port registers by up to 20 ps. Leaves beside those paths take spares, and a
+# spare joins the leaf with the nearest sink, since spares hung far from a leaf's sinks gave up to 106 ps
+# of clock slew.
 proc hang_spare_flops {spare_flops registers} {
   if {[llength $spare_flops] == 0} {
     return
@@ -100,29 +102,51 @@ proc hang_spare_flops {spare_flops registers} {
         set input [[$iterm getNet] getName]
       }
     }
-    if {$output ne "" && ![dict exists $port_branches $input] && ![dict exists $port_branches [$output getName]]} {
-      lassign [$inst getLocation] x y
-      dict lappend leaves $root [list $x $y $output]
+    if {$output ne ""} {
+      set kind [expr {[dict exists $port_branches [$output getName]] ? "port" : "free"}]
+      foreach sink [$output getITerms] {
+        if {[$sink isInputSignal]} {
+          lassign [[$sink getInst] getLocation] x y
+          dict lappend leaves "$root $kind" [list $x $y $output]
+        }
+      }
     }
   }
+
+  # Take a leaf on a port path only where no other leaf has a sink within the reach, because a spare far
+  # from every sink of its leaf gave up to 106 ps of clock slew
+  set reach [expr {$::spare_leaf_reach * [$block getDbUnitsPerMicron]}]
+  set farthest 0
+  set on_ports 0
   foreach entry $spare_flops {
     lassign $entry inst root
-    if {![dict exists $leaves $root]} {
+    if {![dict exists $leaves "$root free"] && ![dict exists $leaves "$root port"]} {
       error "Clock: no leaf of $root for the spare flop [$inst getName]"
     }
     lassign [$inst getLocation] x y
-    set best ""
-    set nearest 1e30
-    foreach leaf [dict get $leaves $root] {
-      set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set best [lindex $leaf 2]
+    set found [dict create]
+    foreach kind {free port} {
+      set best ""
+      set nearest 1e30
+      foreach leaf [expr {[dict exists $leaves "$root $kind"] ? [dict get $leaves "$root $kind"] : {}}] {
+        set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set best [lindex $leaf 2]
+        }
       }
+      dict set found $kind [list $best $nearest]
+    }
+    lassign [dict get $found free] best nearest
+    if {$nearest > $reach && [lindex [dict get $found port] 1] < $nearest} {
+      lassign [dict get $found port] best nearest
+      incr on_ports
     }
     [$inst findITerm CLK] connect $best
+    set farthest [expr {max($farthest, $nearest)}]
   }
-  puts "Clock: [llength $spare_flops] spare flops hung on the nearest leaves off the blocks' branches"
+  puts [format "Clock: %d spare flops hung on the nearest leaves off the blocks' branches, %d on port paths, the farthest %.1f um from a sink" \
+    [llength $spare_flops] $on_ports [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
 }
 
 clock_tree_synthesis -buf_list [library_cells $clock_cells] -latency_as_skew
