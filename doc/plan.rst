@@ -672,12 +672,11 @@ cluster 5 um out from the buffer's pin edge and 5 um along it, clear of the
 wires that leave its pins and of the gap to the next buffer), holds it at its
 size, and takes the asked latency off the macro
 pins after the tree, since the tree keeps a latency on a net that it leaves
-out. The script checks the advance at the macro pins themselves. The engine
-asks 85 ps and checks the planned 35 ps. Behind their gates the cluster's
-buffers spread further, from 30.0 to 42.8 ps at FF for the farthest in three
-builds asked for 90 ps, and an ask of 100 ps kept the boundary skew from
-converging, so the cluster asks 90 ps and checks the 27 ps that the
-buffers' hold needs.
+out. The script checks the planned 35 ps at the macro pins themselves.
+The engine asks 85 ps. Behind their gates the cluster's buffers spread
+further from one build to the next (26.3 to 50.1 ps at FF for the farthest
+when 90 ps were asked), so the cluster asks 100 ps, which gave 50.6 to
+68.0 ps at FF.
 
 Engine clock balance
 --------------------
@@ -703,9 +702,14 @@ then hung on the nearest leaf of its clock that clocks neither an engine nor
 an engine's port registers. On the port registers' leaves they made the
 cluster's side of each boundary one buffer deeper, and the placement
 estimate, on which the tree is balanced, reads that deep side further from
-the routed delay than the engine pin's short branch. A leaf whose parent
-also drives an engine's pin or its port registers' leaves takes no spare
-flop either, so that the spares' load moves neither side of a boundary.
+the routed delay than the engine pin's short branch. Every clock net on the
+way from the root to an engine's pin or a port register, through a clock
+gate as well, is kept free of spare flops, so that the spares' load moves
+neither side of a boundary. A spare on the leaf that drove a gate in front
+of port registers had moved them by up to 20 ps. Each spare flop joins the
+leaf with the sink nearest to it, and takes a leaf on such a path only where
+no other leaf has a sink within 35 um, since a spare far from every sink of
+its leaf had up to 106 ps of clock slew.
 Last, the buffer that drives an engine's clock pin alone is sized for the
 least skew at both corners on the placement's estimate.
 The script checks after the tree that each engine's port registers and the
@@ -826,7 +830,10 @@ of the core's 324 um, stacked about the die's mid-height. That puts each
 staging buffer 6 um off its engine's mid-height, within its engine's pin
 span, and leaves end zones of 32.5 um at the south edge for the emitter, the
 stream slices and the input stage, and at the north edge for the register
-port.
+port. The rows in the gaps are cut, so that no cell stands between two
+buffers of a column: from release 1.4 on, a staging ring's registers, a
+spare group and their hold buffers against the engines' outputs crowded the
+1.5 um of rows there and left gcell edges over capacity at global route.
 
 Each zone's width is its halos plus its rows. Rows are cut 2 um from every
 vertical macro and engine edge, so a zone of width W keeps W - 4 um of rows.
@@ -997,16 +1004,18 @@ add cells after the spares are placed:
      - 1.98%
    * - cluster
      - 18 um
-     - 19 um
-     - 67 (66 for the reach, 1 for the pins)
-     - 4.16%
+     - 17 um
+     - 74 (73 for the reach, 1 for the pins)
+     - 4.53%
 
 In the engine, whose logic fills three bands of about 21 um, the 2% count
 decides. In the cluster, whose logic stands in four strips, four bands, the
 centre column and two end zones, the distance rule decides. At 21 um a clock
 buffer of the cluster's tree came 27 um from the nearest spare, so the
-cluster keeps 7 um in hand in its bands, and at 22 um in its strips a cell
-between two strip groups came 26 um from both. Release 1.2 had 86 groups
+cluster keeps 7 um in hand in its bands. At 22 um in its strips a cell
+between two strip groups came 26 um from both, and at 19 um a hold buffer
+came 25.9 um from the nearest unused flop of one kind, since a strip's group
+legalizes along the strip, so the strips keep 8 um in hand. Release 1.2 had 86 groups
 (5.19%) in the spine of four groups of three buffers. The project's own
 layout report gives the spares by kind, their share of the instances, and
 the largest distance from a placed standard cell to the nearest unused spare

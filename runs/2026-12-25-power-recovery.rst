@@ -293,7 +293,12 @@ leaves beside every port path kept free as well, 98 spare flops hung up to
 80 um from a leaf's sinks and had up to 105.7 ps of clock slew at TT, where
 sign-off allows 60 ps. Leaves beside the port paths take spares again, and
 a spare joins the leaf with the nearest sink, which still left 22 clock pins
-over 60 ps (``cluster-24``).
+over 60 ps (``cluster-24``). Letting the spares with no free leaf near take a
+port path's leaf brought the boundary skew to 24.4 ps after the tree with a
+reach of 20 um and to 24.5 ps after routing with 35 um, so the cluster is not
+closed. Hanging the spare flops inside the tree's loop, so that the skew goal
+is judged with them, was tried only with the earlier leaf rule
+(``cluster-17``) and is the next step.
 
 .. list-table:: Layout runs
    :header-rows: 1
@@ -474,6 +479,13 @@ over 60 ps (``cluster-24``).
      - clock tree
      - spares within 20 um of no free leaf's sink take a port path's leaf:
        104 of 216 did, boundary skew 24.4 ps, stopped
+   * - ``cluster-26``
+     - cluster
+     - finish
+     - 35 um: 47 spares on port paths, the farthest 34.8 um from a sink,
+       buffers 54.4 to 71.0 ps ahead at FF, no edge over; the routed
+       boundary skew 24.5 ps at SS (engine 2), stopped; the flow of commit
+       960151e
 
 
 Results
@@ -592,11 +604,15 @@ macros lead the registers by 66.4 to 78.8 ps at SS and 36.5 to 51.8 ps at FF,
 and the 24 macro clock pins have at most 37.1 ps of slew at TT (60 ps
 allowed), read in OpenROAD on the finished layout with the TT libraries.
 
-The cluster has no routed layout, so its power, timing, skew, IR drop and
-cells at 800 and 900 MHz were not measured, and revision B was not built.
-From the figures above, four engines at 63.2 mW and the cluster's own logic
-less the 18.3 mW that its buffers' duties give would come to about 333 mW at
-800 MHz, against the 457.0 mW target; this is an estimate, not a run.
+The cluster is not signed off. Its release run of commit 1d8a506 judged a
+finished layout and failed on rtl, clocks, levels and record (the last two
+because the engine's run had stopped on a foreign folder), with its other
+26 checks passing, among them slack (setup +210.5 ps at 1.25 ns) and power,
+which read 79.9 mW for the cluster's own part without the engines. With four
+engines at 63.2 mW that is about 332.7 mW at 800 MHz against the 457.0 mW
+target, an estimate from two runs rather than one sign-off figure. The
+cluster at 900 MHz, its IR drop, boundary skew by flat timing, and revision B
+were not measured.
 
 The input bus's select trees at 900 MHz, whose class fell from +229.6 ps
 routed to +21.6 ps after the routed ECO in release 1.3, were traced on that
@@ -613,13 +629,12 @@ this work.
 What was not run or not checked
 ===============================
 
-- The cluster's detailed routing, ECO, finish and sign-off, at both grades,
-  and revision B on it.
-- The release run from a fresh clone, the hand-off views (``make
-  handoff``) and the layout pictures, which stay those of release 1.3.
+- A passing sign-off of the cluster at either grade, and revision B on it.
+- A release run that passed, the hand-off views (``make handoff``) of this
+  work and the integration figures, which stay those of release 1.3.
 - The own checks on routed netlists of this work (flat timing, scan shift,
-  four-state reset on the netlists), which need the routed cluster. The
-  four-state reset of the RTL passed with the counter reads.
+  four-state reset on the netlists). The four-state reset of the RTL passed
+  with the counter reads.
 - The engine's register gates' saving by itself: the bucket's valid bits and
   the clock tree were not separated from the macro gates' saving.
 
