@@ -297,8 +297,8 @@ over 60 ps (``cluster-24``). Letting the spares with no free leaf near take a
 port path's leaf brought the boundary skew to 24.4 ps after the tree with a
 reach of 20 um and to 24.5 ps after routing with 35 um, so the cluster is not
 closed. Hanging the spare flops inside the tree's loop, so that the skew goal
-is judged with them, was tried only with the earlier leaf rule
-(``cluster-17``) and is the next step.
+is judged with them, did not converge with either leaf rule (``cluster-17``
+and ``cluster-27``).
 
 .. list-table:: Layout runs
    :header-rows: 1
@@ -486,6 +486,12 @@ is judged with them, was tried only with the earlier leaf rule
        buffers 54.4 to 71.0 ps ahead at FF, no edge over; the routed
        boundary skew 24.5 ps at SS (engine 2), stopped; the flow of commit
        960151e
+   * - ``cluster-27``
+     - cluster
+     - clock tree
+     - ``cluster-26`` with the spare flops hung inside the tree's loop: no
+       build within the goal in six (21 spares on port paths), boundary
+       skew 38.4 ps, stopped
 
 
 Results

@@ -188,3 +188,5 @@ cluster-23,1d8a506,cluster,finish,0.0735,0.0,0.0126,0,0,,"100 ps asked: buffers 
 release-1d8a506,1d8a506,both,sign-off,,,,0,0,,"make signoff from a fresh clone: SIGNOFF FAIL cluster (rtl: two memories of the counters; clocks: 105.7 ps at a spare flop, 98 pins over); engine stopped on files an earlier run of the script had written into its folder"
 cluster-24,790ece3,cluster,finish,0.0742,0.0,0.0134,0,0,,"working tree: rtl, slack, electrical pass; clocks 70.4 ps at a spare flop, 22 pins over"
 cluster-25,790ece3,cluster,clock tree,,,,,,,"working tree: spares within 20 um of no free leaf take port leaves (104): boundary skew 24.4 ps, stopped"
+cluster-26,960151e,cluster,finish,,,,0,0,,"spares with no free leaf within 35 um take port leaves (47): routed boundary skew 24.5 ps, stopped at the finish check"
+cluster-27,aee40eb,cluster,clock tree,,,,,,,"working tree: spare flops hung inside the tree's loop: no build within the goal, 38.4 ps, stopped"
