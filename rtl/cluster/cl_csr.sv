@@ -86,10 +86,11 @@ module cl_csr (
 
   assign access = request_sync && !acknowledge;
 
+  // Keep the read data out of the reset. The register port captures them up to four clk_reg edges
+  // after the acknowledge rises, and a core reset that starts in between must not change them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge    <= 1'b0;
-      response_rdata <= 32'd0;
     end else if (access) begin
       acknowledge    <= 1'b1;
       response_rdata <= request_write ? 32'd0 : read_value;
