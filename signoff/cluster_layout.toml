@@ -1456,4 +1456,4 @@ reason = "address, direction and write data are held stable while the request is
 scheme = "qualified"
 from = ["u_csr.response_rdata"]
 to = ["u_regport.reg_rdata"]
-reason = "read data are held stable while the core's acknowledge is up, and the register side captures them only after its synchronized acknowledge"
+reason = "read data change only when the core takes a request and have no reset, so they hold from the core's acknowledge until the register side captures them after its synchronized acknowledge, also when a core reset starts in between"
