@@ -340,7 +340,10 @@ measured size without margin, as the plan says, and not a derived one.
        Either the engine tells the page buffer to drop the rest of a failed
        pass's reference stream, or the plan states a hold of up to 512
        cycles after a token error, during which the compressor may stall,
-       and the no-stall check leaves out the pass behind it.
+       and the no-stall check leaves out the pass behind it. The plan states
+       the hold and the verdict delay of such a pass, and the interface
+       specification its latency allowance, but the no-stall check still
+       counts the pass behind it, so the finding stays open.
      - ``make -C tests/unit/decomp known-miss``, a pass of that page with
        byte mask 1 followed by packer-paced random pages, which fails the
        no-stall check with 102 cycles of packer stall and is kept as a

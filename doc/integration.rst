@@ -425,8 +425,8 @@ low. Bring the block up as follows:
        configuration to their reset values, and leaves requests to core
        registers unacknowledged until it ends
    * - ``rst_reg_n``
-     - 30 ns (3 ``clk_reg`` cycles)
-     - 30 ns (3 ``clk_reg`` cycles)
+     - 40 ns (4 ``clk_reg`` cycles)
+     - 40 ns (4 ``clk_reg`` cycles)
      - returns the register handshake to idle and leaves the core, its pages,
        counters and configuration untouched
 

@@ -118,20 +118,24 @@ less the cycles in which the sender pauses inside the page. It is at most
 2,048 cycles (Keelback-CMP design plan, section Page buffers) when all of
 these hold:
 
-- ``m_axis_tready`` stays high while the page is inside the cluster.
+- ``m_axis_tready`` has stayed high since the cluster was last empty and
+  stays high while the page is inside the cluster.
 - No page before it had a mismatch, or the input has stood idle since the
   last such page until every engine finished its passes.
 - ``COMPRESSED_LIMIT`` is at its reset value.
 
 Each second pass on the page or on one of the seven pages before it adds up
-to 1,124 cycles, or 1,380 where that page leaves stored. Later pages get no
-such allowance, and while the input keeps its pace they can miss the bound.
-The engine of the second pass stays one pass behind, because its next page's
-buffer is free at the page's verdict while its other buffer still waits for
-a pass, and the pages that leave behind its pages wait for them. Pages of
-2,000-byte literal runs with one second pass were measured at up to 2,185
-cycles, and pages that pack just under the compressed limit at up to 2,274,
-at both grades. A pause of the input lets the engine catch up. While the sender
+to 1,124 cycles, or 1,380 where that page leaves stored. Each failed pass on
+those pages whose error shows only at its end, because its stream parses to
+its last byte, adds up to 434 cycles more, since its verdict waits for the
+pass's remaining reference words (Keelback-CMP design plan, section Engine
+pipeline).
+
+Later pages have no latency bound while the input keeps its pace. The engine
+of the second pass stays one pass behind, because its next page's buffer is
+free at the page's verdict while its other buffer still waits for a pass,
+and the pages that leave behind its pages wait for them. A pause of the input
+lets the engine catch up. While the sender
 waits at the pins, for a busy buffer or for padding, those cycles are not
 part of the latency. With ``COMPRESSED_LIMIT`` raised to 0xFFF, a stream of
 pages that each pack to 255 words is not bounded this way, because each
@@ -147,7 +151,8 @@ domain. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 on a read. The requester drops ``reg_req``, and the cluster then drops
 ``reg_ack``. A new request must wait until ``reg_ack`` is low. Addresses are
 byte addresses of 32-bit registers. A read of an address that is not listed
-returns zero, and a write to it has no effect. No register has a read side
+returns zero, and a write to it has no effect. Bits that the table does not
+list read as zero, and writes to them are ignored. No register has a read side
 effect.
 
 .. list-table::
@@ -251,7 +256,11 @@ effect.
      - 0
      - verdicts stored for too little saving
 
-Counters are 32 bits wide and wrap. A page counts when its last beat leaves.
+Counters are 32 bits wide and wrap. A counter shows an event from the second
+core cycle after it, and a drop a few cycles later, once it has left its
+engine. The page counters and ``FRAMING_ERRORS`` count a page when its last
+beat leaves. ``MISMATCHES``, ``EXPANSIONS`` and ``LOW_SAVINGS`` count at the
+verdict, before the page leaves.
 The drop counters count every dropped lookup and candidate, also those of a
 pass that a flush later abandons, so they match the reference model's counts
 exactly only in traffic without a mismatch.
@@ -301,7 +310,8 @@ answer throughout. ``STATUS`` bit 0 follows the core's reset through two
 ``clk_reg`` flops, so it is set within three ``clk_reg`` cycles of the core
 reset taking effect and clears within three of its end. After
 ``rst_core_n`` rises, ``s_axis_tready`` stays low for at least two
-``clk_core`` cycles and is high within eight.
+``clk_core`` cycles and is high within eight. ``INPUT_STALLS`` counts stall
+cycles from the cycle in which the core leaves reset.
 
 Register reset
 --------------
@@ -321,10 +331,11 @@ Hold each reset pin low for at least the minimum below. The pin must cover
 one sample that metastability can lose, and then what the synchronized reset
 must clear. For the core reset the two requirements after the first row run
 side by side, so the longer one counts. For the register reset the steps
-follow each other. The tables count ``clk_core`` at 800 MHz. At 900 MHz the
-core reset's handshake requirement still takes 40 ns, which is 36
-``clk_core`` cycles, so its minimum is 37 cycles (41.1 ns), and the register
-reset's minimum stays 30 ns (27 ``clk_core`` cycles).
+follow each other, and the last one runs while the synchronizer still holds
+the reset after the pin has risen. The tables count ``clk_core`` at 800 MHz.
+At 900 MHz the core reset's handshake requirement still takes 40 ns, which
+is 36 ``clk_core`` cycles, so its minimum is 37 cycles (41.1 ns), and the
+register reset's minimum stays 40 ns (36 ``clk_core`` cycles).
 
 .. list-table:: ``rst_core_n``
    :header-rows: 1
@@ -366,21 +377,28 @@ reset's minimum stays 30 ns (27 ``clk_core`` cycles).
      - 8
      - 1
      - 10
-   * - the register side drops its request to the core
+   * - the reset synchronizer's two flops
+     - 16
+     - 2
+     - 20
+   * - the register side takes the reset and drops ``reg_ack`` and its request
+       to the core, so that no acknowledge of an access from before the reset
+       shows after the pin has risen
      - 8
      - 1
      - 10
    * - the core sees the request fall through its two-flop synchronizer,
        finishes an access under way and drops its acknowledge, so that the
        register side's acknowledge synchronizer samples a settled low when the
-       reset ends
-     - 8
-     - 1
-     - 10
+       reset ends (in the two cycles by which the synchronizer delays the
+       reset's end)
+     -
+     -
+     -
    * - minimum
-     - 24
-     - 3
-     - 30
+     - 32
+     - 4
+     - 40
 
 Requests that meet
 ==================

@@ -362,10 +362,16 @@ pass's tokens wait in the token queue, where no bound applies. In the cluster
 the reference words of a failed pass drain at up to one word a cycle while
 the compressor still sends the rest of the pass at 4 bytes a cycle, so the
 wait is over before the next pass's tokens arrive when the error shows early
-in the pass. An injected pass whose flipped header still parses to its end
-shows the error only at its end record, and the next pass then waits for the
-failed pass's remaining reference words, which can stall the compressor
-(design review finding D2, open).
+in the pass, and the verdict still comes within 100 cycles of the pass end.
+An injected pass whose flipped header still parses to its end shows the
+error only at its end record (a stream that ends inside a token or before
+byte 4096). Once the end record has reached the compare, the compare takes
+every reference word that the rebuild has not checked, up to 512, at one a
+cycle. The end record's way to the compare and the verdict's way back to the
+cluster take about 22 cycles after the pass's last group, so such a verdict
+comes up to 534 cycles after the pass end. The next pass waits for it in the
+token queue, which can stall the compressor (design review finding D2,
+open).
 
 The testbench checks in every run that every token's first bytes are in the
 output register at most 5 cycles after the parser takes it, and that the
@@ -391,7 +397,9 @@ across it is flop, wire and flop.
      - Meaning
    * - ``clk_core``, ``rst_n``
      - in
-     - clock and synchronous reset, active low
+     - clock and synchronous reset, active low; hold ``rst_n`` low for at
+       least 1 ``clk_core`` cycle, since the engine registers it once and every
+       control register behind that register clears on the next edge
    * - ``cmp_data[31:0]``, ``cmp_valid``, ``cmp_last``
      - in
      - compress stream, group ``g`` in one word (byte ``4g`` in bits 7 to 0), ``cmp_last`` with group 1023
@@ -406,7 +414,7 @@ across it is flop, wire and flop.
      - as ``cmp_ready``
    * - ``pk_data[127:0]``, ``pk_valid``, ``pk_last``, ``pk_bytes[4:0]``, ``pk_pass[1:0]``
      - out
-     - packed words of a pass, byte 0 in bits 7 to 0; ``pk_bytes`` is 16 except on a pass's last word (1 to 16); ``pk_last`` on the last word
+     - packed words of a pass, byte 0 in bits 7 to 0; ``pk_bytes`` is 16 except on a pass's last word (1 to 16), whose bytes above ``pk_bytes`` may hold any value; ``pk_last`` on the last word
    * - ``pk_credit``
      - in
      - one pulse for each ring word freed
@@ -433,7 +441,8 @@ Passes and tags
 ---------------
 
 The engine counts ``ctl_start`` pulses in a two-bit pass tag, and every word
-and verdict of a pass carries its tag. Passes follow each other without a gap:
+and verdict of a pass carries its tag. The first pass after reset carries
+tag 1. Passes follow each other without a gap:
 the cluster sends the next ``ctl_start`` and the next page's words as soon as
 the previous compress stream has ended, so the compressor can run pass
 ``n+1`` while the decompressor still checks pass ``n``.
@@ -443,8 +452,8 @@ Credits
 
 The engine may send a ``pk_`` word only with a credit. It starts with 256
 credits after reset, spends one for each word and gains one for each
-``pk_credit`` pulse. An expanded pass sends no more words, and its last word
-has no ``pk_last``.
+``pk_credit`` pulse. An expanded pass sends its 255 words below byte 4080,
+the last without ``pk_last``.
 
 Flush
 -----
@@ -556,11 +565,12 @@ a packed length of 4,096 bytes or more, so the limit includes it.
 The reset value comes from the ring. A page's words are freed only as the
 emitter reads them, so while the previous page waits for its verdict and its
 turn at the output, the next pass of the same engine must find room behind
-it. The verdict comes within 100 cycles of the pass end, and in steady
-operation the emission of a page starts within 100 cycles of its pass end
-too, since every page leaves in at most 256 cycles and the pass ends of
-consecutive pages are 256 cycles apart. The packer's worst output rate over
-any stretch is 4.25 bytes per cycle (a 16-byte literal token is 17 bytes), so
+it. A matching pass has its verdict within 100 cycles of the pass end, and
+in steady operation the emission of a page starts within 100 cycles of its
+pass end too, since every page leaves in at most 256 cycles and the pass
+ends of consecutive pages are 256 cycles apart. The packer's worst output
+rate over any stretch is 4.25 bytes per cycle (a 16-byte literal token is
+17 bytes), so
 in those 100 cycles the next pass packs at most 425 bytes, which is 27 words.
 A page may therefore use at most 256 - 27 = 229 words without ever holding
 up the pass behind it. The limit is set to 224 words, a saving of one eighth,
@@ -602,10 +612,12 @@ byte mask. The setting is taken by the next page that is assigned to that
 engine after the write and runs a pass (a store-all page does not take it),
 and applies to that page alone: its first pass and,
 with a count of two, its second pass carry the byte mask on ``ctl_inject``.
-Passes of other pages are neither corrupted nor use up the count. With a count
-of one the page leaves as form 1, and with a count of two as form 2, unless
-a pass expands, which makes the page form 2 at once. A pass that a flush
-abandons does not use up the count.
+Passes of other pages are neither corrupted nor use up the count. With a
+nonzero byte mask and a count of one the page leaves as form 1, and with a
+count of two as form 2, unless a pass expands, which makes the page form 2
+at once. A byte mask of 0 flips nothing, so the page takes the setting and
+leaves as its passes decide. A pass that a flush abandons does not use up
+the count.
 
 Emitter
 -------
@@ -1489,8 +1501,10 @@ The verdict bound holds with room to spare. The worst last token is a
 259-byte match that becomes final with the last group, about 5 cycles after
 that group entered the engine. It reaches the token queue a cycle or two
 later, leaves the queue's head within 5 cycles and is rebuilt in 33 cycles at
-8 bytes per cycle, about 45 cycles in all. With ``m_axis_tready`` high,
-no mismatch and the compressed limit at its reset value, every page's last
+8 bytes per cycle, about 45 cycles in all. The exception is a failed pass
+whose error shows only at its end, with up to 534 cycles (section Engine
+pipeline). With ``m_axis_tready`` high since the cluster was last empty, no
+mismatch and the compressed limit at its reset value, every page's last
 beat therefore leaves within 2,048 cycles of its first accepted beat, which
 the workload and silence runs check. With the limit at 4,095 bytes, pages
 that pack to 255 words wait for ring credit (section Staging rings), and a
@@ -1500,7 +1514,9 @@ a short page is padded. Before that hold, a page of literal runs behind two
 one-beat pages left 2,112 cycles after a first beat that had waited about
 510 cycles in the slice. With the hold it leaves after 1,602 cycles
 (``make test-short-pages``). A mismatch adds a
-second pass and holds the buffer longer, so the input stalls for a while.
+second pass and holds the buffer longer, so the input stalls for a while,
+and the latency allowance in the Keelback-CMP interface specification
+covers it.
 
 The testbench lets the seven pages after a second pass share its allowance,
 and the page after them must meet 2,048 cycles again. That holds only where
@@ -1508,10 +1524,10 @@ the input pauses after the second pass. In back-to-back traffic the engine
 stays a pass behind: page ``k + 8`` is accepted as soon as page ``k`` has its
 verdict, then waits for the pass of page ``k + 4`` before its own starts, so
 it leaves about 2,049 cycles plus its own output beats after its first beat,
-and the pages of the next engine leave behind it. The case
+and the pages of the next engine leave behind it. The pages after the
+allowance therefore have no latency bound until the sender pauses. The case
 ``tests/cases/literal_inject`` (pages of 2,000-byte literal runs, one second
-pass on page 8) gives 2,185 cycles on page 20, and pages that pack just under
-the compressed limit 2,274, until the sender pauses
+pass on page 8) gives 2,185 cycles on page 20
 (``make known-miss-literal-inject``, a listed miss). In the silence run,
 whose three ``INJECT`` writes each hold the input for a fixed time in the
 register domain, that page (page 20) left 2,045 cycles after its first beat
