@@ -203,6 +203,45 @@ proc check_block_clocks {block_pins limit} {
   }
 }
 
+# Size each block pin's own clock buffer for the least boundary skew at both corners, on the placement's
+# estimate or on the parasitics at hand, and return the buffers that changed size
+proc size_block_pin_drivers {block_pins estimate} {
+  set resized {}
+  foreach pin $block_pins {
+    set name [get_full_name $pin]
+    set registers [block_port_registers $pin]
+    set pins [get_pins -of_objects [get_nets -of_objects $pin]]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set inst [get_cells -of_objects $driver]
+    if {[llength $pins] != 2 || ![string match BUF* [get_property $inst ref_name]]} {
+      puts "Clock: $name shares its driver, left as built"
+      continue
+    }
+    set built [get_property $inst ref_name]
+    set best $built
+    set least 1e30
+    foreach cell [library_cells $::block_pin_drivers] {
+      replace_cell $inst $cell
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      set slow [block_clock_skew $pin $registers SS]
+      set fast [block_clock_skew $pin $registers FF]
+      set widest [expr {max([dict get $slow widest], [dict get $fast widest])}]
+      if {$widest < $least - 0.05} {
+        set least $widest
+        set best $cell
+      }
+    }
+    replace_cell $inst $best
+    if {$best ne $built} {
+      lappend resized [get_full_name $inst]
+    }
+    puts [format "Clock: %s driven by %s, built as %s, widest %.1f ps" $name $best $built $least]
+  }
+  return $resized
+}
+
 # Read the constraints behind a built tree, so that the port budgets count from the registers'
 # mean arrival, and free scan enable, so that hold repair sees the shift paths too
 proc read_tree_constraints {path} {

@@ -60,7 +60,9 @@ foreach pin $block_pins {
 # block pin or port register is kept free, also behind a clock gate, where a spare on the leaf that drove
 # the gate had moved its port registers by up to 20 ps. Leaves beside those paths take spares, and a
 # spare joins the leaf with the nearest sink, since spares hung far from a leaf's sinks gave up to 106 ps
-# of clock slew.
+# of clock slew. A group with no such leaf within reach gets a clock buffer of its own at the group, fed
+# from the nearest branch above the leaves: on the port registers' leaves its three flops had moved those
+# registers by up to 20 ps, and a buffer's input weighs about as much as one flop.
 proc hang_spare_flops {spare_flops registers} {
   if {[llength $spare_flops] == 0} {
     return
@@ -113,40 +115,99 @@ proc hang_spare_flops {spare_flops registers} {
     }
   }
 
-  # Take a leaf on a port path only where no other leaf has a sink within the reach, because a spare far
-  # from every sink of its leaf gave up to 106 ps of clock slew
-  set reach [expr {$::spare_leaf_reach * [$block getDbUnitsPerMicron]}]
+  # Collect the branches above the leaves, with the places where a new input can join each
+  set branches [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend branches [$output getName] [list $x $y]
+    }
+  }
+
+  # Take the nearest free leaf within the reach, because a spare far from every sink of its leaf gave up
+  # to 106 ps of clock slew, and leave the rest to their group's buffer
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::spare_leaf_reach * $dbu}]
   set farthest 0
-  set on_ports 0
+  set far [dict create]
   foreach entry $spare_flops {
     lassign $entry inst root
     if {![dict exists $leaves "$root free"] && ![dict exists $leaves "$root port"]} {
       error "Clock: no leaf of $root for the spare flop [$inst getName]"
     }
     lassign [$inst getLocation] x y
-    set found [dict create]
-    foreach kind {free port} {
-      set best ""
-      set nearest 1e30
-      foreach leaf [expr {[dict exists $leaves "$root $kind"] ? [dict get $leaves "$root $kind"] : {}}] {
-        set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
-        if {$distance < $nearest} {
-          set nearest $distance
-          set best [lindex $leaf 2]
-        }
+    set best ""
+    set nearest 1e30
+    foreach leaf [expr {[dict exists $leaves "$root free"] ? [dict get $leaves "$root free"] : {}}] {
+      set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best [lindex $leaf 2]
       }
-      dict set found $kind [list $best $nearest]
     }
-    lassign [dict get $found free] best nearest
-    if {$nearest > $reach && [lindex [dict get $found port] 1] < $nearest} {
-      lassign [dict get $found port] best nearest
-      incr on_ports
+    if {$nearest > $reach} {
+      if {![regexp "^${::spare_prefix}(\\d+)_" [$inst getName] -> group]} {
+        error "Clock: the spare flop [$inst getName] names no group"
+      }
+      dict lappend far "$group $root" $inst
+      continue
     }
     [$inst findITerm CLK] connect $best
     set farthest [expr {max($farthest, $nearest)}]
   }
-  puts [format "Clock: %d spare flops hung on the nearest leaves off the blocks' branches, %d on port paths, the farthest %.1f um from a sink" \
-    [llength $spare_flops] $on_ports [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
+
+  # Give each far group a buffer at its flops, joined to the nearest branch of its root
+  set master [[ord::get_db] findMaster $::spare_clock_buffer]
+  set longest 0
+  dict for {key flops} $far {
+    lassign $key group root
+    set xs [lmap inst $flops {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $flops {lindex [$inst getLocation] 1}]
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    set parent ""
+    set nearest 1e30
+    dict for {name places} $branches {
+      if {![string match "*_$root" $name]} {
+        continue
+      }
+      foreach place $places {
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set parent $name
+        }
+      }
+    }
+    if {$parent eq ""} {
+      error "Clock: no branch of $root for the spare group $group"
+    }
+    set buffer [odb::dbInst_create $block $master "clkbuf_spare_${group}_$root"]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_spare_${group}_$root"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $parent]
+    [$buffer findITerm Y] connect $net
+    foreach inst $flops {
+      [$inst findITerm CLK] connect $net
+    }
+    set longest [expr {max($longest, $nearest)}]
+  }
+  puts [format "Clock: %d spare flops hung on the nearest leaves off the blocks' branches, the farthest %.1f um from a sink; %d groups on buffers of their own, the farthest %.1f um from its branch" \
+    [llength $spare_flops] [expr {double($farthest) / $dbu}] [dict size $far] [expr {double($longest) / $dbu}]]
 }
 
 clock_tree_synthesis -buf_list [library_cells $clock_cells] -latency_as_skew
@@ -183,32 +244,7 @@ report_cts
 
 # Size each block pin's own clock buffer for the least boundary skew at both corners. A tree built again
 # lands up to 14 ps away, where one size step moves the block's pin by a few ps.
-foreach pin $block_pins {
-  set name [get_full_name $pin]
-  set pins [get_pins -of_objects [get_nets -of_objects $pin]]
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-  set inst [get_cells -of_objects $driver]
-  if {[llength $pins] != 2 || ![string match BUF* [get_property $inst ref_name]]} {
-    puts "Clock: $name shares its driver, left as built"
-    continue
-  }
-  set built [get_property $inst ref_name]
-  set best $built
-  set least 1e30
-  foreach cell [library_cells $block_pin_drivers] {
-    replace_cell $inst $cell
-    estimate_parasitics -placement
-    set slow [block_clock_skew $pin [dict get $registers $name] SS]
-    set fast [block_clock_skew $pin [dict get $registers $name] FF]
-    set widest [expr {max([dict get $slow widest], [dict get $fast widest])}]
-    if {$widest < $least - 0.05} {
-      set least $widest
-      set best $cell
-    }
-  }
-  replace_cell $inst $best
-  puts [format "Clock: %s driven by %s, built as %s, widest %.1f ps" $name $best $built $least]
-}
+size_block_pin_drivers $block_pins 1
 
 # Time the tree and read the constraints again
 estimate_parasitics -placement

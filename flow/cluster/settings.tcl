@@ -159,10 +159,11 @@ set clock_tree_builds 6
 # Leave the spare flops out of the tree and hang each on the nearest leaf without port registers after
 # it, because on the port registers' leaves they deepened the register side of each engine's boundary
 set spare_flops_after_tree 1
-# A spare flop takes a leaf on a port path where no other leaf has a sink within 35 um. With none, 22 spare
-# flops had over 60 ps of clock slew at TT. At 20 um 104 of the 216 spare flops took such leaves and the
-# boundary skew came to 24.4 ps after the tree, and at 35 um 47 did and it came to 24.5 ps once routed.
+# A spare flop takes a free leaf with a sink within 35 um, and a group with none gets a buffer of its own.
+# With no reach 22 spare flops had over 60 ps of clock slew at TT, and 47 spares on the port registers'
+# leaves left the routed boundary skew at 24.5 ps.
 set spare_leaf_reach 35.0
+set spare_clock_buffer BUFx2_ASAP7_75t_L
 # Sizes tried for the buffer that drives each engine's clock pin alone
 set block_pin_drivers {BUFx*_ASAP7_75t_L}
 
