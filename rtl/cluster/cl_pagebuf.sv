@@ -106,6 +106,7 @@ module cl_pagebuf (
   logic [1:0]   cmp_reader_mask;
   logic         cmp_want;
   logic         cmp_grant;
+  logic         cmp_refused;
   logic [1:0]   cmp_used;
   logic         cmp_s1_valid;
   logic         cmp_s1_slot;
@@ -281,7 +282,12 @@ module cl_pagebuf (
     end
   end
 
-  // Give each macro to the fill, then the compress, reference and raw reads
+  // Give each macro to the fill, then the reference, compress and raw reads
+  // The reference read goes before the compress read, because its two rows of
+  // read-ahead leave no cycle to spare at one word a cycle. A compress row
+  // lands one cycle before it is needed, and the reference reader asks in two
+  // cycles running only at its pass's start, while the compress reader still
+  // holds both rows of that page, so a compress read waits at most one cycle.
   assign cmp_used = 2'(cmp_row_valid[0]) + 2'(cmp_row_valid[1]) + 2'(cmp_s1_valid) + 2'(cmp_s2_valid);
   assign ref_used = 2'(ref_row_valid[0]) + 2'(ref_row_valid[1]) + 2'(ref_s1_valid) + 2'(ref_s2_valid);
   assign cmp_want = cmp_reader_active && (cmp_used < 2'd2) && !flush;
@@ -292,8 +298,8 @@ module cl_pagebuf (
     assign cmp_hit[b]  = cmp_want && (cmp_reader_buffer == 1'(b));
     assign ref_hit[b]  = ref_want && (ref_reader_buffer == 1'(b));
     assign raw_hit[b]  = raw_request && (raw_buffer == 1'(b));
-    assign cmp_go[b]   = cmp_hit[b] && !fill_hit[b];
-    assign ref_go[b]   = ref_hit[b] && !fill_hit[b] && !cmp_hit[b];
+    assign ref_go[b]   = ref_hit[b] && !fill_hit[b];
+    assign cmp_go[b]   = cmp_hit[b] && !fill_hit[b] && !ref_hit[b];
     assign raw_go[b]   = raw_hit[b] && !fill_hit[b] && !cmp_hit[b] && !ref_hit[b];
 
     always_ff @(posedge clk) begin
@@ -631,6 +637,10 @@ module cl_pagebuf (
     end
   end
 
+  always_ff @(posedge clk) begin
+    cmp_refused <= rst_n && cmp_want && !cmp_grant;
+  end
+
   // Check the arbitration assumptions
   always_ff @(posedge clk) begin
     if (rst_n && reset_signature == RESET_SIGNATURE) begin
@@ -638,6 +648,7 @@ module cl_pagebuf (
       pass_room: assert (!(pass_start && list_valid[list_write] && !(pass_pop && head_valid)));
       reference_room: assert (!(pass_start && ref_wait_valid && !ref_reader_free));
       release_idle: assert (!(|(release_buffer & ~busy)));
+      compress_wait: assert (!(cmp_refused && cmp_want && !cmp_grant));
     end
   end
 
