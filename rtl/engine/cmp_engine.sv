@@ -487,4 +487,58 @@ module cmp_engine #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Reference lag rule, for the assertions alone
+  // Reference word k is owed REF_LAG cycles after the compress word that carries
+  // its last byte. While a word is owed, one must be offered in every cycle
+  // after two cycles of ref_ready. Both streams start again at a flush.
+  localparam int REF_LAG = 18;
+  localparam logic [15:0] RESET_SIGNATURE = 16'hA5C3;
+
+  logic [15:0] reset_signature;
+  logic [31:0] rule_cycle;
+  logic [31:0] cmp_count;
+  logic [31:0] ref_count;
+  logic [31:0] owed_cycle [4096];
+  logic [1:0]  ready_history;
+  logic        ref_owed;
+
+  // Load a signature during reset, so that the assertion waits for this unit's reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_signature <= RESET_SIGNATURE;
+    end
+  end
+
+  // Stamp every second compress word with the cycle its reference word is owed
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rule_cycle    <= 32'd0;
+      ready_history <= 2'b00;
+    end else begin
+      rule_cycle    <= rule_cycle + 32'd1;
+      ready_history <= {ready_history[0], ref_ready};
+    end
+    if (!reset_n || ctl_flush) begin
+      cmp_count <= 32'd0;
+      ref_count <= 32'd0;
+    end else begin
+      cmp_count <= cmp_count + 32'(cmp_valid);
+      ref_count <= ref_count + 32'(ref_valid);
+    end
+    if (cmp_valid && cmp_count[0]) begin
+      owed_cycle[cmp_count[12:1]] <= rule_cycle + 32'(REF_LAG);
+    end
+  end
+
+  assign ref_owed = (ref_count < (cmp_count >> 1)) && (owed_cycle[ref_count[11:0]] <= rule_cycle);
+
+  // Offer an owed reference word in every cycle that ready allows
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_signature == RESET_SIGNATURE && !ctl_flush) begin
+      reference_lag: assert (!ref_owed || (ready_history != 2'b11) || ref_valid);
+    end
+  end
+`endif
+
 endmodule

@@ -27,7 +27,7 @@ module eng_decomp (
   localparam int SLOTS  = 5;
   localparam int PIECES = 4;
   localparam int PAGE   = 4096;
-  localparam int WORDS  = 5;
+  localparam int WORDS  = 4;
 
   localparam logic [1:0] KIND_LITERAL = 2'd0;
   localparam logic [1:0] KIND_COPY    = 2'd1;
@@ -828,6 +828,11 @@ module eng_decomp (
   // operation ran past sits in history[1], any other in history[2]. An end
   // record keeps its result bits in the note, and a word keeps its last-word
   // flag there.
+  // Four entries cover every reference stream that keeps the ports' lag rule.
+  // Besides the word being added, they hold one word whose reference arrives
+  // just in time and two more, either for the cycles in which the reference
+  // buffer runs dry while its ready comes back or behind a reference word
+  // offered at the lag limit.
 
   logic        arrive_valid;
   logic        arrive_end;

@@ -86,6 +86,9 @@ module tb_cmp_engine #(
   string vectors;
   int    gap;
   int    ref_gap;
+  int    ref_lag;
+  int    ref_start;
+  int    ref_lazy;
   int    credit_rate;
   int    page_gap;
   int    flush_page;
@@ -97,6 +100,8 @@ module tb_cmp_engine #(
 
   // Passes in the order they are started: the page, its tag and injection
   int          pass_page [MAX_PASSES];
+  int          ref_owed [MAX_PASSES][512];
+  int          ref_from [MAX_PASSES];
   logic [1:0]  pass_tag [MAX_PASSES];
   logic [1:0]  pass_mask [MAX_PASSES];
   logic        pass_flushed [MAX_PASSES];
@@ -115,6 +120,8 @@ module tb_cmp_engine #(
   logic  flush_done;
   logic [1:0] tag_count;
   int    owed;
+  int    stream_cycle;
+  logic  ref_due;
 
   // Checking state
   int    check_pass;
@@ -128,6 +135,7 @@ module tb_cmp_engine #(
   int    cycle;
   int    first_cycle;
   int    done_cycle;
+  int    room_waits;
 
   function automatic logic [1:0] mask_of(int page);
     return (page == inject_page) ? 2'b01 : 2'b00;
@@ -140,6 +148,9 @@ module tb_cmp_engine #(
     end
     if (!$value$plusargs("gap=%d", gap)) gap = 0;
     if (!$value$plusargs("ref_gap=%d", ref_gap)) ref_gap = gap;
+    if (!$value$plusargs("ref_lag=%d", ref_lag)) ref_lag = -1;
+    if (!$value$plusargs("ref_start=%d", ref_start)) ref_start = 0;
+    if (!$value$plusargs("ref_lazy=%d", ref_lazy)) ref_lazy = 0;
     if (!$value$plusargs("credit=%d", credit_rate)) credit_rate = 1000;
     if (!$value$plusargs("page_gap=%d", page_gap)) page_gap = 0;
     if (!$value$plusargs("flush=%d", flush_page)) flush_page = -1;
@@ -165,6 +176,10 @@ module tb_cmp_engine #(
     end
     $display("tb_cmp_engine: %0d pages, %0d words, CANDIDATES %0d, gap %0d, reference gap %0d, credit %0d, flush page %0d, inject page %0d",
              pages, totals[1], CANDIDATES, gap, ref_gap, credit_rate, flush_page, inject_page);
+    if (ref_lag >= 0) begin
+      $display("tb_cmp_engine: reference words owed %0d cycles after their compress word, start up to %0d cycles late%s",
+               ref_lag, ref_start, (ref_lazy != 0) ? ", each word held back until it is owed" : "");
+    end
   end
 
   // Reset
@@ -198,7 +213,9 @@ module tb_cmp_engine #(
       flush_done <= 1'b0;
       tag_count <= 2'd0;
       owed <= 0;
+      stream_cycle <= 0;
     end else begin
+      stream_cycle <= stream_cycle + 1;
       ready_copy <= cmp_ready;
       ref_ready_copy <= ref_ready;
       ctl_start <= 1'b0;
@@ -219,6 +236,7 @@ module tb_cmp_engine #(
           pass_flushed[passes] <= 1'b0;
           passes <= passes + 1;
           tag_count <= tag_count + 2'd1;
+          ref_from[passes] <= stream_cycle + 1 + ((ref_start > 0) ? int'($urandom % (ref_start + 1)) : 0);
           ctl_start <= 1'b1;
           ctl_inject <= mask_of((flush_page >= 0 && send_pass > flush_page) ? send_pass - 1 : send_pass);
           sending <= 1'b1;
@@ -231,6 +249,9 @@ module tb_cmp_engine #(
         cmp_valid <= 1'b1;
         cmp_data <= page_word[pass_page[passes - 1] * 1024 + send_word];
         cmp_last <= send_word == 1023;
+        if (send_word % 2 == 1) begin
+          ref_owed[passes - 1][send_word / 2] <= stream_cycle + 1 + ref_lag;
+        end
         send_word <= send_word + 1;
         if (send_word == 1023) begin
           sending <= 1'b0;
@@ -239,8 +260,9 @@ module tb_cmp_engine #(
         end
       end
 
-      // Reference stream, never ahead of its pass's start
-      if (ref_pass < passes && ref_ready_copy && !flushing && ($urandom % 1000) >= ref_gap) begin
+      // Reference stream, never ahead of its pass's start, and never idle while a word is owed
+      if (ref_pass < passes && ref_ready_copy && !flushing
+          && (ref_due || (ref_lazy == 0 && stream_cycle + 1 >= ref_from[ref_pass] && ($urandom % 1000) >= ref_gap))) begin
         ref_valid <= 1'b1;
         ref_data <= {page_word[pass_page[ref_pass] * 1024 + 2 * ref_word + 1],
                      page_word[pass_page[ref_pass] * 1024 + 2 * ref_word]};
@@ -281,6 +303,14 @@ module tb_cmp_engine #(
     end
   end
 
+  // Owe a reference word ref_lag cycles after the compress word with its last byte
+  always_comb begin
+    ref_due = 1'b0;
+    if (ref_lag >= 0 && ref_pass < passes && (ref_pass < passes - 1 || 2 * ref_word + 1 < send_word)) begin
+      ref_due = ref_owed[ref_pass][ref_word] <= stream_cycle + 1;
+    end
+  end
+
   // Check the packed words, verdicts and event counts
   initial begin
     errors = 0;
@@ -294,6 +324,7 @@ module tb_cmp_engine #(
     cycle = 0;
     first_cycle = -1;
     done_cycle = 0;
+    room_waits = 0;
     @(posedge rst_n);
     forever begin
       @(posedge clk);
@@ -308,6 +339,9 @@ module tb_cmp_engine #(
       end
 
       lookup_total += int'(ev_lookup_drop);
+      if (dut.u_decomp.x_valid && !dut.u_decomp.x_go && !dut.flush) begin
+        room_waits++;
+      end
       candidate_total += int'(ev_candidate_drop);
 
       if (pk_valid) begin
@@ -416,6 +450,11 @@ module tb_cmp_engine #(
       $error("tb_cmp_engine: %0d words checked, expected %0d", words_seen, totals[1]);
       errors++;
     end
+    // The word queue covers every reference stream that keeps the lag rule
+    if (room_waits != 0) begin
+      $error("tb_cmp_engine: the rebuild waited %0d cycles for room in the word queue", room_waits);
+      errors++;
+    end
     if (pace != 0 && done_cycle - first_cycle > pages * 1024 + 120) begin
       $error("tb_cmp_engine: %0d cycles for %0d pages, more than one group a cycle allows",
              done_cycle - first_cycle, pages);
@@ -423,6 +462,8 @@ module tb_cmp_engine #(
     end
     $display("tb_cmp_engine: %0d words checked, %0d of flushed passes ignored, %0d lookups and %0d candidates dropped, %0d cycles",
              words_seen, words_ignored, lookup_total, candidate_total, done_cycle - first_cycle);
+    $display("tb_cmp_engine: at most %0d entries in the word queue, %0d cycles in which the rebuild waited for room, token bound %0d cycles at most",
+             dut.u_decomp.words_max, room_waits, dut.u_decomp.bound_max);
     $display("%0d passed, %0d failed", words_seen + verdict_pass - errors, errors);
     if (errors != 0) begin
       $fatal(1, "tb_cmp_engine: %0d errors", errors);
