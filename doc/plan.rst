@@ -334,26 +334,57 @@ The bound is counted from the parser, because a token behind a 259-byte match
 waits in the queue about 32 cycles while that match is rebuilt, whatever the
 queue does. It holds with every cycle counted, because the rebuild does not
 wait for the reference stream. Each finished word and each end record goes
-into a word queue of 5 entries, and only the compare at the queue's head
+into a word queue of 4 entries, and only the compare at the queue's head
 waits for a reference word, so the verdict waits and the output register and
 the window writes do not. The rebuild waits only while that queue is full,
-counting the entry that the compare frees in the same cycle.
+counting the entry that the compare frees in the same cycle. The queue is
+sized so that the rebuild never waits while the reference stream keeps the
+lag rule of the Engine ports table, which the cluster meets by design.
 
-A word enters the queue from the history register one cycle after its rebuild
-and is compared one cycle later at the earliest, so a reference stream that
-keeps pace holds 2 entries and the other 3 cover a lag of 3 words. The page
-buffer gives that lag. Its reference reads share the page's macro with the
-compress reads, which take it one cycle in four, and it then delivers about 4
-words in 5 cycles while the rebuild runs on behind a long match. In every
-cluster bench run the queue reaches all 5 entries and the rebuild never waits
-for room, so the size is set by measurement and has no entry to spare. The
-unit bench starts each pass's reference stream up to 7 cycles late, and a lag
-of 8 cycles makes the rebuild wait one cycle. The bound therefore holds
-only while the reference stream keeps the cluster's pace. An engine whose
-reference stream has random gaps, as in the engine's unit test with gaps in
-both streams, still rebuilds and checks every word, but its rebuild waits for
-room and the bound fails (``make -f tests/unit/engine/Makefile known-miss``,
-a listed miss).
+Reference lag
+-------------
+
+The page buffer meets the lag rule of the ``ref_`` row with 16 cycles to
+spare. Its reference reader starts with the pass, in the cycle in which it
+sends compress word 0, so reference word 0 reaches the port 3 cycles after
+``ctl_start`` and 2 cycles after compress word 1. The reader keeps two 128-bit
+rows ahead and sends the first word of a landing row straight from the macro,
+so it gives one word a cycle with no cycle to spare. Its reads share the
+page's macro with the compress reads, and the reference read goes first. A
+compress row is read at most once in four cycles and lands one cycle before
+the compress stream needs it, so a compress read can wait one cycle. The
+reference reader asks in two cycles running only at its pass's start, while
+the compress reader still holds both rows of that page, so no compress read
+waits twice and the compress stream never pauses. The fill never writes a
+buffer that is being read, and raw reads come last. Once a pass's first
+reference word is out, the page buffer therefore offers a word in every cycle
+that ``ref_ready`` allows, and the next pass's words follow without a gap.
+
+The queue size follows from the rule. A finished word enters the queue from
+the history register one cycle after its rebuild and is compared one cycle
+later at the earliest, and a reference word is compared two cycles after the
+port offers it at the earliest. A word whose reference arrives just in time
+therefore takes 1 entry at the room check, besides the one that the rebuild
+adds. A finished word leaves the rebuild at least 14 cycles after the engine
+accepted the compress word with its last byte: 5 cycles to the intake's
+group register (the input register, the skid buffer and two lookahead words),
+5 through hash, lookup, fetch, select and the packer, and 4 through the
+parser, the cut, the address stage and the rebuild. A reference word offered
+at the rule's limit is thus at most 4 cycles late for its word. Words finish
+no faster than their compress words arrive, two cycles a word, so behind it
+wait at most one more word and the end record between two passes, 3 entries
+in all.
+
+Words finish one a cycle only in a burst behind a long match, and the words
+of a burst are owed. The reference buffer takes 8 words and holds ``ref_ready``
+high while at most 3 of them are taken, and its ready reaches the next push
+through 5 registers. When a burst starts on a full buffer, the buffer can run
+dry for at most 2 cycles before the pushes come back, and after that its count
+cannot climb back to 4 while the compare takes a word every cycle. A burst
+therefore adds at most 2 entries to the 1, once. The two cases do not add up,
+because the compare takes the words in order and each late reference word
+moves the compares behind it only to the later of the two. The queue needs 4
+entries, and each 2 cycles of lag beyond 18 would need one more.
 
 A failed pass is the exception, because its verdict waits for all of its
 remaining reference words, up to 512. The parser therefore takes no token
@@ -373,9 +404,14 @@ compressor never stalls on a full token queue. The stall check leaves out
 the stalls of an injected pass, from its first bytes in the queue to its last
 chunk, because a flipped byte can turn its tokens into a stream that the
 compressor never produces and that the decompressor rebuilds far slower than
-it arrives. The decompressor's unit bench
-also fails if the rebuild waits for room in the word queue, and prints the
-longest bound, queue wait and word queue use of each run.
+it arrives. The decompressor's unit bench and the engine's unit bench also
+fail if the rebuild waits for room in the word queue, and print the longest
+bound and the word queue use of each run. The engine's unit bench keeps its
+reference stream within the lag rule, with idle cycles in 10% of the cycles
+and each pass's stream up to 2,000 cycles late, and with every word held
+back to the limit. The engine asserts the rule at its ``ref_`` input
+(``reference_lag``), so a stream that breaks it is reported as such before
+any token misses the bound.
 
 Engine ports
 ============
@@ -400,7 +436,7 @@ across it is flop, wire and flop.
      - the engine can take words; the cluster stops within two cycles of it falling
    * - ``ref_data[63:0]``, ``ref_valid``, ``ref_last``
      - in
-     - reference stream, 8 bytes a word, ``ref_last`` with word 511
+     - reference stream, 8 bytes a word, ``ref_last`` with word 511; word ``k`` is owed 18 cycles after the engine accepts compress word ``2k+1``, and while a word is owed one must be offered in every cycle after two cycles of ``ref_ready`` (section Reference lag)
    * - ``ref_ready``
      - out
      - as ``cmp_ready``
