@@ -534,8 +534,10 @@ module cmp_engine #(
   assign ref_owed = (ref_count < (cmp_count >> 1)) && (owed_cycle[ref_count[11:0]] <= rule_cycle);
 
   // Offer an owed reference word in every cycle that ready allows
+  // The rule ends with rst_n, which the cluster lowers in the cycle in which
+  // its own reset stops the stream, one cycle before reset_n follows.
   always_ff @(posedge clk) begin
-    if (reset_n && reset_signature == RESET_SIGNATURE && !ctl_flush) begin
+    if (rst_n && reset_n && reset_signature == RESET_SIGNATURE && !ctl_flush) begin
       reference_lag: assert (!ref_owed || (ready_history != 2'b11) || ref_valid);
     end
   end
