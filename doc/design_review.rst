@@ -261,14 +261,19 @@ the literal bytes of a page are the only margin.
        framing runs each have such tokens too, and every run passes.
      - high
      - Fixed. Finished words and end records wait for their reference words
-       in a queue of 5 entries behind the rebuild, so only the verdict waits
-       for the reference stream. Behind a failed pass's end record the
-       parser waits for that pass's verdict. The token bound is asserted with
-       every cycle counted.
-     - the token bound assertion in all 12 cluster bench runs, and the unit
-       bench's run in which each pass's reference stream starts up to 7
-       cycles late, which also fails if the rebuild ever waits for room in
-       the word queue
+       in a queue behind the rebuild, so only the verdict waits for the
+       reference stream. Behind a failed pass's end record the parser waits
+       for that pass's verdict. The token bound is asserted with every cycle
+       counted. The queue has 4 entries, sized from the lag rule of the
+       engine's ``ref_`` port, which the page buffer meets by reading the
+       reference before the compress stream (design plan, section Reference
+       lag).
+     - the token bound and ``reference_lag`` assertions in all 12 cluster
+       bench runs, the engine's unit bench with idle reference cycles, late
+       starts and every word held to the rule's limit, which also fails if
+       the rebuild ever waits for room (``make -f
+       tests/unit/engine/Makefile mutant-word-queue`` requires a copy with 3
+       entries to fail), and the page buffer's unit bench
 
 Review of the reference word queue
 ==================================

@@ -60,9 +60,10 @@ foreach pin $block_pins {
 # block pin or port register is kept free, also behind a clock gate, where a spare on the leaf that drove
 # the gate had moved its port registers by up to 20 ps. Leaves beside those paths take spares, and a
 # spare joins the leaf with the nearest sink, since spares hung far from a leaf's sinks gave up to 106 ps
-# of clock slew. A group with no such leaf within reach gets a clock buffer of its own at the group, fed
-# from the nearest branch above the leaves: on the port registers' leaves its three flops had moved those
-# registers by up to 20 ps, and a buffer's input weighs about as much as one flop.
+# of clock slew. A group with no such leaf within reach gets a clock buffer of its own, placed at the
+# nearest branch above the leaves and driving the wire to the group: on the port registers' leaves its
+# three flops had moved those registers by up to 20 ps, and a buffer's input beside the branch weighs
+# about as much as one flop.
 proc hang_spare_flops {spare_flops registers} {
   if {[llength $spare_flops] == 0} {
     return
@@ -168,7 +169,7 @@ proc hang_spare_flops {spare_flops registers} {
     set farthest [expr {max($farthest, $nearest)}]
   }
 
-  # Give each far group a buffer at its flops, joined to the nearest branch of its root
+  # Give each far group a buffer at the nearest branch of its root
   set master [[ord::get_db] findMaster $::spare_clock_buffer]
   set longest 0
   dict for {key flops} $far {
@@ -188,6 +189,7 @@ proc hang_spare_flops {spare_flops registers} {
         if {$distance < $nearest} {
           set nearest $distance
           set parent $name
+          set joint $place
         }
       }
     }
@@ -195,7 +197,7 @@ proc hang_spare_flops {spare_flops registers} {
       error "Clock: no branch of $root for the spare group $group"
     }
     set buffer [odb::dbInst_create $block $master "clkbuf_spare_${group}_$root"]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setLocation {*}$joint
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "clknet_spare_${group}_$root"]
     $net setSigType CLOCK
@@ -206,7 +208,7 @@ proc hang_spare_flops {spare_flops registers} {
     }
     set longest [expr {max($longest, $nearest)}]
   }
-  puts [format "Clock: %d spare flops hung on the nearest leaves off the blocks' branches, the farthest %.1f um from a sink; %d groups on buffers of their own, the farthest %.1f um from its branch" \
+  puts [format "Clock: %d spare flops hung on the nearest leaves off the blocks' branches, the farthest %.1f um from a sink; %d groups on buffers of their own, the longest wire to a group %.1f um" \
     [llength $spare_flops] [expr {double($farthest) / $dbu}] [dict size $far] [expr {double($longest) / $dbu}]]
 }
 
@@ -245,6 +247,36 @@ report_cts
 # Size each block pin's own clock buffer for the least boundary skew at both corners. A tree built again
 # lands up to 14 ps away, where one size step moves the block's pin by a few ps.
 size_block_pin_drivers $block_pins 1
+
+# Move the gate of each macro that the tree leads by less than the planned least and a margin up to the
+# branch above its leaf. A tree of this RTL hung page buffer 2's first macro gate on a leaf of 16 sinks
+# 38 um away and led that macro by only 32.1 ps at FF.
+estimate_parasitics -placement
+if {[info exists macro_lead_margin]} {
+  set block [ord::get_db_block]
+  set mean [register_mean_arrival clk_core FF]
+  foreach pin $macro_pins {
+    set lead [expr {$mean - [clock_arrival $pin FF]}]
+    if {$lead >= $least_macro_advance + $macro_lead_margin} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set gate [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set clock [$gate findITerm CLK]
+    set leaf [[$clock getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match clkbuf_* [[$leaf getInst] getName]]} {
+      puts [format "Clock: %s led by %.1f ps at FF, its gate has no tree buffer to pass" [get_full_name $pin] $lead]
+      continue
+    }
+    set branch [[[$leaf getInst] findITerm A] getNet]
+    puts [format "Clock: %s led by %.1f ps at FF, its gate moved from %s to %s" [get_full_name $pin] $lead \
+      [[$clock getNet] getName] [$branch getName]]
+    $gate setDoNotTouch 0
+    $clock disconnect
+    $clock connect $branch
+    $gate setDoNotTouch 1
+  }
+}
 
 # Time the tree and read the constraints again
 estimate_parasitics -placement

@@ -145,6 +145,8 @@ set macro_clock_pins {fakeram_256x128 clk}
 # FF, and asked for 90 ps it gave 26.3 to 50.1 ps, so the cluster asks 100 ps.
 set macro_advance 100
 set least_macro_advance 35
+# A macro led by less than the least and this margin after the tree gets its gate moved up a level
+set macro_lead_margin 10
 # Stand each buffer's clock gate 5 um out from the buffer's pin edge and 5 um towards the buffer's middle,
 # because the clock pin lies 0.5 um from the buffer's end. A gate at the pin, or only 5 um out from it,
 # stood at the mouth of the gap above the east staging buffer, where the staging ring's registers and
@@ -163,7 +165,7 @@ set spare_flops_after_tree 1
 # With no reach 22 spare flops had over 60 ps of clock slew at TT, and 47 spares on the port registers'
 # leaves left the routed boundary skew at 24.5 ps.
 set spare_leaf_reach 35.0
-set spare_clock_buffer BUFx2_ASAP7_75t_L
+set spare_clock_buffer BUFx4_ASAP7_75t_L
 # Sizes tried for the buffer that drives each engine's clock pin alone
 set block_pin_drivers {BUFx*_ASAP7_75t_L}
 
