@@ -412,6 +412,22 @@ module eng_packer (
     !(advance && tail_alone && string_count != 5'd0));
 
 `ifndef SYNTHESIS
+  // Track the word spacing that the cluster's staging write queues are sized for
+  // The level gains 3 for each word and loses 1 in each cycle, so it passes 8
+  // exactly when some L consecutive cycles hold more than (L + 8) / 3 words.
+  logic [3:0] spacing_level;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spacing_level <= 4'd0;
+    end else if (emit || spacing_level != 4'd0) begin
+      spacing_level <= spacing_level + (emit ? 4'd3 : 4'd0) - 4'd1;
+    end
+  end
+
+  word_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_signature !== RESET_SIGNATURE)
+    spacing_level + (emit ? 4'd3 : 4'd0) <= 4'd9);
+
   // Mark the cycles whose queue ready follows neither a reset nor a flush
   // The decompressor's queue holds its ready low in the first cycle after
   // either, so that cycle is no stall on a full queue.
