@@ -406,7 +406,7 @@ across it is flop, wire and flop.
      - as ``cmp_ready``
    * - ``pk_data[127:0]``, ``pk_valid``, ``pk_last``, ``pk_bytes[4:0]``, ``pk_pass[1:0]``
      - out
-     - packed words of a pass, byte 0 in bits 7 to 0; ``pk_bytes`` is 16 except on a pass's last word (1 to 16); ``pk_last`` on the last word
+     - packed words of a pass, byte 0 in bits 7 to 0; ``pk_bytes`` is 16 except on a pass's last word (1 to 16); ``pk_last`` on the last word. At most ``(L + 8) / 3`` words (rounded down) in any ``L`` consecutive cycles (section Staging rings)
    * - ``pk_credit``
      - in
      - one pulse for each ring word freed
@@ -492,9 +492,86 @@ Staging rings
 Each engine's staging ring is 256 words, interleaved by word address between
 its own staging macro and its partner's across the centre column (engines 0
 and 1 share two macros, and 2 and 3). Even words of engine ``e``'s ring lie in
-its own macro and odd words in its partner's, so the emitter reads each macro
-at most every second cycle, and the writes fit between the reads behind a
-short write queue.
+its own macro and odd words in its partner's. The emitter's read of a ring
+word is taken in the cycle in which it asks, so a page leaves at one beat per
+cycle. Words from the engines wait in a write queue of 4 entries in front of
+each macro and are written in the cycles without a read. A word can be
+written from the cycle after it arrives, and its entry is counted until the
+cycle of its write has ended.
+
+Within a page the emitter reads each macro at most every second cycle. It
+reads one macro in two consecutive cycles only where a page of one partner
+follows a page of the other, and pages of the other two engines come between
+two such switches. In any ``k`` consecutive cycles a macro is therefore read
+at most ``k / 2 + 1`` times (rounded down), which leaves at least
+``(k + 1) / 2 - 1`` cycles (rounded down) for writes. Each engine sends at
+most ``(L + 8) / 3`` words (rounded down) in any ``L`` consecutive cycles
+(section Engine ports), and only every second word of a ring reaches one
+macro, since a rollback moves the write pointer back only after the engine
+has flushed, long before its next word. Over any ``L`` cycles the queue thus holds at most the words that both
+partners send into the macro, less the cycles for writes among the ``L - 2``
+between the first and the last:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles ``L``
+     - Words of one engine
+     - Words into the macro
+     - Cycles for writes
+     - Entries
+   * - 3 or 4
+     - 3 or 4
+     - 4
+     - 0
+     - 4
+   * - 5 or 6
+     - 4
+     - 4
+     - 1
+     - 3
+   * - 7 or 8
+     - 5
+     - 6
+     - 2
+     - 4
+   * - 9 to 12
+     - 5 or 6
+     - 6
+     - 3 or 4
+     - 3 or fewer
+   * - 13 or more
+     - 7 or more
+     - 8 or more
+     - 5 or more
+     - 3 or fewer
+
+The words into a macro grow by 2 in 6 cycles beyond that, and the cycles for
+writes by 3, so 4 entries hold every case, with none to spare. The staging
+ring's unit bench reaches all 4.
+
+The packer keeps to that spacing because it sends a word only when 17 bytes
+wait or its pass has ended, holds at most 48 bytes and takes at most 20 a
+cycle, and because a 17-byte literal token takes 16 literals, at most 4 a
+group. The densest runs come at a pass end, whose padded last word leaves
+without a byte behind it: 4 words in 4 cycles, 5 in 7 and 6 in 10.
+``scripts/stage_queue_bound.py`` finds these figures by a search over every
+state of the packer's assembly register and of the token format for windows
+of up to 40 cycles, bounds longer windows by the packer's worst output rate of
+4.25 bytes a cycle, and repeats the queue's bound by a search over both
+partners' words and the emitter's reads. The packer's ``word_spacing``
+assertion checks the rule in every simulation.
+
+A row is never read while its write still waits, because the words of a page
+are written before its verdict lets the emitter read them. A word enters the
+queue 2 cycles after the packer sends it. The page's verdict takes at least 6
+cycles from there to the emitter's first read (through the pack result, the
+verdict registers on both sides of the engine's boundary, the page queue and
+the emitter's start), and a compressed page holds at least 4 words
+(53 bytes, a 4-byte literal token and 16 long matches), so the page's last
+word is read at least 9 cycles after it entered the queue. The search above
+finds every entry issued within 7 cycles of entering, and its write ends in
+the cycle after, so the row is written by then.
 
 The ring keeps a write pointer and a free pointer. The cluster returns a
 credit to the engine only when the free pointer moves, and the free pointer

@@ -33,6 +33,8 @@ module cl_stage (
   output logic [511:0] read_data
 );
 
+  // Four write queue entries are enough only while every engine keeps to its
+  // word spacing of at most (L + 8) / 3 words in any L consecutive cycles
   localparam int QUEUE_DEPTH = 4;
 
   // Engine side
@@ -266,10 +268,10 @@ module cl_stage (
       assign entry_row[q]  = row;
     end
 
-    // Read for the emitter unless two writes are waiting
+    // Read for the emitter whenever it asks, and write in the other cycles
     assign queue_waiting = queue_count - 3'(write_busy);
     assign read_hit      = ring_request && (target_macro == 2'(m));
-    assign read_go[m]    = read_hit && (queue_waiting < 3'd2);
+    assign read_go[m]    = read_hit;
     assign write_go[m]   = (queue_waiting != 3'd0) && !read_go[m];
     assign issue_slot    = queue_read + 2'(write_busy);
 

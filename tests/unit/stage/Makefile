@@ -15,7 +15,7 @@ SUPPORT := $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv $(ROOT)/tests/models/ICGx5_ASA
 
 CAP_LINE := open[e][t] <= ((count[e][t] + 9'd1) != capacity[e][t]);
 
-.PHONY: test mutant-cap mutant-assertions
+.PHONY: test mutant-cap mutant-assertions mutant-read-refusal
 test:
 	mkdir -p $(BUILD)
 	printf '%s\n' $(HERE)/tb_cl_stage.sv $(SUPPORT) $(ROOT)/rtl/cluster/cl_stage.sv > $(BUILD)/files.f
@@ -36,6 +36,25 @@ mutant-cap:
 	fi
 	grep "tb_cl_stage: capacity check failed" $(BUILD)/mutant-cap/run.log || { tail -n 20 $(BUILD)/mutant-cap/run.log; echo "stage: the bench fails, but not on the capacity check"; exit 1; }
 	sed -n 's/^[0-9]* passed, \([0-9]*\) failed$$/stage: the rings without the capacity close fail the capacity check, with \1 failures in all/p' $(BUILD)/mutant-cap/run.log
+
+# A copy of the rings that refuses the emitter's read while two writes wait must fail the grant check
+READ_LINE := assign read_go[m]    = read_hit;
+REFUSAL_LINE := assign read_go[m]    = read_hit && (queue_waiting < 3'd2);
+
+mutant-read-refusal:
+	mkdir -p $(BUILD)/mutant-read-refusal
+	sed "s/assign read_go\[m\]    = read_hit;/assign read_go[m]    = read_hit \&\& (queue_waiting < 3'd2);/" \
+	  $(ROOT)/rtl/cluster/cl_stage.sv > $(BUILD)/mutant-read-refusal/cl_stage.sv
+	grep -qF "$(READ_LINE)" $(ROOT)/rtl/cluster/cl_stage.sv || { echo "stage: the emitter's read was not found in the rings"; exit 1; }
+	grep -qF "$(REFUSAL_LINE)" $(BUILD)/mutant-read-refusal/cl_stage.sv || { echo "stage: the copy does not refuse the read"; exit 1; }
+	printf '%s\n' $(HERE)/tb_cl_stage.sv $(SUPPORT) $(BUILD)/mutant-read-refusal/cl_stage.sv > $(BUILD)/mutant-read-refusal/files.f
+	@echo "stage: the rings that refuse a read while two writes wait must fail"
+	if $(call simulate,$(BUILD)/mutant-read-refusal/files.f,tb_cl_stage,--seed $(SEED)) > $(BUILD)/mutant-read-refusal/run.log 2>&1; then \
+	  tail -n 5 $(BUILD)/mutant-read-refusal/run.log; echo "stage: the bench passes with refused reads"; exit 1; \
+	fi
+	grep "tb_cl_stage: grant check failed" $(BUILD)/mutant-read-refusal/run.log || { tail -n 20 $(BUILD)/mutant-read-refusal/run.log; echo "stage: the bench fails, but not on the grant check"; exit 1; }
+	grep "tb_cl_stage: gap check failed" $(BUILD)/mutant-read-refusal/run.log || { tail -n 20 $(BUILD)/mutant-read-refusal/run.log; echo "stage: the bench fails, but not on the gap check"; exit 1; }
+	grep -m 2 "read .* words in .* cycles" $(BUILD)/mutant-read-refusal/run.log
 
 # Copies in which each of the rings' own assertions trips in normal traffic must fail and name it
 EDIT_ring_room := s/>= 9'd256)));/>= 9'd8)));/

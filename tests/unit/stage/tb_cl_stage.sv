@@ -151,6 +151,12 @@ module tb_cl_stage;
   int     bulk       [4];
   bit     credit_due [4];
 
+  // Word spacing of each engine, in thirds of a word over (L + 8) / 3 words in L cycles
+  int     spacing    [4];
+
+  // Writes waiting in each macro's queue, as the rings push them and the reads leave room
+  int     queue_waiting [4];
+
   // What is on the pins in the current cycle
   bit           rst_next;
   Pass          send_pass  [4];
@@ -166,9 +172,11 @@ module tb_cl_stage;
   bit           request_now;
 
   // Emitter
-  Page   emit_page;
-  int    emit_engine;
-  read_t reads_due [$];
+  Page    emit_page;
+  int     emit_engine;
+  read_t  reads_due [$];
+  int     last_read_macro;
+  longint last_read_cycle;
 
   // Controls
   bit random_plan;
@@ -200,7 +208,10 @@ module tb_cl_stage;
   int rollbacks;
   int partial_rollbacks;
   int skips;
-  int denied_reads;
+  int refused_reads;
+  int pressed_reads;
+  int switch_reads;
+  int queue_peak;
   int paired_writes;
   int read_write_meets;
   int pass_count;
@@ -304,6 +315,8 @@ module tb_cl_stage;
       owed[e]              = 0;
       bulk[e]              = 0;
       credit_due[e]        = 1'b0;
+      spacing[e]           = 0;
+      queue_waiting[e]     = 0;
       stage_pass[e]        = null;
       sent_total[e]        = 0;
       written_total[e]     = 0;
@@ -313,7 +326,9 @@ module tb_cl_stage;
       skipped_total[e]     = 0;
       credit_total[e]      = 0;
     end
-    emit_page = null;
+    emit_page       = null;
+    last_read_macro = -1;
+    last_read_cycle = -1;
     reads_due.delete();
   endfunction
 
@@ -328,6 +343,8 @@ module tb_cl_stage;
     int  want;
     int  got;
     int  pointer;
+    int  read_macro;
+    bit  write;
     Pass p;
     Page page;
 
@@ -414,15 +431,25 @@ module tb_cl_stage;
       end
     end
 
-    // Follow the emitter's read
+    // Follow the emitter's read, which must be granted in the cycle of its request
+    read_macro = -1;
     if (ring_grant && !request_now) begin
       fail("read", "ring_grant without ring_request");
     end
     if (request_now && !ring_grant) begin
-      denied_reads++;
+      refused_reads++;
+      fail("grant", $sformatf("engine %0d ring word %0d in macro %0d is not granted", emit_engine,
+                              free_pointer[emit_engine], macro_of(emit_engine, free_pointer[emit_engine])));
     end
     if (request_now && ring_grant) begin
+      passed++;
       pointer = free_pointer[emit_engine];
+      read_macro = macro_of(emit_engine, pointer);
+      if (emit_page.read == 0 && last_read_macro == read_macro && last_read_cycle == now - 1) begin
+        switch_reads++;
+      end
+      last_read_macro = read_macro;
+      last_read_cycle = now;
       if (ring_macro !== 2'(macro_of(emit_engine, pointer))) begin
         fail("read", $sformatf("engine %0d ring word %0d is read from macro %0d", emit_engine, pointer, ring_macro));
       end else begin
@@ -446,6 +473,18 @@ module tb_cl_stage;
         void'(pages[emit_engine].pop_front());
         emit_page = null;
       end
+    end
+
+    // Follow each macro's queue: a write leaves it only in a cycle without a read
+    for (int m = 0; m < 4; m++) begin
+      if (read_macro == m && queue_waiting[m] >= 2) begin
+        pressed_reads++;
+      end
+      if (queue_waiting[m] + pushes[m] > queue_peak) begin
+        queue_peak = queue_waiting[m] + pushes[m];
+      end
+      write = (queue_waiting[m] > 0) && (read_macro != m);
+      queue_waiting[m] += pushes[m] - int'(write);
     end
 
     // Free the words of discarded pages
@@ -639,7 +678,7 @@ module tb_cl_stage;
           p = null;
         end
       end
-      if (p != null && credits[e] > 0 && $urandom_range(99) < p.rate) begin
+      if (p != null && credits[e] > 0 && spacing[e] <= 6 && $urandom_range(99) < p.rate) begin
         send_pass[e]  = p;
         send_data[e]  = word_of(p, p.sent);
         send_last[e]  = (p.sent == p.words - 1);
@@ -648,6 +687,10 @@ module tb_cl_stage;
         credits[e]--;
         sent_total[e]++;
         words_sent++;
+        spacing[e] += 3;
+      end
+      if (spacing[e] > 0) begin
+        spacing[e]--;
       end
     end
 
@@ -934,6 +977,108 @@ module tb_cl_stage;
              engine, stored[0].written, stored[1].written, first.written, last.written, last.ring_start % 256);
   endtask
 
+  // Partner engines push into one macro in the same cycles while the emitter reads two pages without a break
+  task automatic partner_case(int engine);
+    Pass    first [2];
+    Pass    second [2];
+    int     order [2];
+    int     words [2];
+    int     waited;
+    int     reads_start;
+    int     pressed_start;
+    int     paired_start;
+    int     switch_start;
+    int     refused_start;
+    int     reads;
+    longint first_read;
+    drain("before the partner writes");
+    read_percent = 100;
+
+    // Read the pages in the emitter's turn, the first ending on the macro where the second starts
+    order[0] = -1;
+    for (int i = 1; i <= 4 && order[0] < 0; i++) begin
+      if ((emit_engine + i) % 4 == engine || (emit_engine + i) % 4 == (engine ^ 1)) begin
+        order[0] = (emit_engine + i) % 4;
+      end
+    end
+    order[1] = order[0] ^ 1;
+    words[0] = 64 + ((write_pointer[order[0]] + write_pointer[order[1]]) & 1);
+    words[1] = 63;
+
+    // Leave the write pointers on opposite parities, so that both rings then push into one macro at once
+    hold_emitter = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      first[k] = make_pass(order[k], 224, words[k], OUTCOME_RING, 100);
+      plan[order[k]].push_back(first[k]);
+    end
+    waited = 0;
+    while (pages[order[0]].size() == 0 || pages[order[1]].size() == 0) begin
+      tick();
+      waited++;
+      if (waited > 4000) begin
+        report();
+        $fatal(1, "tb_cl_stage: engines %0d and %0d do not commit their first pages", order[0], order[1]);
+      end
+    end
+
+    // Start both second passes in one cycle, at the densest word spacing
+    for (int k = 0; k < 2; k++) begin
+      second[k] = make_pass(order[k], 224, 150, OUTCOME_RING, 100);
+      second[k].gap = 3;
+      hold_verdict[order[k]] = 1'b1;
+      next_start[order[k]] = now + 2;
+      plan[order[k]].push_back(second[k]);
+    end
+    while (second[0].sent == 0 || second[1].sent == 0) begin
+      tick();
+    end
+
+    // Read both first pages while the words arrive
+    reads_start   = read_total[order[0]] + read_total[order[1]];
+    pressed_start = pressed_reads;
+    paired_start  = paired_writes;
+    switch_start  = switch_reads;
+    refused_start = refused_reads;
+    first_read    = -1;
+    hold_emitter  = 1'b0;
+    waited = 0;
+    while (read_total[order[0]] + read_total[order[1]] - reads_start < words[0] + words[1]) begin
+      tick();
+      if (first_read < 0 && read_total[order[0]] + read_total[order[1]] > reads_start) begin
+        first_read = last_read_cycle;
+      end
+      waited++;
+      if (waited > 2000) begin
+        report();
+        $fatal(1, "tb_cl_stage: engines %0d and %0d: the first pages are not read", order[0], order[1]);
+      end
+    end
+    reads = read_total[order[0]] + read_total[order[1]] - reads_start;
+    $display("tb_cl_stage: engines %0d and %0d read %0d words in %0d cycles, %0d of them refused", order[0], order[1], reads,
+             last_read_cycle - first_read + 1, refused_reads - refused_start);
+    $display("tb_cl_stage:   %0d cycles with both partners' writes on one macro, %0d reads with two writes waiting,",
+             paired_writes - paired_start, pressed_reads - pressed_start);
+    $display("tb_cl_stage:   %0d page switch onto the macro of the page before", switch_reads - switch_start);
+
+    // Check that every read was granted in its cycle, so the pages left without a gap
+    if (last_read_cycle - first_read + 1 == reads) begin
+      passed++;
+    end else begin
+      fail("gap", $sformatf("engines %0d and %0d: %0d words read in %0d cycles", order[0], order[1], reads,
+                            last_read_cycle - first_read + 1));
+    end
+    if (paired_writes - paired_start > 0 && pressed_reads - pressed_start > 0 && switch_reads - switch_start > 0) begin
+      passed++;
+    end else begin
+      fail("coverage", $sformatf("engines %0d and %0d: the partner case missed a case", order[0], order[1]));
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      hold_verdict[order[k]] = 1'b0;
+    end
+    drain("after the partner writes");
+  endtask
+
   // All four engines at once with random gaps, verdicts and reads
   task automatic random_run(int cycles, int resets_wanted, string what);
     longint stop;
@@ -942,7 +1087,7 @@ module tb_cl_stage;
     int     rollbacks_start;
     int     partial_start;
     int     skips_start;
-    int     denied_start;
+    int     pressed_start;
     int     paired_start;
     int     meets_start;
     int     passes_start;
@@ -951,7 +1096,7 @@ module tb_cl_stage;
     rollbacks_start = rollbacks;
     partial_start   = partial_rollbacks;
     skips_start     = skips;
-    denied_start    = denied_reads;
+    pressed_start   = pressed_reads;
     paired_start    = paired_writes;
     meets_start     = read_write_meets;
     passes_start    = pass_count;
@@ -974,12 +1119,12 @@ module tb_cl_stage;
     $display("tb_cl_stage:   %0d passes, %0d capped, %0d rollbacks (%0d over a part-written pass), %0d skips",
              pass_count - passes_start, capped_passes - capped_start, rollbacks - rollbacks_start,
              partial_rollbacks - partial_start, skips - skips_start);
-    $display("tb_cl_stage:   %0d reads held by waiting writes, %0d cycles with writes of both partners on a macro,",
-             denied_reads - denied_start, paired_writes - paired_start);
+    $display("tb_cl_stage:   %0d reads with two writes waiting, %0d cycles with writes of both partners on a macro,",
+             pressed_reads - pressed_start, paired_writes - paired_start);
     $display("tb_cl_stage:   %0d reads in a cycle with a write to the same macro, %0d resets",
              read_write_meets - meets_start, resets - resets_start);
     if (capped_passes - capped_start > 10 && rollbacks - rollbacks_start > 2 && partial_rollbacks - partial_start > 0 &&
-        skips - skips_start > 10 && denied_reads - denied_start > 0 && paired_writes - paired_start > 0 &&
+        skips - skips_start > 10 && pressed_reads - pressed_start > 0 && paired_writes - paired_start > 0 &&
         read_write_meets - meets_start > 0 && resets - resets_start == resets_wanted) begin
       passed++;
     end else begin
@@ -1024,6 +1169,10 @@ module tb_cl_stage;
       skip_case(e);
     end
 
+    $display("tb_cl_stage: partner engines writing one macro while the emitter reads without a break");
+    partner_case(0);
+    partner_case(2);
+
     $display("tb_cl_stage: random run of 30,000 cycles on all four engines");
     random_run(30000, 0, "random run");
 
@@ -1041,6 +1190,7 @@ module tb_cl_stage;
 
     $display("tb_cl_stage: %0d words sent, %0d written, %0d dropped, %0d read, %0d rolled back, %0d skipped",
              words_sent, words_written, words_dropped, words_read, words_rolled, words_skipped);
+    $display("tb_cl_stage: at most %0d writes in a macro's queue, %0d reads refused", queue_peak, refused_reads);
     report();
     if (failed != 0) begin
       $fatal(1, "tb_cl_stage: FAIL");
