@@ -77,9 +77,10 @@ set upper_resistance 0.01
 # Placement and routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-# As in the engine, keep a quarter of M2 to M4 for pin access and a tenth of the layers above, which
-# hold only the stream and register pins at the die's edges
-set layer_adjustments {M2-M4 0.25 M5-M7 0.10}
+# As in the engine, keep a quarter of M2 to M4 for pin access. Keep a twentieth of the layers above, which
+# hold only the stream and register pins at the die's edges: with a tenth, the buses that cross the west
+# inner column on M6 left four gcell edges at the middle buffer's edges one track over at global route.
+set layer_adjustments {M2-M4 0.25 M5-M7 0.05}
 set place_density 0.60
 
 # Pad the page buffer controllers by a site a side, because they crowd the ends of the buffer groups,
