@@ -56,8 +56,15 @@ column names the testbench run or layout run that shows the fault is gone.
      - high
      - Each engine's ring is interleaved by word address over its own staging
        macro and its partner's, so each macro is read at most every second
-       cycle and the writes fit between the reads.
-     - workload run, with pages packing to 200 to 250 words
+       cycle and the writes fit between the reads. The emitter's read always
+       goes first, and a write queue of 4 entries per macro holds the writes
+       of both rings, sized from the engines' word spacing (design plan,
+       section Staging rings).
+     - workload run, with pages packing to 200 to 250 words, the staging
+       ring's unit bench with partner rings writing one macro under
+       continuous reads (``make -C tests/unit/stage mutant-read-refusal``
+       requires a copy that refuses reads to fail), and
+       ``scripts/stage_queue_bound.py``
    * - R4
      - With the ring full, a ready signal two register stages late lets a
        word land on an older page's first unread row, and that page leaves
@@ -728,3 +735,125 @@ figure.
      - ``scripts/power_breakdown.py`` and ``scripts/port_duty.py`` on the
        release 1.3 runs and on the engine's runs of this work, in the run
        record "Power recovery"
+
+Reference read order, lag rule and staging write queue
+======================================================
+
+Three changes were reviewed by one reviewer who had no part in them, with the
+requirements, the plan, the interface specification and the RTL. They are
+the reference read ahead of the compress read in the page buffer, the lag
+rule at the engine's ``ref_`` port with the 4-entry word queue derived from
+it, and the staging write queue that never refuses the emitter's read. Cases
+were traced through the RTL cycle by cycle. The engine's unit bench was run
+with a probe on the engine's ports and the decompressor, with the shipped
+vectors, with crafted pages of 1-byte literals and 7-byte matches that end on
+the last byte of a reference word, and with credit held back for long
+stretches and then returned every cycle. The staging queue was checked by an
+exhaustive search over every word pattern that the spacing rule allows for
+both engines of a macro pair, with a read every second cycle and two reads
+in a row at a switch of rings.
+
+These points were found right:
+
+* The page buffer's compress row is asked for in the cycle after the row in
+  front of it is used up, and it lands one cycle before its first word is
+  sent, so one refused read costs no word. The reference reader asks in two
+  cycles running only when it starts with no row in hand (after reset, after
+  a flush, or after it was idle), and then the compress reader holds rows 0
+  and 1 of that page and asks again 4 cycles after the pass start at the
+  earliest. No compress read is refused twice, and the fill and raw reads
+  never take a cycle from either reader.
+* With the reader free, reference word 0 reaches the port 3 cycles after
+  ``ctl_start`` and 2 cycles after compress word 1, so the lag rule holds
+  with 16 cycles to spare. Once a word is owed, the page buffer offers one
+  in every cycle in which ``ref_ready`` was high 2 cycles before, which is
+  one cycle earlier than the rule needs.
+* No finished word left the rebuild earlier than 14 cycles after its
+  compress word 2k+1, in any run (6,144 words of the shipped vectors and
+  2,048 of the crafted pages, with the stream at pace and with credit
+  stalls). The last word of a page takes 5 cycles to the group register as
+  well, because groups 1021 to 1023 all wait for compress word 1023.
+* The reference buffer runs dry for at most 2 cycles at the start of a burst,
+  and a cycle model of the word queue, with a reference source that fills
+  the buffer ahead of a 259-byte match and then holds every word back to the
+  limit, never made the rebuild wait with 4 entries.
+* The packer's words kept to the spacing rule in every run. The densest
+  stretches seen were 2 words in 2 to 4 cycles, 3 words in 5 to 8 cycles
+  and 10 words in 30 cycles, against 3, 4 and 12 that the rule allows.
+* Under the spacing rule the staging write queue never holds more than 4
+  entries, as long as two reads in a row on one macro come at least 3 cycles
+  apart. A ring switch between partner rings happens once in four pages, and
+  a page takes at least 6 words. The bound of 4 is exact. It is reached when
+  both engines send words in the same cycle twice within 3 cycles, and a
+  rule of (L + 9) / 3 would need 5 entries.
+
+The margins are small. The word queue and the staging write queue each reach
+their full size in the worst case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The reference buffer's comment says that ready drops once five
+       entries are taken, but ``READY_LIMIT`` is 3, so ready drops at the
+       fourth entry and leaves the four entries that words in flight need.
+       The plan's derivation of the dry cycles uses the code's value.
+     - low
+     - Fixed. The comment gives four entries.
+     - none needed
+   * - V2
+     - The plan says that the reference reader starts with the pass. A pass
+       that starts while the reader still reads the previous page (for
+       example behind a page that ends in a long match) sets
+       ``ref_wait_valid``, and its word 0 reaches the port later than 3
+       cycles after ``ctl_start``. The rule still holds, because the
+       previous page's owed words go out in every cycle that ready allows.
+     - low
+     - Fixed. The plan gives word 0's timing for a free reader, and for a
+       reader that still sends the previous page, right after that page's
+       last word.
+     - the page buffer's unit bench and ``reference_lag`` in every cluster
+       run
+   * - V3
+     - The 4-entry staging write queue depends on a spacing rule that is
+       not yet asserted, and the rule leaves no entry to spare. Under the
+       slightly looser rule (L + 9) / 3 the queue fills to 5 with reads every
+       second cycle. Since the emitter's read is no longer refused, a denser
+       stream would overwrite an entry, and only ``queue_room`` would show
+       it, in a run that happened to produce that stream.
+     - medium
+     - Fixed. The packer asserts the rule at its output (``word_spacing``),
+       and the plan derives the bound of 4 in section Staging rings, which
+       ``scripts/stage_queue_bound.py`` searches again in CI.
+     - ``word_spacing`` in the engine's unit bench and in every cluster
+       run, and ``scripts/stage_queue_bound.py``
+
+Case: a reader of ``eng_decomp_refbuf`` checks the plan's dry-cycle count
+against the comment above ``READY_LIMIT``. The comment gives five entries,
+but the registered ready is ``count_next <= 3``, so ready falls when the
+fourth entry is taken. Eight entries less four leaves exactly the four words
+that can still be in flight, which is what the plan uses.
+
+Case: the decompressor of page P is behind a long match at the end of the
+page, so ``ref_ready`` is low and the reference reader still holds rows of P
+when P+1's first compress word is sent. ``pass_start`` then sets
+``ref_wait_valid``, and the reader takes P+1 only after the grant of P's row
+255. P+1's word 0 reaches the port that many cycles after ``ctl_start``
+plus 3, not at ``ctl_start`` plus 3. Every word in between is an owed word
+of P, offered whenever ready allows, so ``reference_lag`` does not fire.
+
+Case: both engines of a macro pair send words in cycles 3, 4, 5, 7 and 8,
+five words in six cycles, each engine's even and odd words landing on the
+macro in cycles 3, 5 and 8. The emitter reads the macro in cycle 4 and, at a
+switch between partner rings, in cycles 6 and 7. The queue then holds 5
+entries in cycle 8. The rule of the change allows only four words in those
+six cycles, and under it the worst fill found is exactly 4 (two words in
+cycle 1 and two in cycle 3 with a read in cycle 2). The packer's densest
+stretches in the runs were well inside the rule, which the reviewed change
+did not yet assert.

@@ -345,9 +345,11 @@ Reference lag
 -------------
 
 The page buffer meets the lag rule of the ``ref_`` row with 16 cycles to
-spare. Its reference reader starts with the pass, in the cycle in which it
+spare. A free reference reader starts with the pass, in the cycle in which it
 sends compress word 0, so reference word 0 reaches the port 3 cycles after
-``ctl_start`` and 2 cycles after compress word 1. The reader keeps two 128-bit
+``ctl_start`` and 2 cycles after compress word 1. A reader that still sends
+the previous page's words starts right after that page's last word, and every
+word before it is an owed word of that page. The reader keeps two 128-bit
 rows ahead and sends the first word of a landing row straight from the macro,
 so it gives one word a cycle with no cycle to spare. Its reads share the
 page's macro with the compress reads, and the reference read goes first. A

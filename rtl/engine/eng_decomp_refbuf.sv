@@ -19,7 +19,7 @@ module eng_decomp_refbuf (
 
   localparam int DEPTH = 8;
 
-  // Drop ready once five entries are taken, which leaves room for the four
+  // Drop ready once four entries are taken, which leaves room for the four
   // words that can still be on their way.
   localparam int READY_LIMIT = DEPTH - 5;
 
