@@ -190,3 +190,14 @@ cluster-24,790ece3,cluster,finish,0.0742,0.0,0.0134,0,0,,"working tree: rtl, sla
 cluster-25,790ece3,cluster,clock tree,,,,,,,"working tree: spares within 20 um of no free leaf take port leaves (104): boundary skew 24.4 ps, stopped"
 cluster-26,960151e,cluster,finish,,,,0,0,,"spares with no free leaf within 35 um take port leaves (47): routed boundary skew 24.5 ps, stopped at the finish check"
 cluster-27,aee40eb,cluster,clock tree,,,,,,,"working tree: spare flops hung inside the tree's loop: no build within the goal, 38.4 ps, stopped"
+cluster-28,a7a80dc,cluster,finish,,,,0,0,,"built again on a new machine: routed boundary skew 24.5 ps at SS (engine 2), stopped at the finish check as in cluster-26"
+cluster-29,a1113fe,cluster,finish,,,,0,0,,"working tree: far spare groups on buffers of their own (16): 19.2 ps after the tree, 25.7 ps routed (engine 2, SS), stopped at the finish check"
+eco-trial-29,a1113fe,cluster,ECO,0.0700,0.0,0.0127,,0,,"engine pin buffers sized again on the extracted wires of cluster-29: 3 resized, 16 nets routed again, every engine within 20.0 ps (1.111 ns constraints)"
+engine-7,639a0dd,engine,finish,0.0214,0.0,0.0102,0,0,6084.6,"RTL of the defect fixes (word queue of 4): 1.111 ns constraints; sign-off engine 27 passed with drc and lvs not run (no GDS built)"
+cluster-30,639a0dd,cluster,global route,0.0121,,,1 edge,,,"RTL of the read data and token bound fixes: tree within 11.8 ps, one gcell edge over at the west inner column, stopped"
+cluster-31,639a0dd,cluster,clock tree,,,,,,,"working tree with the staging read fix: page buffer 2's first macro led by 32.2 ps at FF, stopped"
+cluster-32,ecfbbdc,cluster,clock tree,,,,,,,"working tree: spare buffers at their branch; same macro led by 32.1 ps at FF, its gate on a leaf of 16 sinks 38 um away, stopped"
+cluster-33,ecfbbdc,cluster,clock tree,,,,,,,"working tree: macro gates under 45 ps moved past their leaf; script fault at the engine (corner name), stopped"
+cluster-34,ecfbbdc,cluster,clock tree,,,,,,,"working tree: script fault (the gate's dont_touch), stopped"
+cluster-35,bd86f8f,cluster,global route,,,,4 edges,,,"macros led by at least 57.7 ps at FF; four gcell edges one track over at the west inner column's middle buffer (M6 crossings), stopped"
+cluster-36,b61c4c6,cluster,finish,0.0394,0.0,0.0129,0,0,6248.3,"a twentieth of M5 to M7 kept at global route: boundary skew 12.9 ps (SS), 12.4 ps (FF), macros led 58.8 to 65.7 ps at FF (1.111 ns constraints)"
