@@ -241,3 +241,12 @@ their leaf, engine pin buffers sized on extracted wires), and mutant draws
 beyond the sign-off command's own. The staging write queue and the word
 queue each reach their full size in the derived worst case, with no entry to
 spare.
+
+``make test-eco-reach`` fails on this engine, as it would have on the
+engine of the power recovery: its patch names
+``u_bucket.valid_bits[0][90]``, which the packed valid bits of the power
+recovery renamed (``Metal ECO: no instance for
+u_bucket.valid_bits[0][90]$_SDFFE_PP0P_/QN``). With the new names
+(``u_bucket.g_valid_bank[0].valid_bits[90]``) the stage found four ``XOR2``
+spares within reach and took them, so the patch no longer shows the stop on
+this layout. It shows it on the engine of release 1.3.
