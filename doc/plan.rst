@@ -803,7 +803,9 @@ out. The script checks the planned 35 ps at the macro pins themselves.
 The engine asks 85 ps. Behind their gates the cluster's buffers spread
 further from one build to the next (26.3 to 50.1 ps at FF for the farthest
 when 90 ps were asked), so the cluster asks 100 ps, which gave 50.6 to
-68.0 ps at FF.
+68.0 ps at FF. A tree can still hang a gate on a far leaf, and the cluster
+then moves each gate whose macro is led by less than 45 ps at FF from its
+leaf to the branch that feeds the leaf.
 
 Engine clock balance
 --------------------
@@ -834,14 +836,23 @@ way from the root to an engine's pin or a port register, through a clock
 gate as well, is kept free of spare flops, so that the spares' load moves
 neither side of a boundary. A spare on the leaf that drove a gate in front
 of port registers had moved them by up to 20 ps. Each spare flop joins the
-leaf with the sink nearest to it, and takes a leaf on such a path only where
-no other leaf has a sink within 35 um, since a spare far from every sink of
-its leaf had up to 106 ps of clock slew.
+leaf with the sink nearest to it when that sink is within 35 um, since a
+spare far from every sink of its leaf had up to 106 ps of clock slew. A
+group with no such leaf within reach, as in the strips beside the engines
+where every leaf clocks port registers, gets a clock buffer of its own
+(``BUFx4``, LVT) at the nearest branch above the leaves, which drives the
+wire to the group, so that the branch carries one more input and no spare
+loads a port register's leaf.
 Last, the buffer that drives an engine's clock pin alone is sized for the
 least skew at both corners on the placement's estimate.
 The script checks after the tree that each engine's port registers and the
 cluster's registers at that engine are clocked within 24 ps of each other at
-FF and at SS, and stops when they are not. Paths from the cluster into an
+FF and at SS, and stops when they are not. The placement's estimate can miss
+the routed skew by several ps where the port registers spread over the die
+(the engine's event registers stand at the register block), so the routed
+ECO sizes each engine pin's buffer again on the extracted wires and routes
+the nets of the resized and moved cells again. The finish stage checks the
+24 ps once more. Paths from the cluster into an
 engine then lose the skew that the late engine clock gave them for setup,
 and paths out of an engine lose it for hold, so hold is read in both
 directions at FF.
@@ -1079,8 +1090,9 @@ tied high. Outputs are left open. The gates, ties and tie nets are
 ``dont_touch``, so that no repair, tree or timing ECO changes them. Spare
 flops are left free, since the tree builder stops on a ``dont_touch`` sink.
 Each spare flop takes its clock from the tree of the flops nearest it
-(``clk_core``, or ``clk_reg`` beside the register port), so that a used
-spare flop needs no new clock wiring. Spare flops join no scan chain, so
+(``clk_core``, or ``clk_reg`` beside the register port), in the cluster
+through a buffer of its group's own where no free leaf is near (section
+Engine clock balance), so that a used spare flop needs no new clock wiring. Spare flops join no scan chain, so
 the chains and the shift figures are unchanged.
 
 The groups are inserted by ``flow/spares.tcl`` in the placement stage,
