@@ -195,8 +195,18 @@ rebuilt both levels and ended with exit code 0 in 80 minutes:
 The run's figures are in ``runs/signoff.csv``. Before it, a sign-off run of
 the cluster in the working build (commit b61c4c6, no GDS built) had passed
 every check but drc, lvs, levels and record, which that build could not
-serve. The release bars were not applied, and revision B was not built from
-this layout.
+serve. The release bars were not applied. ``make signoff-rev-b`` in the same build
+took 3 spares and routed its 10 nets with no router marker, and then stopped
+at its finish stage:
+
+::
+
+   Loop spare_25_one M2 (132.813, 78.957)
+   Error: metal_eco_finish.tcl, 57 Metal ECO: 0 markers and 1 wiring faults
+
+The loop lies on a tie net that the ECO did not touch, in the routed
+cluster, whose sign-off does not count loops. Revision B is therefore not
+signed off on this layout.
 
 .. list-table:: Before and after, from the sign-off runs
    :header-rows: 1
@@ -235,8 +245,7 @@ this layout.
      - not recorded (26,151 in release 1.3)
      - 26,526
 
-Not run or not checked: the release bars, revision B on this layout, a
-design review of the flow changes (spare buffers, macro gates moved past
+Not run or not checked: the release bars, a design review of the flow changes (spare buffers, macro gates moved past
 their leaf, engine pin buffers sized on extracted wires), and mutant draws
 beyond the sign-off command's own. The staging write queue and the word
 queue each reach their full size in the derived worst case, with no entry to

@@ -201,3 +201,5 @@ cluster-33,ecfbbdc,cluster,clock tree,,,,,,,"working tree: macro gates under 45 
 cluster-34,ecfbbdc,cluster,clock tree,,,,,,,"working tree: script fault (the gate's dont_touch), stopped"
 cluster-35,bd86f8f,cluster,global route,,,,4 edges,,,"macros led by at least 57.7 ps at FF; four gcell edges one track over at the west inner column's middle buffer (M6 crossings), stopped"
 cluster-36,b61c4c6,cluster,finish,0.0394,0.0,0.0129,0,0,6248.3,"a twentieth of M5 to M7 kept at global route: boundary skew 12.9 ps (SS), 12.4 ps (FF), macros led 58.8 to 65.7 ps at FF (1.111 ns constraints)"
+rev-b-36,b61c4c6,cluster,metal ECO finish,,,,,0,,"make signoff-rev-b in the clean run's build: 3 spares, 10 nets routed, no marker; stopped on one wiring loop of the routed cluster on the tie net spare_25_one"
+release-b61c4c6,b61c4c6,both,sign-off,0.0275,0.0,0.0102,0,0,,"make signoff from a fresh clone (--record): SIGNOFF PASS engine 28, cluster 29, engine_900 28, cluster_900 29, own checks pass, exit 0 in 80 minutes; WNS is engine_900's"
